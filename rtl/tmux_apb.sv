@@ -1,0 +1,229 @@
+// APB3 slave and its toggle crossings to the core domain.
+module tmux_apb (
+  // APB DOMAIN
+  input  logic        apb_clk,
+  input  logic        apb_rst,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  // CORE DOMAIN
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        core_reset_early,
+  output logic        request,          // one cycle, fields below held until the next
+  output logic        request_write,
+  output logic [11:2] request_address,
+  output logic [31:0] request_wdata,
+  input  logic        response,         // one cycle, fields below held until the next
+  input  logic [31:0] response_rdata,
+  input  logic        response_error
+);
+
+  // Each side tells the other that it is in reset through a synchronized
+  // flag, and clears its own toggle only after the other side has echoed the
+  // flag back. The receiver ignores the toggle while it sees the flag, so a
+  // reset of either side alone never looks like a request or a response.
+  localparam logic [1:0] LINK_RUN   = 2'b00;
+  localparam logic [1:0] LINK_LEAVE = 2'b01;
+  localparam logic [1:0] LINK_SEND  = 2'b10;
+  localparam logic [1:0] LINK_HOLD  = 2'b11;
+
+  // APB RESET HANDSHAKE
+  logic [1:0] apb_link_q;
+  logic       apb_echo;        // core has seen the APB reset flag
+  logic       core_reset_seen; // APB view of the core reset flag
+  logic       apb_clear;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      apb_link_q <= apb_echo ? LINK_HOLD : LINK_SEND;
+    end else begin
+      case (apb_link_q)
+        LINK_SEND:  if (apb_echo) apb_link_q <= LINK_HOLD;
+        LINK_HOLD:  apb_link_q <= LINK_LEAVE;
+        LINK_LEAVE: if (!apb_echo) apb_link_q <= LINK_RUN;
+        default:    apb_link_q <= LINK_RUN;
+      endcase
+    end
+  end
+
+  assign apb_clear = (apb_rst || apb_link_q == LINK_SEND) && apb_echo;
+
+  // APB SLAVE
+  localparam logic [1:0] SLAVE_IDLE = 2'd0;
+  localparam logic [1:0] SLAVE_WAIT = 2'd1;
+  localparam logic [1:0] SLAVE_DONE = 2'd2;
+
+  logic [1:0]  slave_q;
+  logic        slave_rst;
+  logic        launch;
+  logic        request_toggle_q;
+  logic        request_write_q;
+  logic [11:2] request_address_q;
+  logic [31:0] request_wdata_q;
+  logic        response_toggle;      // core acknowledge toggle, synchronized
+  logic        response_toggle_q;
+  logic        response_edge;
+  logic        response_toggle_core;
+
+  assign slave_rst     = apb_rst || apb_link_q != LINK_RUN;
+  assign launch        = !slave_rst && slave_q == SLAVE_IDLE && apb_psel && !core_reset_seen;
+  assign response_edge = response_toggle != response_toggle_q;
+
+  always_ff @(posedge apb_clk) begin
+    if (slave_rst) begin
+      slave_q     <= SLAVE_IDLE;
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= 32'd0;
+    end else begin
+      case (slave_q)
+        SLAVE_IDLE: begin
+          if (apb_psel && core_reset_seen) begin
+            slave_q     <= SLAVE_DONE;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
+          end else if (apb_psel) begin
+            slave_q <= SLAVE_WAIT;
+          end
+        end
+        SLAVE_WAIT: begin
+          if (core_reset_seen) begin
+            slave_q     <= SLAVE_DONE;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
+          end else if (response_edge) begin
+            slave_q     <= SLAVE_DONE;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= response_error;
+            apb_prdata  <= response_rdata;
+          end
+        end
+        default: begin
+          slave_q     <= SLAVE_IDLE;
+          apb_pready  <= 1'b0;
+          apb_pslverr <= 1'b0;
+          apb_prdata  <= 32'd0;
+        end
+      endcase
+    end
+  end
+
+  // Acknowledges that arrive outside a wait belong to abandoned accesses.
+  always_ff @(posedge apb_clk) begin
+    response_toggle_q <= response_toggle;
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_clear) begin
+      request_toggle_q <= 1'b0;
+    end else if (launch) begin
+      request_toggle_q <= !request_toggle_q;
+    end
+  end
+
+  // Held while the request crosses, so no reset
+  always_ff @(posedge apb_clk) begin
+    if (launch) begin
+      request_write_q   <= apb_pwrite;
+      request_address_q <= apb_paddr[11:2];
+      request_wdata_q   <= apb_pwdata;
+    end
+  end
+
+  // INTO THE APB DOMAIN
+  logic [1:0] core_link_q;
+  logic       apb_reset_seen;  // core view of the APB reset flag
+
+  tmux_sync #(.WIDTH(3)) u_apb_in (
+    .clk      (apb_clk),
+    .async_in ({core_link_q[1], apb_reset_seen, response_toggle_core}),
+    .sync_out ({core_reset_seen, apb_echo, response_toggle})
+  );
+
+  // INTO THE CORE DOMAIN
+  logic core_echo;        // APB has seen the core reset flag
+  logic request_toggle;
+
+  tmux_sync #(.WIDTH(3)) u_core_in (
+    .clk      (core_clk),
+    .async_in ({apb_link_q[1], core_reset_seen, request_toggle_q}),
+    .sync_out ({apb_reset_seen, core_echo, request_toggle})
+  );
+
+  // CORE RESET HANDSHAKE
+  logic core_reset_any;
+  logic core_clear;
+
+  assign core_reset_any = core_reset_early || core_rst;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_any) begin
+      core_link_q <= core_echo ? LINK_HOLD : LINK_SEND;
+    end else begin
+      case (core_link_q)
+        LINK_SEND:  if (core_echo) core_link_q <= LINK_HOLD;
+        LINK_HOLD:  core_link_q <= LINK_LEAVE;
+        LINK_LEAVE: if (!core_echo) core_link_q <= LINK_RUN;
+        default:    core_link_q <= LINK_RUN;
+      endcase
+    end
+  end
+
+  assign core_clear = (core_reset_any || core_link_q == LINK_SEND) && core_echo;
+
+  // CORE REQUEST
+  logic request_toggle_seen_q;
+  logic accept;
+
+  assign accept = request_toggle != request_toggle_seen_q && !core_reset_any && !apb_reset_seen;
+
+  always_ff @(posedge core_clk) begin
+    request_toggle_seen_q <= request_toggle;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      request <= 1'b0;
+    end else begin
+      request <= accept;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (accept) begin
+      request_write   <= request_write_q;
+      request_address <= request_address_q;
+      request_wdata   <= request_wdata_q;
+    end
+  end
+
+  // CORE RESPONSE
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      response_toggle_core <= 1'b0;
+    end else if (response) begin
+      response_toggle_core <= !response_toggle_core;
+    end
+  end
+
+  // CHECKS
+  a_pready_in_access: assert property (@(posedge apb_clk) disable iff (slave_rst)
+    apb_pready |-> apb_psel && apb_penable);
+
+  a_one_request: assert property (@(posedge core_clk) disable iff (core_reset_any)
+    request |=> !request);
+
+  c_abandoned: cover property (@(posedge apb_clk) disable iff (slave_rst)
+    slave_q == SLAVE_WAIT && core_reset_seen);
+
+  c_response: cover property (@(posedge apb_clk) disable iff (slave_rst)
+    slave_q == SLAVE_WAIT && response_edge && !core_reset_seen);
+
+endmodule

@@ -1,0 +1,54 @@
+// Reset synchronizers and the equal-depth core reset pipeline.
+module tmux_reset (
+  input  logic       core_clk,
+  input  logic       core_rst_n,
+  input  logic       apb_clk,
+  input  logic       apb_rst_n,
+  input  logic       scan_mode,
+  output logic       core_reset_early,  // synchronized level, ahead of the pipeline
+  output logic [5:0] partition_rst,     // one per partition, one stage before its registers
+  output logic [2:0] column_rst,        // top registers of the west, middle and east column
+  output logic       apb_rst
+);
+
+  // CORE DOMAIN
+  logic core_rst_n_sync;
+  logic core_rst_n_used;
+  logic core_stage;
+  logic top_stage;
+
+  tmux_sync u_core_sync (
+    .clk      (core_clk),
+    .async_in (core_rst_n),
+    .sync_out (core_rst_n_sync)
+  );
+
+  assign core_rst_n_used  = scan_mode ? core_rst_n : core_rst_n_sync;
+  assign core_reset_early = !core_rst_n_used;
+
+  // The partitions register rst once more inside, and the top copies below
+  // stand in for that stage, so every core register leaves reset at one edge.
+  always_ff @(posedge core_clk) begin
+    core_stage    <= !core_rst_n_used;
+    partition_rst <= {6{core_stage}};
+    top_stage     <= core_stage;
+    column_rst    <= {3{top_stage}};
+  end
+
+  // APB DOMAIN
+  logic apb_rst_n_sync;
+  logic apb_rst_n_used;
+
+  tmux_sync u_apb_sync (
+    .clk      (apb_clk),
+    .async_in (apb_rst_n),
+    .sync_out (apb_rst_n_sync)
+  );
+
+  assign apb_rst_n_used = scan_mode ? apb_rst_n : apb_rst_n_sync;
+
+  always_ff @(posedge apb_clk) begin
+    apb_rst <= !apb_rst_n_used;
+  end
+
+endmodule
