@@ -1,0 +1,265 @@
+// Read-out of one quad's bank as headers and a stub stream on its lane.
+module tmux_walker #(
+  parameter int FIFO_DEPTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  // Timeline
+  input  logic             walk_start,       // first cycle after tl_walk rose
+  input  logic             walk_level,
+  input  logic             start_bank,
+
+  // Table reads
+  output logic             walk_bank,
+  output logic [4:0]       header_crossing,
+  input  logic [9:0]       header_count,
+  input  logic [31:0]      header_truncations,
+  output logic [4:0]       stream_crossing,
+  input  logic [9:0]       stream_count,
+  input  logic [8:0]       stream_tail,
+  input  logic [17:0]      occupied,
+
+  // SRAM reads of walk_bank
+  output logic             read_enable,
+  output logic [7:0]       read_address,
+  input  logic [1:0][63:0] read_data,
+
+  // Results
+  output logic [57:0]      lane,
+  output logic             lost_event,
+  output logic [9:0]       lost_count
+);
+
+  localparam int DRAIN_CYCLES = 4 * FIFO_DEPTH + 6;
+  localparam int STREAM_BUDGET = 576 - 4 - DRAIN_CYCLES - 21;
+
+  // HEADER PHASE
+  // One crossing a cycle: read its count and truncations, decide the overrun cut from
+  // the running total, and hold the quad header for the lane.
+  logic        header_active;
+  logic [4:0]  header_index;
+  logic [10:0] running_total;
+  logic [10:0] next_total;
+  logic        fits;
+  logic [9:0]  sent_total;
+  logic [4:0]  cut_crossing;
+  logic        header_ready;
+  logic [55:0] header_slot;
+  logic        stream_active;
+
+  assign header_crossing = header_index;
+  assign next_total = running_total + 11'(header_count);
+  assign fits = next_total <= 11'(STREAM_BUDGET);
+
+  always_ff @(posedge clk) begin
+    if (rst || !walk_level) begin
+      header_active <= 1'b0;
+      header_ready <= 1'b0;
+      stream_active <= 1'b0;
+    end else if (walk_start) begin
+      header_active <= 1'b1;
+      header_ready <= 1'b0;
+      stream_active <= 1'b0;
+    end else begin
+      header_ready <= header_active;
+
+      if (header_active && header_index == 5'd17) begin
+        header_active <= 1'b0;
+        stream_active <= 1'b1;
+      end else if (stream_active && !read_enable) begin
+        stream_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      walk_bank <= start_bank;
+      header_index <= 5'd0;
+      running_total <= 11'd0;
+      sent_total <= 10'd0;
+      cut_crossing <= 5'd18;
+    end else if (header_active) begin
+      header_index <= header_index + 5'd1;
+      running_total <= next_total;
+
+      if (fits) begin
+        sent_total <= sent_total + header_count;
+      end else if (cut_crossing == 5'd18) begin
+        cut_crossing <= header_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_slot <= {13'd0, ~fits, header_truncations, fits ? header_count : 10'd0};
+  end
+
+  // Overrun losses
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_event <= 1'b0;
+    end else begin
+      lost_event <= header_active & ~fits & (header_count != 10'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lost_count <= header_count;
+  end
+
+  // NEXT CROSSING
+  // The next crossing with stubs is fetched ahead, so a change of crossing costs no cycle.
+  logic [17:0] pending;
+  logic [17:0] pending_lowest;
+  logic        next_valid;
+  logic [4:0]  next_crossing;
+  logic [9:0]  next_count;
+  logic [8:0]  next_tail;
+  logic        next_sendable;
+  logic        take_next;
+  logic        refill;
+
+  assign pending_lowest = pending & (~pending + 18'd1);
+
+  always_comb begin
+    stream_crossing = 5'd0;
+
+    for (int crossing = 0; crossing < 18; crossing++) begin
+      if (pending_lowest[crossing]) begin
+        stream_crossing = 5'(crossing);
+      end
+    end
+  end
+
+  assign next_sendable = next_valid & (next_crossing < cut_crossing);
+  assign refill = ~next_valid | take_next;
+
+  always_ff @(posedge clk) begin
+    if (rst || !walk_level || walk_start) begin
+      pending <= 18'd0;
+      next_valid <= 1'b0;
+    end else begin
+      if (header_active && header_index == 5'd0) begin
+        pending <= occupied;
+      end else if (refill) begin
+        pending <= pending & ~pending_lowest;
+      end
+
+      if (refill) begin
+        next_valid <= pending != 18'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      next_crossing <= stream_crossing;
+      next_count <= stream_count;
+      next_tail <= stream_tail;
+    end
+  end
+
+  // STREAM
+  // Pointer loop: the back pointer of the entry read in this cycle addresses the next read,
+  // unless the crossing ends and the fetched tail of the next crossing takes over.
+  logic        more_in_crossing;
+  logic        chain;
+  logic [9:0]  crossing_left;
+  logic        half_select;
+  logic [63:0] entry;
+  logic        entry_valid;
+  logic        entry_last;
+  logic [9:0]  issued;
+
+  assign entry = half_select ? read_data[1] : read_data[0];
+  assign chain = more_in_crossing;
+  assign take_next = stream_active & ~chain & next_sendable;
+  assign read_enable = stream_active & (chain | next_sendable);
+  assign read_address = chain ? entry[7:0] : next_tail[7:0];
+
+  always_ff @(posedge clk) begin
+    half_select <= chain ? entry[8] : next_tail[8];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !walk_level || walk_start) begin
+      more_in_crossing <= 1'b0;
+      entry_valid <= 1'b0;
+      issued <= 10'd0;
+    end else begin
+      more_in_crossing <= read_enable & (chain ? crossing_left > 10'd1 : next_count > 10'd1);
+      entry_valid <= read_enable;
+
+      if (read_enable) begin
+        issued <= issued + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      crossing_left <= chain ? crossing_left - 10'd1 : next_count - 10'd1;
+      entry_last <= issued + 10'd1 == sent_total;
+    end
+  end
+
+  // LANE REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane <= 58'd0;
+    end else if (entry_valid) begin
+      lane <= {entry_last ? 2'd3 : 2'd2, 1'b1, entry[63:9]};
+    end else if (header_ready) begin
+      lane <= {2'd1, header_slot};
+    end else begin
+      lane <= 58'd0;
+    end
+  end
+
+  // ASSERTIONS
+  // Within a crossing the chain runs from newer to older entries, so every back pointer
+  // followed is below the address it was read from.
+  logic [8:0] entry_address;
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      entry_address <= {chain ? entry[8] : next_tail[8], read_address};
+    end
+  end
+
+  a_pointer_older: assert property (@(posedge clk) disable iff (rst)
+    entry_valid && chain |-> entry[8:0] < entry_address)
+    else $error("back pointer does not lead to an older entry");
+
+  a_pointer_known: assert property (@(posedge clk) disable iff (rst)
+    entry_valid && chain |-> !$isunknown(entry[8:0]))
+    else $error("pointer loop read an unknown back pointer");
+
+  c_chain: cover property (@(posedge clk) disable iff (rst) entry_valid && chain);
+
+  // A change of crossing while streaming takes the fetched tail in the same cycle.
+  a_crossing_change: assert property (@(posedge clk) disable iff (rst)
+    take_next |-> read_address == next_tail[7:0])
+    else $error("change of crossing missed the next tail");
+
+  a_crossing_change_half: assert property (@(posedge clk) disable iff (rst)
+    $past(take_next) |-> half_select == $past(next_tail[8]))
+    else $error("change of crossing selected the wrong half");
+
+  c_crossing_change: cover property (@(posedge clk) disable iff (rst) take_next && entry_valid);
+
+  a_stream_whole: assert property (@(posedge clk) disable iff (rst || !walk_level)
+    $fell(stream_active) |-> issued == sent_total)
+    else $error("stream ended before every sent stub was read");
+
+  a_headers_start: assert property (@(posedge clk) disable iff (rst || !walk_level)
+    $past(walk_start) |-> header_active && header_index == 5'd0)
+    else $error("header phase did not start");
+
+  a_headers_then_stream: assert property (@(posedge clk) disable iff (rst || !walk_level)
+    header_active && header_index == 5'd17 |=> stream_active && !header_active)
+    else $error("header phase is not 18 cycles");
+
+endmodule
