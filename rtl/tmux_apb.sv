@@ -214,16 +214,16 @@ module tmux_apb (
   end
 
   // CHECKS
-  a_pready_in_access: assert property (@(posedge apb_clk) disable iff (slave_rst)
+  a_pready_in_access: assert property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0)
     apb_pready |-> apb_psel && apb_penable);
 
-  a_one_request: assert property (@(posedge core_clk) disable iff (core_reset_any)
+  a_one_request: assert property (@(posedge core_clk) disable iff (core_reset_any !== 1'b0)
     request |=> !request);
 
-  c_abandoned: cover property (@(posedge apb_clk) disable iff (slave_rst)
+  c_abandoned: cover property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0)
     slave_q == SLAVE_WAIT && core_reset_seen);
 
-  c_response: cover property (@(posedge apb_clk) disable iff (slave_rst)
+  c_response: cover property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0)
     slave_q == SLAVE_WAIT && response_edge && !core_reset_seen);
 
 endmodule

@@ -45,7 +45,7 @@ module tmux_marker (
     end
   end
 
-  c_marker_error: cover property (@(posedge clk) disable iff (rst)
+  c_marker_error: cover property (@(posedge clk) disable iff (rst !== 1'b0)
     error);
 
 endmodule

@@ -2,6 +2,7 @@
 module tmux_pack (
   input  logic          clk,
   input  logic          rst,
+  input  logic [3:0]    output_rst,    // copies of rst, one a quarter of the beat
   input  logic [521:0]  north_lanes,   // die quads 0 to 8, from the north-east partition
   input  logic [521:0]  south_lanes,   // die quads 9 to 17, from the south-east partition
   input  logic [7:0]    walk_slice,
@@ -79,24 +80,32 @@ module tmux_pack (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-      out_data  <= '0;
     end else begin
       out_valid <= header || data;
-      out_data  <= beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (output_rst[k]) begin
+        out_data[256*k +: 256] <= '0;
+      end else begin
+        out_data[256*k +: 256] <= beat[256*k +: 256];
+      end
     end
   end
 
   // CHECKS
-  a_idle_zero: assert property (@(posedge clk) disable iff (rst)
+  a_idle_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !out_valid |-> out_data == '0);
 
-  a_header_run: assert property (@(posedge clk) disable iff (rst)
+  a_header_run: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     header && crossing_q != 5'd17 |=> header);
 
-  c_empty_packet: cover property (@(posedge clk) disable iff (rst)
+  c_empty_packet: cover property (@(posedge clk) disable iff (rst !== 1'b0)
     header && last);
 
-  c_data_last: cover property (@(posedge clk) disable iff (rst)
+  c_data_last: cover property (@(posedge clk) disable iff (rst !== 1'b0)
     data && last);
 
 endmodule

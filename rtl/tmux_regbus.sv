@@ -32,21 +32,55 @@ module tmux_regbus (
   // DECODE
   logic [3:0] page;
   logic [5:0] index;
-  logic [2:0] partition;
   logic       top_page;
   logic       partition_page;
   logic       partition_mapped;
   logic       mapped;
-  logic       clear;
 
   assign page             = request_address[11:8];
   assign index            = request_address[7:2];
-  assign partition        = 3'(page - 4'd1);
   assign top_page         = page == 4'd0;
   assign partition_page   = page >= 4'd1 && page <= 4'd6;
   assign partition_mapped = index[5:4] == 2'd3 ? index[3:0] <= 4'd3 : index[3:0] <= 4'd11;
   assign mapped           = top_page ? index <= INDEX_MARK_ERRORS : partition_page && partition_mapped;
-  assign clear            = request && request_write && top_page && index == INDEX_CTRL && request_wdata[1];
+
+  // Decoded one cycle after the request, for timing
+  logic       decoded_q;
+  logic       top_read_q;
+  logic       partition_read_q;
+  logic       partition_write_q;
+  logic       error_q;
+  logic       clear_q;
+  logic       relock_q;
+  logic [5:0] index_q;
+  logic [5:0] partition_q;   // one-hot
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decoded_q <= 1'b0;
+    end else begin
+      decoded_q <= request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request) begin
+      top_read_q        <= top_page && mapped && !request_write;
+      partition_read_q  <= partition_page && mapped && !request_write;
+      partition_write_q <= partition_page && mapped && request_write && index == INDEX_LINK_ENABLE;
+      error_q           <= !mapped;
+      clear_q           <= top_page && request_write && index == INDEX_CTRL && request_wdata[1];
+      relock_q          <= top_page && request_write && index == INDEX_CTRL && request_wdata[0];
+      index_q           <= index;
+      for (int p = 0; p < 6; p++) begin
+        partition_q[p] <= page == 4'(p + 1);
+      end
+    end
+  end
+
+  logic clear;
+
+  assign clear = decoded_q && clear_q;
 
   // MARKER ERRORS
   logic [15:0] mark_errors_q;
@@ -66,7 +100,7 @@ module tmux_regbus (
   logic [31:0] top_rdata;
 
   always_comb begin
-    case (index)
+    case (index_q)
       INDEX_ID:          top_rdata = ID_VALUE;
       INDEX_STATUS:      top_rdata = {16'd0, slice, 6'd0, mark_error_q, tl_locked};
       INDEX_MARK_ERRORS: top_rdata = {16'd0, mark_errors_q};
@@ -82,8 +116,8 @@ module tmux_regbus (
   always_comb begin
     partition_rdata = 16'd0;
     for (int p = 0; p < 6; p++) begin
-      if (partition == 3'(p)) begin
-        partition_rdata = reg_rdata[16*p +: 16];
+      if (partition_q[p]) begin
+        partition_rdata = partition_rdata | reg_rdata[16*p +: 16];
       end
     end
   end
@@ -92,7 +126,7 @@ module tmux_regbus (
     if (rst) begin
       read_stage_q <= 3'd0;
     end else begin
-      read_stage_q <= {read_stage_q[1:0], request && mapped && partition_page && !request_write};
+      read_stage_q <= {read_stage_q[1:0], decoded_q && partition_read_q};
     end
   end
 
@@ -107,12 +141,11 @@ module tmux_regbus (
       reg_valid <= 6'h3F;
       reg_write <= 1'b1;
       reg_addr  <= INDEX_CLEAR;
-    end else if (request && mapped && partition_page && (!request_write || index == INDEX_LINK_ENABLE)) begin
-      reg_valid            <= 6'd0;
-      reg_valid[partition] <= 1'b1;
-      reg_write            <= request_write;
-      reg_addr             <= index;
-      reg_wdata            <= request_wdata[15:0];
+    end else if (decoded_q && (partition_read_q || partition_write_q)) begin
+      reg_valid <= partition_q;
+      reg_write <= partition_write_q;
+      reg_addr  <= index_q;
+      reg_wdata <= request_wdata[15:0];
     end else begin
       reg_valid <= 6'd0;
     end
@@ -122,14 +155,14 @@ module tmux_regbus (
     if (rst) begin
       relock <= 1'b0;
     end else begin
-      relock <= request && request_write && top_page && index == INDEX_CTRL && request_wdata[0];
+      relock <= decoded_q && relock_q;
     end
   end
 
   // RESPONSE
   logic immediate;
 
-  assign immediate = request && !(mapped && partition_page && !request_write);
+  assign immediate = decoded_q && !partition_read_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -143,8 +176,8 @@ module tmux_regbus (
   // the last response when the reset arrives.
   always_ff @(posedge clk) begin
     if (immediate) begin
-      response_rdata <= mapped && top_page && !request_write ? top_rdata : 32'd0;
-      response_error <= !mapped;
+      response_rdata <= top_read_q ? top_rdata : 32'd0;
+      response_error <= error_q;
     end else if (read_stage_q[2]) begin
       response_rdata <= {16'd0, partition_rdata};
       response_error <= 1'b0;
@@ -152,10 +185,10 @@ module tmux_regbus (
   end
 
   // CHECKS
-  a_one_at_a_time: assert property (@(posedge clk) disable iff (rst)
-    request |-> read_stage_q == 3'd0);
+  a_one_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    request |-> !decoded_q && read_stage_q == 3'd0);
 
-  c_clear_with_error: cover property (@(posedge clk) disable iff (rst)
+  c_clear_with_error: cover property (@(posedge clk) disable iff (rst !== 1'b0)
     clear && marker_error);
 
 endmodule

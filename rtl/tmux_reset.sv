@@ -8,6 +8,7 @@ module tmux_reset (
   output logic       core_reset_early,  // synchronized level, ahead of the pipeline
   output logic [5:0] partition_rst,     // one per partition, one stage before its registers
   output logic [2:0] column_rst,        // top registers of the west, middle and east column
+  output logic [3:0] output_rst,        // output register, a quarter of the beat each
   output logic       apb_rst
 );
 
@@ -33,6 +34,7 @@ module tmux_reset (
     partition_rst <= {6{core_stage}};
     top_stage     <= core_stage;
     column_rst    <= {3{top_stage}};
+    output_rst    <= {4{top_stage}};
   end
 
   // APB DOMAIN

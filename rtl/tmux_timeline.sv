@@ -133,16 +133,16 @@ module tmux_timeline #(
   assign walk_slice = walk_slice_q;
 
   // CHECKS
-  a_cycle_range: assert property (@(posedge clk) disable iff (rst)
+  a_cycle_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cycle_q <= 10'(SLICE_LAST));
 
-  a_open_needs_lock: assert property (@(posedge clk) disable iff (rst)
+  a_open_needs_lock: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     open_q != 2'b00 |-> locked_q);
 
-  a_slice_parity: assert property (@(posedge clk) disable iff (rst)
+  a_slice_parity: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     locked_q |-> slice_q[0] == parity_q);
 
-  c_relock: cover property (@(posedge clk) disable iff (rst)
+  c_relock: cover property (@(posedge clk) disable iff (rst !== 1'b0)
     unlock);
 
 endmodule

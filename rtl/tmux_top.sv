@@ -33,6 +33,7 @@ module tmux_top (
   logic       core_reset_early;
   logic [5:0] partition_rst;
   logic [2:0] column_rst;
+  logic [3:0] output_rst;
   logic       apb_rst;
 
   tmux_reset u_reset (
@@ -44,6 +45,7 @@ module tmux_top (
     .core_reset_early (core_reset_early),
     .partition_rst    (partition_rst),
     .column_rst       (column_rst),
+    .output_rst       (output_rst),
     .apb_rst          (apb_rst)
   );
 
@@ -345,6 +347,7 @@ module tmux_top (
   tmux_pack u_pack (
     .clk         (core_clk),
     .rst         (column_rst[2]),
+    .output_rst  (output_rst),
     .north_lanes (lane_out[2]),
     .south_lanes (lane_out[5]),
     .walk_slice  (walk_slice[2]),
