@@ -1,0 +1,62 @@
+FLOW_BUILD ?= build
+RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FIGURES ?= doc/figures
+
+# A stage is redone only when the content of its inputs changes: each stamp file holds their digest.
+STAMP = flow/stamp.sh
+COMMON_SCRIPTS = flow/platform.tcl flow/wires.tcl flow/reports.tcl flow/scan.tcl flow/spares.tcl
+
+# run_stage LEVEL STAGE FROM: runs flow/LEVEL/STAGE.tcl and keeps a dated copy of its log.
+define run_stage
+	mkdir -p $(FLOW_BUILD)/$(1)/logs
+	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC_DIR=constraints FLOW_THREADS=$(LAYOUT_THREADS) \
+	FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(1).v $(if $(3),FLOW_FROM=$(3)) $($(1)_SETTINGS) \
+	$(call layout,flow/$(1)/$(2).tcl) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	|| { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+	cp $(FLOW_BUILD)/$(1)/logs/$(2).log $(FLOW_BUILD)/$(1)/logs/$(2).$$(date +%Y%m%d-%H%M%S).log
+	cat $(FLOW_BUILD)/$(1)/reports/$(2).summary.rpt 2>/dev/null || true
+endef
+
+.PHONY: flow flow-part flow-top part-synth part-floorplan part-place part-picture top-synth top-floorplan top-place top-picture
+flow: flow-part flow-top
+flow-part: part-place part-picture
+flow-top: top-place top-picture
+
+# PARTITION
+PART = $(FLOW_BUILD)/tmux_part
+tmux_part_SETTINGS = FLOW_ALLOC_PATTERN='$(PART_ALLOC_PATTERN)'
+PART_ALLOC_PATTERN ?= ^g_quad\[%d\]\.u_alloc\.
+
+part-synth: $(PART)/synth/tmux_part.v
+part-floorplan: $(PART)/floorplan.odb
+part-place: $(PART)/place.odb
+part-picture: $(FIGURES)/tmux_part_place.png
+
+$(PART)/synth.stamp: FORCE
+	@$(STAMP) $@ tools/synth_tmux_part.tcl constraints/tmux_part.sdc $(RTL_FILES) -- $(RTL_FILES)
+$(PART)/synth/tmux_part.v: $(PART)/synth.stamp
+	mkdir -p $(PART)/synth $(PART)/logs
+	FLOW_SDC_DIR=constraints $(call synthesize,tmux_part,$(PART)/synth,$(RTL_FILES)) > $(PART)/logs/synth.log 2>&1 \
+	|| { tail -20 $(PART)/logs/synth.log; exit 1; }
+	cp $(PART)/logs/synth.log $(PART)/logs/synth.$$(date +%Y%m%d-%H%M%S).log
+	grep -E "^(cells|registers|area|worst slack) " $(PART)/logs/synth.log
+
+$(PART)/floorplan.stamp: $(PART)/synth/tmux_part.v FORCE
+	@$(STAMP) $@ $< $(COMMON_SCRIPTS) flow/tmux_part/setup.tcl flow/tmux_part/floorplan.tcl flow/tmux_part/pdn.tcl \
+	    constraints/tmux_part.sdc
+$(PART)/floorplan.odb: $(PART)/floorplan.stamp
+	$(call run_stage,tmux_part,floorplan)
+
+$(PART)/place.stamp: $(PART)/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_SCRIPTS) flow/tmux_part/setup.tcl flow/tmux_part/place.tcl constraints/tmux_part.sdc \
+	    -- $(PART_ALLOC_PATTERN)
+$(PART)/place.odb: $(PART)/place.stamp
+	$(call run_stage,tmux_part,place,$(PART)/floorplan.odb)
+
+$(FIGURES)/tmux_part_place.png: $(PART)/place.odb flow/picture.tcl
+	mkdir -p $(FIGURES)
+	PICTURE_DEF=$(PART)/place.def PICTURE_OUT=$@ PICTURE_DENSITY=$(PART)/reports/place_density.png \
+	$(call picture,flow/picture.tcl) > $(PART)/logs/picture.log 2>&1 || { tail -20 $(PART)/logs/picture.log; exit 1; }
+
+.PHONY: FORCE
+FORCE:
