@@ -1,0 +1,122 @@
+Kittentails-TMUX design review
+==============================
+
+The plan was reviewed before design work by reviewers who took no part in it,
+working concrete cases through it. Cases R1 to R18 come from the first round
+and S1 to S3 from the second. Every fix is in the specification. Testbench
+runs are named by their test (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Each quad holds 461 stubs, 35 in five crossings and 22 in the rest, with different crossings per quad, and lock-step crossings then need 630 stream cycles, so the packet ends about 712 cycles after its slice.
+     - Serious
+     - Header beats first, then each quad streams its whole slice in its own slot, so only the largest quad total counts (64 + D cycles).
+     - ``workload``, ``uneven``, both with drain cycles of at most 576
+   * - R2
+     - A crossing-0 stub in the marker's first cycle reaches the allocator at +2 but the swap strobe reaches the partition at +4, so the stub is dropped as late.
+     - Serious
+     - Each bank has an acceptance window decoded from timeline levels, open from 4 cycles before its slice.
+     - ``edges``, swap assertion and its cover
+   * - R3
+     - A short core reset during an APB read clears the acknowledge toggle, so the read completes with stale data, and after an odd number of clears a core reset makes a phantom clear.
+     - Serious
+     - Receivers follow the synchronized toggle in reset, an access overlapping a core reset ends with ``pslverr``, and the core reset has a minimum length (completed by S3).
+     - ``apbreset``
+   * - R4
+     - The top leaves reset two cycles before the partitions, so a crossing-0 marker in between starts a slice that the partitions never see and the whole slice is late.
+     - Serious
+     - One reset pipeline of equal depth to every core register, timeline sent as levels, markers ignored until all registers are out of reset.
+     - ``lockreset``, release in each of 32 cycles around a crossing-0 marker
+   * - R5
+     - A marker 4 cycles early moves the bank swap but not the walk deadline, so the allocator overwrites entries that the walker still reads.
+     - Serious
+     - Free-running timeline locked by the first good marker, later markers only compared and counted, relock only by register at cycle 571.
+     - ``markers``
+   * - R6
+     - The crossing cap adds 120 to 150 ps in series to the allocation loop against 60 ps kept, and a flag per row costs about 260 of the 300 cells allowed.
+     - Serious
+     - SRAM write registered a cycle later, cap gating only table, pointer and truncation updates, 150 ps kept on those paths, kept decide module, spare cells by each allocator.
+     - ECO trial on the first placed base, slack of the routed base on those endpoints
+   * - R7
+     - Stacked SRAM pairs leave a logic band of 183 x 54 um for 12,800 flops, 72 to 77% dense before growth, while the SRAM band is mostly empty.
+     - Serious
+     - Tables and walker in a column between each quad's SRAM pairs, every band at most 65% after growth, outline from placed area.
+     - placement density map, global-route congestion
+   * - R8
+     - Strip registers on short local branches clock at 440 to 480 ps, 140 to 180 ps ahead of partition registers, over the 120 ps limit.
+     - Serious
+     - Strip branches padded to arrive with the partitions' sinks, within 646 ps.
+     - clock skew script, slow and fast corners
+   * - R9
+     - With the old drain, pre-pass, header and latency overheads only 494 stubs fit in 576 cycles, against 512 in a bank.
+     - Minor
+     - Pre-pass removed and the overhead derived as 64 cycles at depth 8, so 512 fits, and otherwise the walker cuts at the last whole crossing.
+     - ``full``
+   * - R10
+     - A light slice's walk ends at cycle 102 and a stub of that parity at cycle 150 meets a bank with no defined state.
+     - Minor
+     - The acceptance windows of R2.
+     - ``edges``
+   * - R11
+     - A quad that finishes early shows X or stale SRAM data in its slot, which differs between RTL and netlists.
+     - Minor
+     - Slots that are not valid are all zeros.
+     - ``edges``, and every run checks invalid slots
+   * - R12
+     - The kit's SRAM model ORs a write into the old entry, so from the third slice a reused entry reads the OR of two stubs.
+     - Minor
+     - Project model of the SRAM in which a write replaces the entry, named as the macro's model for sign-off.
+     - ``full``, three slices through each bank
+   * - R13
+     - Link enables read 0 for two cycles after a core reset, so the first stubs are dropped without a count.
+     - Minor
+     - Link enables reset to all enabled, and the first accepting cycle is stated.
+     - ``lockreset``
+   * - R14
+     - A bank takes at most about 620 allocations a slice, so a truncation count never passes about 110 and the saturation at 255 is never reached.
+     - Minor
+     - Saturation excluded from the base revision's coverage with that reason, tested in the ECO revision.
+     - ``full`` in the ECO revision
+   * - R15
+     - Mirrored lane pins need y0 + H = 24 mod 48 nm on M4 and 32 mod 64 nm on M6, which no y0 meets.
+     - Minor
+     - Lane pins on M4 only, south row snapped.
+     - floorplan check, top router DRC
+   * - R16
+     - About 290 per-link nets would run along the 12 um centre channel, against about 437 M4 and M6 tracks less the trunk and straps.
+     - Minor
+     - Drop counters and link enables inside the partitions behind a register bus, about 213 wires at most.
+     - global-route congestion
+   * - R17
+     - The walker loop left out the SRAM's 50 ps hold padding, the partition clock share had no margin, and flop count and cell area were low.
+     - Minor
+     - Walker loop about 450 ps, partition clock 280 ps with SLVT buffers, counts derived again.
+     - placement density map, clock skew script
+   * - R18
+     - Each SRAM counts about 7 mW in the IR run, 3.5 mW from Liberty and 3.5 mW added.
+     - Minor
+     - None. Kept, since the required 3.5 mW must hold at any SRAM activity, so the drop is judged at higher power.
+     - IR check
+   * - S1
+     - The top's IR check sees no partition current, so the M7 grid passes unloaded.
+     - Serious
+     - The top's IR run loads each partition with its own signed-off power and fails when a partition has none.
+     - IR check
+   * - S2
+     - Link and output delays had no stated clock reference, while the tree delays the port registers by about 600 ps.
+     - Serious
+     - Port delays count from the mean clock arrival at the port registers at each corner, and integration gets that latency and its tolerance as a requirement on the deserializer and receiver clocks.
+     - clock skew script, port registers within 30 ps of their mean
+   * - S3
+     - After an odd number of transfers a reset of the sending side alone clears its toggle while the receiver holds 1, which reads as a phantom clear or request.
+     - Serious
+     - Each side's reset state crosses to the other and echoes back, the receiver follows the toggle while it sees the sender in reset, and the sender clears its toggle only after the echo.
+     - ``apbreset``, ``resets``
