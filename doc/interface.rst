@@ -34,14 +34,14 @@ Parameters and derived numbers
      - 8
      - from the drain's end to the first header beat at the output
    * - ``STREAM_BUDGET``
-     - 576 - ``EARLY_CYCLES`` - ``DRAIN_CYCLES`` - 21 = 513
+     - 576 - ``EARLY_CYCLES`` - ``DRAIN_CYCLES`` - 22 = 512
      - stubs one quad can send for a slice
    * - ``LOCK_DELAY``
      - 2
      - cycles from the lock marker to the first stub that the lock covers
    * - ``RESET_RELEASE``
      - 6
-     - cycles from the end of a core reset to the first input taken
+     - edges from the end of a core reset to the first input taken
 
 Cycle numbering
 ---------------
@@ -91,7 +91,7 @@ Top ports
      - in
      - 1
      - core
-     - crossing marker, in the first cycle of each crossing
+     - crossing marker, in the first cycle of each crossing; timed like the links (340 ps)
    * - ``mark_bx``
      - in
      - 6
@@ -151,7 +151,7 @@ Top ports
      - in
      - 1
      - core
-     - scan shift enable; also opens every clock gate
+     - scan shift enable; also opens every clock gate; static in functional use
    * - ``scan_mode``
      - in
      - 1
@@ -212,10 +212,12 @@ expected; an expected marker with a wrong tag. Marker errors increment
 ``MARK_ERRORS`` and set ``STATUS.MARK_ERROR``. They never move the timeline.
 
 Writing 1 to ``CTRL.RELOCK`` unlocks the timeline at the next edge whose
-timeline cycle is 571, so the walk of the previous slice has ended and the
-next window has not opened. The bank that was filling is abandoned (no packet
-is sent for it) and stubs still in the link FIFOs are discarded without a
-count. The next marker with a crossing below 18 locks again.
+timeline cycle is 571, before the next window opens. A packet that has
+started is always sent in full. The bank that was filling is abandoned (no
+packet is sent for it) and stubs still in the link FIFOs are discarded
+without a count. While unlocked the timeline keeps counting, and markers are
+neither checked nor counted. The next marker with a crossing below 18 locks
+again. A ``RELOCK`` written while unlocked has no effect.
 
 Acceptance windows
 ------------------
@@ -255,7 +257,8 @@ Packets
 
 For every slice whose window counted, the block sends one packet. Its first
 beat (header beat 0) is on the output at the edge whose timeline cycle is
-``DRAIN_CYCLES`` + ``OUT_DELAY`` (46) of the following slice. The packet is
+``DRAIN_CYCLES`` + ``OUT_DELAY`` (46) of the following slice. ``SLICE`` in every beat is the
+number of the slice whose stubs the packet carries. The packet is
 18 header beats on consecutive cycles (crossing 0 to 17), then D data beats on
 consecutive cycles, where D is the largest number of stubs any quad sends
 for this slice (0 if none). The last beat of the packet has ``LAST`` set.
@@ -327,7 +330,8 @@ Overrun. A quad sends crossing c whole only if the stubs of crossings 0 to c
 together are at most ``STREAM_BUDGET``. From the first crossing that does
 not fit, every later crossing of that quad is cut: its header has
 ``COUNT`` 0 and ``OVERRUN`` 1, and its stored count is added to the quad's
-``LOST`` counter. With ``FIFO_DEPTH`` 8 a bank (512) always fits.
+``LOST`` counter. The ``TRUNC`` fields keep their counts in a cut crossing.
+With ``FIFO_DEPTH`` 8 a bank (512) always fits.
 
 Register map
 ------------
@@ -383,7 +387,10 @@ by a core reset.
      - stubs cut by overrun in quad 3p + k
 
 An access has wait states (``apb_pready`` 0) while the request crosses to
-the core domain and back. Accesses complete in order, one at a time.
+the core domain and back, at most 16 ``apb_clk`` cycles when no reset
+intervenes. Accesses complete in order, one at a time. ``apb_prdata`` is 0
+except in the last cycle of a read that ends without an error. The
+partitions' clear address (0x100 (p + 1) + 0xFC) is not mapped on APB.
 
 Resets
 ------
@@ -403,10 +410,15 @@ Both resets are asynchronous at the port and synchronous inside.
      - 8 ``apb_clk`` cycles and 16 ``core_clk`` cycles
      - the APB slave and its side of the crossing
 
+The core reset lasts at least 8 ``apb_clk`` cycles because its indication
+must cross to the APB side and back before the core's acknowledge toggle is
+reset. The 128 ``core_clk`` cycles cover the same round trip when
+``apb_clk`` is slowed in scan shift.
+
 Core reset alone. ``out_valid`` is 0 from at most ``RESET_RELEASE`` edges
 after ``core_rst_n`` falls. Link and marker inputs are taken again from the
-``RESET_RELEASE``-th edge after the first edge that samples ``core_rst_n``
-high; earlier ones are ignored. The timeline is then unlocked, so stubs are
+``RESET_RELEASE``-th edge, counting the first edge that samples
+``core_rst_n`` high as the first; earlier ones are ignored. The timeline is then unlocked, so stubs are
 late until a marker locks it. An APB access that ends while the APB side
 sees the core in reset ends with ``pslverr`` 1 and has no effect. The APB
 side sees the core reset from within 4 ``apb_clk`` cycles after
@@ -494,6 +506,18 @@ The top raises ``tl_walk`` of the west column two edges and of the middle
 column one edge before the east column's, so all 18 lanes reach the top
 aligned.
 
+The partition has no ``scan_mode`` port because it holds no synchronizer.
+
 Partition register addresses (``reg_addr``): 0 to 11 ``OVERFLOW``, 16 to 27
 ``TAG_ERRORS``, 32 to 43 ``LATE``, 48 ``LINK_ENABLE``, 49 to 51 ``LOST``, and
 a write to 63 clears the partition's counters.
+
+ECO revision
+------------
+
+The ECO revision adds a cap of 160 stored stubs per crossing per quad bank
+and slice. An allocated stub whose crossing already holds 160 stubs in its
+bank is truncated exactly like a stub that finds the bank full: it is
+dropped and counted in its link's ``TRUNC`` field for that crossing. So
+``COUNT`` never exceeds 160 in the ECO revision. Everything else is as in
+the base revision.
