@@ -220,6 +220,14 @@ module tmux_apb (
   a_one_request: assert property (@(posedge core_clk) disable iff (core_reset_any !== 1'b0)
     request |=> !request);
 
+  // The APB side launches one APB cycle after it sees the core flag fall, so
+  // the core's echo has fallen before any request can arrive.
+  a_request_after_echo: assert property (@(posedge core_clk) disable iff (core_reset_any !== 1'b0)
+    accept |-> core_link_q == LINK_RUN);
+
+  c_request_ignored: cover property (@(posedge core_clk)
+    request_toggle != request_toggle_seen_q && (core_reset_any || apb_reset_seen));
+
   c_abandoned: cover property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0)
     slave_q == SLAVE_WAIT && core_reset_seen);
 
