@@ -6,18 +6,18 @@ FIGURES ?= doc/figures
 STAMP = flow/stamp.sh
 COMMON_SCRIPTS = flow/platform.tcl flow/wires.tcl flow/reports.tcl flow/scan.tcl flow/spares.tcl
 
-# run_stage LEVEL STAGE FROM: runs flow/LEVEL/STAGE.tcl and keeps a dated copy of its log.
+# run_stage LEVEL STAGE FROM SETTINGS: runs flow/LEVEL/STAGE.tcl and keeps a dated copy of its log.
 define run_stage
 	mkdir -p $(FLOW_BUILD)/$(1)/logs
 	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC_DIR=constraints FLOW_THREADS=$(LAYOUT_THREADS) \
-	FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(1).v $(if $(3),FLOW_FROM=$(3)) $($(1)_SETTINGS) \
+	FLOW_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(1).v $(if $(3),FLOW_FROM=$(3)) $($(1)_SETTINGS) $(4) \
 	$(call layout,flow/$(1)/$(2).tcl) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
 	|| { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
 	cp $(FLOW_BUILD)/$(1)/logs/$(2).log $(FLOW_BUILD)/$(1)/logs/$(2).$$(date +%Y%m%d-%H%M%S).log
 	cat $(FLOW_BUILD)/$(1)/reports/$(2).summary.rpt 2>/dev/null || true
 endef
 
-.PHONY: flow flow-part flow-top part-synth part-floorplan part-place part-picture top-synth top-floorplan top-place top-picture
+.PHONY: flow flow-part flow-top part-synth part-floorplan part-place part-cts part-picture top-synth top-floorplan top-place top-picture
 flow: flow-part flow-top
 flow-part: part-place part-picture
 flow-top: top-place top-picture
@@ -25,11 +25,13 @@ flow-top: top-place top-picture
 # PARTITION
 PART = $(FLOW_BUILD)/tmux_part
 tmux_part_SETTINGS = FLOW_ALLOC_PATTERN='$(PART_ALLOC_PATTERN)'
+PART_CORNERS ?= SS FF
 PART_ALLOC_PATTERN ?= ^g_quad\[%d\]\.u_alloc\.
 
 part-synth: $(PART)/synth/tmux_part.v
 part-floorplan: $(PART)/floorplan.odb
 part-place: $(PART)/place.odb
+part-cts: $(PART)/cts.odb
 part-picture: $(FIGURES)/tmux_part_place.png
 
 $(PART)/synth.stamp: FORCE
@@ -52,6 +54,12 @@ $(PART)/place.stamp: $(PART)/floorplan.odb FORCE
 	    -- $(PART_ALLOC_PATTERN)
 $(PART)/place.odb: $(PART)/place.stamp
 	$(call run_stage,tmux_part,place,$(PART)/floorplan.odb)
+
+$(PART)/cts.stamp: $(PART)/place.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_SCRIPTS) flow/clock.tcl flow/tmux_part/setup.tcl flow/tmux_part/cts.tcl \
+	    constraints/tmux_part.sdc tools/layout_settings.tcl -- $(PART_CORNERS)
+$(PART)/cts.odb: $(PART)/cts.stamp
+	$(call run_stage,tmux_part,cts,$(PART)/place.odb,FLOW_CORNERS='$(PART_CORNERS)')
 
 $(FIGURES)/tmux_part_place.png: $(PART)/place.odb flow/picture.tcl
 	mkdir -p $(FIGURES)

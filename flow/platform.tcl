@@ -10,13 +10,20 @@ foreach vt $vt_flavours {
 read_lef $platform/lef/fakeram_256x64.lef
 
 # LIBERTY
-# One corner a session; the standard cells come first because the first file sets the units (ps, fF).
-set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-foreach vt $vt_flavours {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+# The standard cells come first because the first file sets the units (ps, fF). The SRAM has one view,
+# which serves every corner.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+foreach corner $corners {
+    set select [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $vt_flavours {
+        read_liberty {*}$select $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+        read_liberty {*}$select $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$select $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$select $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$select $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$select $lib_dir/fakeram_256x64.lib
+}

@@ -14,6 +14,9 @@ if {[info exists ::env(FLOW_FROM)]} {
     link_design $block
 }
 read_sdc $sdc
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $flow_dir/wires.tcl
 
 # Plain flops are swapped for scan flops after the floorplan and must not come back through repair.
@@ -21,3 +24,10 @@ set_dont_use {DFFHQN* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp33_AS
 
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 set_thread_count $thread_count
+
+# Options that only the layout tool in use understands come from its own settings file.
+set tool_cts_options {}
+set tool_repair_options {}
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    source $::env(FLOW_TOOL_SETTINGS)
+}

@@ -1,0 +1,32 @@
+source $::env(FLOW_DIR)/tmux_part/setup.tcl
+source $flow_dir/clock.tcl
+source $flow_dir/reports.tcl
+
+# CLOCK TREE
+# SLVT buffers keep the insertion inside the partition's 280 ps share.
+set_routing_layers -signal M2-M6 -clock M4-M6
+estimate_parasitics -placement
+set detached [detach_macro_clocks fakeram_256x64 clk]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_buffer BUFx8_ASAP7_75t_SL \
+    -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} {*}$tool_cts_options
+attach_macro_clocks $detached clk
+detailed_placement
+
+# Port budgets now count from the mean arrival at the registers.
+set clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 {*}$tool_repair_options
+repair_timing -hold -hold_margin 5 {*}$tool_repair_options
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_stage cts
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
