@@ -24,7 +24,7 @@ module tmux_timeline #(
   localparam int OPEN_CYCLE   = 572;
   localparam int UNLOCK_CYCLE = 571;
   localparam int WALK_RISE    = DRAIN_CYCLES + 3 - WALK_LEAD;
-  localparam int WALK_FALL    = (576 - WALK_LEAD) % 576;
+  localparam int WALK_LENGTH  = 576 - DRAIN_CYCLES - 3;
 
   logic       locked_q;
   logic       parity_q;
@@ -32,6 +32,7 @@ module tmux_timeline #(
   logic [7:0] slice_q;
   logic [1:0] open_q;
   logic       walk_q;
+  logic [9:0] walk_count_q;
   logic       walk_due_q;
   logic       unlock_q;
   logic       relock_pending_q;
@@ -75,27 +76,22 @@ module tmux_timeline #(
   // STATE
   always_ff @(posedge clk) begin
     if (rst) begin
-      locked_q         <= 1'b0;
-      parity_q         <= 1'b0;
-      cycle_q          <= 10'd0;
-      slice_q          <= 8'd0;
-      open_q           <= 2'b00;
-      walk_q           <= 1'b0;
-      walk_due_q       <= 1'b0;
-      unlock_q         <= 1'b0;
-      relock_pending_q <= 1'b0;
-      walk_slice_q     <= 8'd0;
+      locked_q   <= 1'b0;
+      parity_q   <= 1'b0;
+      cycle_q    <= 10'd0;
+      slice_q    <= 8'd0;
+      open_q     <= 2'b00;
+      walk_due_q <= 1'b0;
+      unlock_q   <= 1'b0;
     end else if (lock) begin
-      locked_q             <= 1'b1;
-      parity_q             <= mark_bx[5];
-      cycle_q              <= {mark_bx[4:0], 5'd2};
-      slice_q              <= {7'd0, mark_bx[5]};
-      open_q               <= 2'b00;
-      open_q[mark_bx[5]]   <= mark_bx[4:0] == 5'd0;
-      walk_q               <= 1'b0;
-      walk_due_q           <= 1'b0;
-      unlock_q             <= 1'b0;
-      relock_pending_q     <= 1'b0;
+      locked_q           <= 1'b1;
+      parity_q           <= mark_bx[5];
+      cycle_q            <= {mark_bx[4:0], 5'd2};
+      slice_q            <= {7'd0, mark_bx[5]};
+      open_q             <= 2'b00;
+      open_q[mark_bx[5]] <= mark_bx[4:0] == 5'd0;
+      walk_due_q         <= 1'b0;
+      unlock_q           <= 1'b0;
     end else begin
       locked_q <= locked_q && !unlock;
       cycle_q  <= cycle_next;
@@ -107,19 +103,40 @@ module tmux_timeline #(
         slice_q    <= slice_q + 8'd1;
         walk_due_q <= open_q[parity_q];
       end
+    end
+  end
 
-      if (cycle_next == 10'(WALK_RISE) && walk_due_q) begin
-        walk_q       <= 1'b1;
-        walk_slice_q <= slice_q - 8'd1;
-      end else if (cycle_next == 10'(WALK_FALL)) begin
-        walk_q <= 1'b0;
-      end
+  // WALK
+  // The walk level runs its full length even when a relock and a new lock
+  // move the timeline under it, because the partitions end a walk when it
+  // falls and a started packet is always sent in full.
+  logic walk_start;
 
-      if (unlock || !locked_q) begin
-        relock_pending_q <= 1'b0;
-      end else if (relock) begin
-        relock_pending_q <= 1'b1;
-      end
+  assign walk_start = !lock && cycle_next == 10'(WALK_RISE) && walk_due_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_q       <= 1'b0;
+      walk_count_q <= 10'd0;
+      walk_slice_q <= 8'd0;
+    end else if (walk_start) begin
+      walk_q       <= 1'b1;
+      walk_count_q <= 10'(WALK_LENGTH - 1);
+      walk_slice_q <= slice_q - 8'd1;
+    end else if (walk_q) begin
+      walk_q       <= walk_count_q != 10'd0;
+      walk_count_q <= walk_count_q - 10'd1;
+    end
+  end
+
+  // A relock written while unlocked has no effect
+  always_ff @(posedge clk) begin
+    if (rst || unlock) begin
+      relock_pending_q <= 1'b0;
+    end else if (relock && (marker_locked || lock)) begin
+      relock_pending_q <= 1'b1;
+    end else if (!marker_locked && !lock) begin
+      relock_pending_q <= 1'b0;
     end
   end
 
@@ -141,6 +158,9 @@ module tmux_timeline #(
 
   a_slice_parity: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     locked_q |-> slice_q[0] == parity_q);
+
+  a_walk_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    walk_start |-> !walk_q);
 
   c_relock: cover property (@(posedge clk) disable iff (rst !== 1'b0)
     unlock);
