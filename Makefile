@@ -1,0 +1,41 @@
+# Kittentails-TMUX: make ci runs what CI runs; make signoff runs the whole sign-off.
+
+SHELL := bash
+.DEFAULT_GOAL := help
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+CI_OUT ?= build/ci
+
+include tools/tools.mk
+include flow/flow.mk
+-include tb/tb.mk
+
+.PHONY: help ci ci-function ci-early ci-floorplan cycle-match
+
+help:
+	@echo "make ci           function checks, both levels synthesized and placed, early sign-off, floorplan check"
+	@echo "make bench        every testbench run in the simulator"
+	@echo "make flow         synthesis and layout of both levels"
+	@echo "make cycle-match  every bench run on the current and the reference RTL, compared cycle by cycle"
+
+# FUNCTION
+ci-function:
+	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/function-top
+	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/function-part
+
+# EARLY SIGN-OFF ON THE PLACED LEVELS
+ci-early: flow
+	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) --early $(PART)/place.def --out $(CI_OUT)/early-part
+	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/place.def --out $(CI_OUT)/early-top
+
+ci: ci-function ci-early ci-floorplan
+
+cycle-match:
+	scripts/cycle_match.sh
+
+# FLOORPLAN AND SCAN TARGETS OF THE PLACED LEVELS
+PART_LEF ?= $(PART)/views/tmux_part.lef
+ci-floorplan: flow
+	CHECK_LEVEL=tmux_part CHECK_DEF=$(PART)/place.def openroad -exit scripts/check_floorplan.tcl
+	tests/check_floorplan_fault.sh $(PART)/place.def
+	CHECK_LEVEL=tmux_top CHECK_DEF=$(TOP)/place.def CHECK_PART_LEF=$(PART_LEF) openroad -exit scripts/check_floorplan.tcl
