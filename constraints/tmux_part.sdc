@@ -17,14 +17,19 @@ set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # DERATES
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-
-# The SRAM has a typical view only, so it takes 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# Timing views for the top are written without the 5%, which the top puts on the whole block, so that it counts
+# once. The SRAM has a typical view only and takes 10% in all.
+if {[info exists ::env(TIMING_VIEW)]} {
+    set_timing_derate -early 0.95 -cell_delay [get_lib_cells */fakeram_256x64]
+    set_timing_derate -late 1.05 -cell_delay [get_lib_cells */fakeram_256x64]
+} else {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+}
 
 # CASE ANALYSIS
 # Shift enable is held per mode: off in function, on in shift. The flow leaves it free.

@@ -1,0 +1,92 @@
+# Modes are func and shift; the layout flow runs both at once with the scan inputs left free, so that shift
+# paths get hold repair in the same session as the functional paths.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCKS
+set core_period 779.4
+if {$mode eq "shift"} {
+    set core_period 10000.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+create_clock -name apb_clk -period 10000.0 [get_ports apb_clk]
+set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+set_clock_uncertainty -hold 10 [get_clocks apb_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# CASE ANALYSIS
+# Shift enable and test mode are held per mode: off in function, on in shift. The flow leaves them free.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+# DRIVERS AND LOADS
+set inputs [get_ports -filter "direction == input"]
+set outputs [get_ports -filter "direction == output"]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 4.0 $outputs
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+
+# Links and marker
+set links [get_ports {link_valid* link_stub* link_bx* mark_valid mark_bx*}]
+set_input_delay {*}$core -max 340 $links
+set_input_delay {*}$core -min 0 $links
+
+# Output beat
+set_output_delay {*}$core -max 310 [get_ports {out_valid out_data*}]
+set_output_delay {*}$core -min 0 [get_ports {out_valid out_data*}]
+
+# APB
+set_input_delay {*}$apb -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# Scan ports. The flow times the shift enable and test mode at the functional period only to give them buffer
+# trees, so they take a short budget there.
+set scan_budget [expr {$mode eq "shift" ? 4000 : 310}]
+set enable_budget [expr {$mode eq "flow" ? 100 : $scan_budget}]
+set_input_delay {*}$core -max $enable_budget [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# ASYNCHRONOUS RESETS
+# Each reset goes to a two-flop synchronizer in its own domain, so its path is bounded to one period of that
+# domain and carries no hold check.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$apb 0 [get_ports apb_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 10000.0 -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]
+
+# CLOCK CROSSINGS
+# APB requests, acknowledges and their data cross on synchronized toggles, with the data held until the
+# toggle is seen. Each way is bounded to one core period and carries no hold check.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
