@@ -17,13 +17,15 @@ define run_stage
 	cat $(FLOW_BUILD)/$(1)/reports/$(2).summary.rpt 2>/dev/null || true
 endef
 
-.PHONY: flow flow-part flow-top part-synth part-floorplan part-place part-cts part-picture top-synth top-floorplan top-place top-picture
+.PHONY: flow flow-part flow-top part-synth part-floorplan part-place part-cts part-views part-picture top-synth top-floorplan top-place top-picture
 flow: flow-part flow-top
 flow-part: part-place part-picture
 flow-top: top-place top-picture
 
 # PARTITION
 PART = $(FLOW_BUILD)/tmux_part
+PART_VIEWS = $(PART)/views/tmux_part.lef $(PART)/views/tmux_part_SS.lib $(PART)/views/tmux_part_TT.lib \
+    $(PART)/views/tmux_part_FF.lib
 tmux_part_SETTINGS = FLOW_ALLOC_PATTERN='$(PART_ALLOC_PATTERN)'
 PART_CORNERS ?= SS FF
 PART_ALLOC_PATTERN ?= ^g_quad\[%d\]\.u_alloc\.
@@ -32,6 +34,7 @@ part-synth: $(PART)/synth/tmux_part.v
 part-floorplan: $(PART)/floorplan.odb
 part-place: $(PART)/place.odb
 part-cts: $(PART)/cts.odb
+part-views: $(PART_VIEWS)
 part-picture: $(FIGURES)/tmux_part_place.png
 
 $(PART)/synth.stamp: FORCE
@@ -60,6 +63,18 @@ $(PART)/cts.stamp: $(PART)/place.odb FORCE
 	    constraints/tmux_part.sdc tools/layout_settings.tcl -- $(PART_CORNERS)
 $(PART)/cts.odb: $(PART)/cts.stamp
 	$(call run_stage,tmux_part,cts,$(PART)/place.odb,FLOW_CORNERS='$(PART_CORNERS)')
+
+# Views for the top, from the database with the clock tree: LEF and a Liberty view per corner.
+$(PART)/views.stamp: $(PART)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/platform.tcl flow/tmux_part/setup.tcl flow/tmux_part/abstract.tcl constraints/tmux_part.sdc
+$(PART)/views/tmux_part.lef: $(PART)/views.stamp
+	$(call run_stage,tmux_part,abstract,$(PART)/cts.odb,FLOW_CORNERS=SS TIMING_VIEW=1)
+	mv $(PART)/logs/abstract.log $(PART)/logs/abstract_SS.log
+	$(call run_stage,tmux_part,abstract,$(PART)/cts.odb,FLOW_CORNERS=TT TIMING_VIEW=1)
+	mv $(PART)/logs/abstract.log $(PART)/logs/abstract_TT.log
+	$(call run_stage,tmux_part,abstract,$(PART)/cts.odb,FLOW_CORNERS=FF TIMING_VIEW=1)
+	mv $(PART)/logs/abstract.log $(PART)/logs/abstract_FF.log
+$(PART)/views/tmux_part_SS.lib $(PART)/views/tmux_part_TT.lib $(PART)/views/tmux_part_FF.lib: $(PART)/views/tmux_part.lef
 
 $(FIGURES)/tmux_part_place.png: $(PART)/place.odb flow/picture.tcl
 	mkdir -p $(FIGURES)
