@@ -29,19 +29,46 @@ module tmux_alloc (
   output logic [17:0]      occupied        // crossings of walk_bank with stubs
 );
 
+  // Table rows are numbered 18 x bank + crossing.
+  localparam int ROWS = 36;
+
   // TABLES
-  // Rows are registers of g_bank[].g_row[] below, gathered here for the reads.
-  logic [9:0]      count_table [2][18];
-  logic [8:0]      tail_table [2][18];
-  logic [3:0][7:0] truncation_table [2][18];
+  // Rows are registers of g_row[] below, gathered here for the reads.
+  logic [9:0]      count_table [ROWS];
+  logic [8:0]      tail_table [ROWS];
+  logic [3:0][7:0] truncation_table [ROWS];
   logic [9:0]      bank_pointer [2];
-  logic [1:0]      last_served;
+
+  // HEAD LOOKUPS
+  // Each head looks up its own row while the arbiter decides, so the loop only adds the
+  // final pick by the grant.
+  logic [3:0][ROWS-1:0] head_row;
+  logic [3:0][9:0]      head_count;
+  logic [3:0][9:0]      head_next_count;
+  logic [3:0][8:0]      head_tail;
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        head_row[link][row] = head_entry[link][60:55] == {1'(row / 18), 5'(row % 18)};
+      end
+
+      head_count[link] = 10'd0;
+      head_tail[link] = 9'd0;
+
+      for (int row = 0; row < ROWS; row++) begin
+        head_count[link] |= {10{head_row[link][row]}} & count_table[row];
+        head_tail[link] |= {9{head_row[link][row]}} & tail_table[row];
+      end
+
+      head_next_count[link] = head_count[link] + 10'd1;
+    end
+  end
 
   // ARBITRATION
   logic [3:0]  old_request;
   logic [3:0]  request;
   logic [3:0]  grant;
-  logic [1:0]  grant_index;
   logic        granted;
 
   always_comb begin
@@ -53,74 +80,64 @@ module tmux_alloc (
   end
 
   // Round robin in link order, starting after the last link served
+  logic [3:0] last_served;
+
   always_comb begin
-    logic [1:0] candidate;
-
     grant = 4'd0;
-    grant_index = last_served;
-    granted = 1'b0;
 
-    for (int offset = 1; offset <= 4; offset++) begin
-      candidate = last_served + 2'(offset);
+    for (int link = 0; link < 4; link++) begin
+      for (int last = 0; last < 4; last++) begin
+        int   distance;
+        logic passed_over;
 
-      if (!granted && request[candidate]) begin
-        grant[candidate] = 1'b1;
-        grant_index = candidate;
-        granted = 1'b1;
+        distance = (link == last) ? 4 : (link - last + 4) % 4;
+        passed_over = 1'b0;
+
+        for (int between = 1; between < distance; between++) begin
+          passed_over |= request[(last + between) % 4];
+        end
+
+        grant[link] |= last_served[last] & request[link] & ~passed_over;
       end
     end
   end
+
+  assign granted = request != 4'd0;
 
   assign pop = grant;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_served <= 4'b1000;
+    end else if (granted) begin
+      last_served <= grant;
+    end
+  end
+
   // SELECTED HEAD
-  logic        selected_parity;
-  logic [4:0]  selected_crossing;
-  logic [54:0] selected_stub;
+  logic            selected_parity;
+  logic [54:0]     selected_stub;
+  logic [ROWS-1:0] row_select;
+  logic [9:0]      selected_count;
+  logic [9:0]      next_count;
+  logic [9:0]      selected_pointer;
+  logic [8:0]      selected_tail;
 
   always_comb begin
     selected_parity = 1'b0;
-    selected_crossing = 5'd0;
     selected_stub = 55'd0;
+    row_select = '0;
+    selected_count = 10'd0;
+    next_count = 10'd0;
+    selected_tail = 9'd0;
 
     for (int link = 0; link < 4; link++) begin
       selected_parity |= grant[link] & head_entry[link][60];
-      selected_crossing |= {5{grant[link]}} & head_entry[link][59:55];
       selected_stub |= {55{grant[link]}} & head_entry[link][54:0];
-    end
-  end
-
-  // LOOKUP AT THE HEAD'S CROSSING
-  logic [17:0] crossing_select;
-  logic [1:0][17:0] row_select;
-  logic [9:0]  selected_count;
-  logic [8:0]  selected_tail;
-  logic [7:0]  selected_truncations;
-  logic [9:0]  selected_pointer;
-
-  always_comb begin
-    for (int crossing = 0; crossing < 18; crossing++) begin
-      crossing_select[crossing] = selected_crossing == 5'(crossing);
-    end
-
-    row_select[0] = {18{granted & ~selected_parity}} & crossing_select;
-    row_select[1] = {18{granted & selected_parity}} & crossing_select;
-  end
-
-  always_comb begin
-    selected_count = 10'd0;
-    selected_tail = 9'd0;
-    selected_truncations = 8'd0;
-
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int crossing = 0; crossing < 18; crossing++) begin
-        selected_count |= {10{row_select[bank][crossing]}} & count_table[bank][crossing];
-        selected_tail |= {9{row_select[bank][crossing]}} & tail_table[bank][crossing];
-
-        for (int link = 0; link < 4; link++) begin
-          selected_truncations |= {8{row_select[bank][crossing] & grant[link]}} & truncation_table[bank][crossing][link];
-        end
-      end
+      row_select |= {ROWS{grant[link]}} & head_row[link];
+      selected_count |= {10{grant[link]}} & head_count[link];
+      next_count |= {10{grant[link]}} & head_next_count[link];
+      selected_tail |= {9{grant[link]}} & head_tail[link];
     end
 
     selected_pointer = selected_parity ? bank_pointer[1] : bank_pointer[0];
@@ -143,82 +160,107 @@ module tmux_alloc (
   assign store = granted & ~truncate;
   assign drop = granted & truncate;
 
-  // TABLE UPDATE
-  logic [9:0] next_count;
-  logic [7:0] next_truncations;
-
-  assign next_count = selected_count + 10'd1;
-  assign next_truncations = (selected_truncations == 8'd255) ? 8'd255 : selected_truncations + 8'd1;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last_served <= 2'd3;
-    end else if (granted) begin
-      last_served <= grant_index;
-    end
-  end
-
+  // BANK POINTERS
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic       bank_store;
     logic [9:0] pointer;
-
-    assign bank_store = store & (selected_parity == bank[0]);
 
     always_ff @(posedge clk) begin
       if (rst || clear[bank]) begin
         pointer <= 10'd0;
-      end else if (bank_store) begin
-        pointer <= selected_pointer + 10'd1;
+      end else if (store && selected_parity == bank[0]) begin
+        pointer <= pointer + 10'd1;
       end
     end
 
     assign bank_pointer[bank] = pointer;
+  end
 
-    for (genvar crossing = 0; crossing < 18; crossing++) begin : g_row
-      logic            row_store;
-      logic            row_drop;
-      logic [9:0]      count;
-      logic [8:0]      tail;
-      logic [3:0][7:0] truncations;
+  // COUNT AND TAIL ROWS
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    localparam int BANK = row / 18;
 
-      assign row_store = row_select[bank][crossing] & ~truncate;
-      assign row_drop = row_select[bank][crossing] & truncate;
+    logic       row_store;
+    logic [9:0] count;
+    logic [8:0] tail;
 
-      always_ff @(posedge clk) begin
-        if (rst || clear[bank]) begin
-          count <= 10'd0;
-        end else if (row_store) begin
-          count <= next_count;
-        end
+    assign row_store = row_select[row] & ~truncate;
+
+    always_ff @(posedge clk) begin
+      if (rst || clear[BANK]) begin
+        count <= 10'd0;
+      end else if (row_store) begin
+        count <= next_count;
       end
-
-      always_ff @(posedge clk) begin
-        if (row_store) begin
-          tail <= selected_pointer[8:0];
-        end
-      end
-
-      for (genvar link = 0; link < 4; link++) begin : g_link
-        always_ff @(posedge clk) begin
-          if (rst || clear[bank]) begin
-            truncations[link] <= 8'd0;
-          end else if (row_drop && grant[link]) begin
-            truncations[link] <= next_truncations;
-          end
-        end
-      end
-
-      assign count_table[bank][crossing] = count;
-      assign tail_table[bank][crossing] = tail;
-      assign truncation_table[bank][crossing] = truncations;
     end
+
+    // A row is stored only by a stub of its own bank, so the bank's pointer is the new tail.
+    always_ff @(posedge clk) begin
+      if (row_store) begin
+        tail <= bank_pointer[BANK][8:0];
+      end
+    end
+
+    assign count_table[row] = count;
+    assign tail_table[row] = tail;
+  end
+
+  // TRUNCATION COUNTERS
+  // A truncation is counted one cycle after its allocation, by a read and increment of
+  // its counter that no later allocation depends on.
+  logic            drop_q;
+  logic [ROWS-1:0] drop_row_q;
+  logic [3:0]      drop_link_q;
+  logic [7:0]      drop_count;
+  logic [7:0]      drop_next_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_q <= 1'b0;
+    end else begin
+      drop_q <= drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_row_q <= row_select;
+    drop_link_q <= grant;
+  end
+
+  always_comb begin
+    drop_count = 8'd0;
+
+    for (int row = 0; row < ROWS; row++) begin
+      for (int link = 0; link < 4; link++) begin
+        drop_count |= {8{drop_row_q[row] & drop_link_q[link]}} & truncation_table[row][link];
+      end
+    end
+
+    drop_next_count = (drop_count == 8'd255) ? 8'd255 : drop_count + 8'd1;
+  end
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_truncation_row
+    localparam int BANK = row / 18;
+
+    logic [3:0][7:0] truncations;
+
+    for (genvar link = 0; link < 4; link++) begin : g_link
+      always_ff @(posedge clk) begin
+        if (rst || clear[BANK]) begin
+          truncations[link] <= 8'd0;
+        end else if (drop_q && drop_row_q[row] && drop_link_q[link]) begin
+          truncations[link] <= drop_next_count;
+        end
+      end
+    end
+
+    assign truncation_table[row] = truncations;
   end
 
   // SRAM WRITE
   // The write enable follows the bank-full test alone, so a later change of the truncate
   // decision never reaches the SRAM pins.
-  logic       write_valid_q;
-  logic       write_bank_q;
+  logic write_valid_q;
+  logic write_bank_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,47 +287,43 @@ module tmux_alloc (
     stream_tail = 9'd0;
 
     for (int crossing = 0; crossing < 18; crossing++) begin
-      header_count |= {10{header_crossing == 5'(crossing)}} & count_table[walk_bank][crossing];
-      header_truncations |= {32{header_crossing == 5'(crossing)}} & truncation_table[walk_bank][crossing];
-      stream_count |= {10{stream_crossing == 5'(crossing)}} & count_table[walk_bank][crossing];
-      stream_tail |= {9{stream_crossing == 5'(crossing)}} & tail_table[walk_bank][crossing];
-      occupied[crossing] = count_table[walk_bank][crossing] != 10'd0;
+      header_count |= {10{header_crossing == 5'(crossing)}} & count_table[18 * walk_bank + crossing];
+      header_truncations |= {32{header_crossing == 5'(crossing)}} & truncation_table[18 * walk_bank + crossing];
+      stream_count |= {10{stream_crossing == 5'(crossing)}} & count_table[18 * walk_bank + crossing];
+      stream_tail |= {9{stream_crossing == 5'(crossing)}} & tail_table[18 * walk_bank + crossing];
+      occupied[crossing] = count_table[18 * walk_bank + crossing] != 10'd0;
     end
   end
 
   // ASSERTIONS
-  // Back-to-back stores of one crossing see the previous store's table update.
+  // Back-to-back stores of one row see the previous store's table update.
   a_chain_same_crossing: assert property (@(posedge clk) disable iff (rst)
-    store && $past(store) && !$past(clear[selected_parity])
-    && selected_parity == $past(selected_parity) && selected_crossing == $past(selected_crossing)
+    store && $past(store) && row_select == $past(row_select) && !$past(clear[selected_parity])
     |-> selected_tail == $past(selected_pointer[8:0]) && selected_count == $past(next_count))
     else $error("back-to-back store missed the previous tail or count");
 
   c_chain_same_crossing: cover property (@(posedge clk) disable iff (rst)
-    store && $past(store)
-    && selected_parity == $past(selected_parity) && selected_crossing == $past(selected_crossing));
+    store && $past(store) && row_select == $past(row_select));
 
-  // Truncation leaves the entries alone and counts at the stub's link and crossing.
+  // Truncation leaves the entries alone and is counted at the stub's link and crossing.
   a_full_truncates: assert property (@(posedge clk) disable iff (rst)
     granted && bank_full |-> truncate)
     else $error("store into a full bank");
-
-  a_drop_counted: assert property (@(posedge clk) disable iff (rst)
-    drop && $past(drop) && !$past(clear[selected_parity]) && grant == $past(grant)
-    && selected_parity == $past(selected_parity) && selected_crossing == $past(selected_crossing)
-    |-> selected_truncations == $past(next_truncations))
-    else $error("back-to-back truncation missed the previous count");
 
   a_drop_keeps_pointer: assert property (@(posedge clk) disable iff (rst)
     drop && !clear[selected_parity]
     |=> ($past(selected_parity) ? $stable(bank_pointer[1]) : $stable(bank_pointer[0])))
     else $error("truncated stub moved the bank pointer");
 
+  a_drop_counted: assert property (@(posedge clk) disable iff (rst)
+    drop_q && $past(drop_q) && drop_row_q == $past(drop_row_q) && drop_link_q == $past(drop_link_q)
+    |-> drop_count == $past(drop_next_count))
+    else $error("back-to-back truncation missed the previous count");
+
   c_truncate: cover property (@(posedge clk) disable iff (rst) drop);
 
   c_truncate_back_to_back: cover property (@(posedge clk) disable iff (rst)
-    drop && $past(drop) && grant == $past(grant)
-    && selected_parity == $past(selected_parity) && selected_crossing == $past(selected_crossing));
+    drop_q && $past(drop_q) && drop_row_q == $past(drop_row_q) && drop_link_q == $past(drop_link_q));
 
   // Consecutive stores into different banks leave each other's pointer alone.
   a_bank_swap: assert property (@(posedge clk) disable iff (rst)

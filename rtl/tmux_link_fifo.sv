@@ -24,24 +24,32 @@ module tmux_link_fifo #(
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0] body_count;
-  logic head_free;
   logic body_empty;
-  logic head_from_body;
-  logic head_from_push;
-  logic head_load;
   logic body_write;
+  logic body_read;
+  logic head_load;
   logic head_clk;
 
   // MOVES
-  assign head_free = ~head_valid | pop;
+  // The body holds stubs only behind a valid head. With that, pop (late, from the
+  // allocator) only picks between two next states that are ready early.
   assign body_empty = body_count == '0;
-  assign head_from_body = head_free & ~body_empty;
-  assign head_from_push = head_free & body_empty & push;
-  assign head_load = head_from_body | head_from_push;
-  assign body_write = push & ~head_from_push;
+  assign body_write = push & (pop ? ~body_empty : head_valid);
+  assign body_read = pop & ~body_empty;
+  assign head_load = pop ? (~body_empty | push) : (~head_valid & push);
   assign full = head_valid & (body_count == COUNT_WIDTH'(BODY_DEPTH));
 
   // POINTERS AND OCCUPANCY
+  logic                   body_drops;
+  logic                   body_grows;
+  logic [COUNT_WIDTH-1:0] count_after_pop;
+  logic [COUNT_WIDTH-1:0] count_after_hold;
+
+  assign body_drops = ~body_empty & ~push;
+  assign body_grows = push & head_valid;
+  assign count_after_pop = body_count - COUNT_WIDTH'(body_drops);
+  assign count_after_hold = body_count + COUNT_WIDTH'(body_grows);
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       head_valid <= 1'b0;
@@ -49,17 +57,16 @@ module tmux_link_fifo #(
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      head_valid <= ~head_free | ~body_empty | push;
+      head_valid <= pop ? (~body_empty | push) : (head_valid | push);
+      body_count <= pop ? count_after_pop : count_after_hold;
 
       if (body_write) begin
         write_pointer <= (write_pointer == LAST_SLOT) ? '0 : write_pointer + 1'b1;
       end
 
-      if (head_from_body) begin
+      if (body_read) begin
         read_pointer <= (read_pointer == LAST_SLOT) ? '0 : read_pointer + 1'b1;
       end
-
-      body_count <= body_count + COUNT_WIDTH'(body_write) - COUNT_WIDTH'(head_from_body);
     end
   end
 
@@ -101,8 +108,9 @@ module tmux_link_fifo #(
     end
   end
 
+  // A head loaded while the body holds stubs always takes the oldest of them.
   always_ff @(posedge head_clk) begin
-    head_entry <= head_from_body ? body_head : push_entry;
+    head_entry <= body_empty ? push_entry : body_head;
   end
 
   // ASSERTIONS

@@ -209,7 +209,7 @@ module tmux_part #(
       .occupied           (occupied),
       .read_enable        (read_enable),
       .read_address       (read_address),
-      .read_data          (bank_data[walk_bank]),
+      .read_data          (bank_data),
       .lane               (lane_out[58 * (6 + quad) +: 58]),
       .lost_event         (lost_event[quad]),
       .lost_count         (lost_count[quad])

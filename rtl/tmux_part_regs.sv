@@ -41,7 +41,14 @@ module tmux_part_regs (
     request_data <= reg_wdata[11:0];
   end
 
-  assign clear_counters = request_valid & request_write & (request_address == 6'd63);
+  // The clear is registered once more because it reaches every counter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_counters <= 1'b0;
+    end else begin
+      clear_counters <= request_valid & request_write & (request_address == 6'd63);
+    end
+  end
 
   // LINK COUNTERS
   logic [11:0][15:0] overflow_count;

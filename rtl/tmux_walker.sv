@@ -21,9 +21,9 @@ module tmux_walker #(
   input  logic [17:0]      occupied,
 
   // SRAM reads of walk_bank
-  output logic             read_enable,
-  output logic [7:0]       read_address,
-  input  logic [1:0][63:0] read_data,
+  output logic                  read_enable,
+  output logic [7:0]            read_address,
+  input  logic [1:0][1:0][63:0] read_data,        // bank, half
 
   // Results
   output logic [57:0]      lane,
@@ -35,10 +35,15 @@ module tmux_walker #(
   localparam int STREAM_BUDGET = 576 - 4 - DRAIN_CYCLES - 21;
 
   // HEADER PHASE
-  // One crossing a cycle: read its count and truncations, decide the overrun cut from
-  // the running total, and hold the quad header for the lane.
+  // One crossing a cycle: its count and truncations are read into registers, then the
+  // overrun cut is decided from the running total and the quad header is built.
   logic        header_active;
   logic [4:0]  header_index;
+  logic        idle;
+  logic        read_valid;
+  logic [4:0]  read_crossing;
+  logic [9:0]  read_count;
+  logic [31:0] read_truncations;
   logic [10:0] running_total;
   logic [10:0] next_total;
   logic        fits;
@@ -48,24 +53,73 @@ module tmux_walker #(
   logic [55:0] header_slot;
   logic        stream_active;
 
+  // Crossing 0 is read in the cycle of walk_start, from the bank tracked while idle.
   assign header_crossing = header_index;
-  assign next_total = running_total + 11'(header_count);
-  assign fits = next_total <= 11'(STREAM_BUDGET);
+  assign idle = ~header_active & ~read_valid & ~stream_active;
 
   always_ff @(posedge clk) begin
     if (rst || !walk_level) begin
       header_active <= 1'b0;
+      header_index <= 5'd0;
+      read_valid <= 1'b0;
+    end else if (walk_start) begin
+      header_active <= 1'b1;
+      header_index <= 5'd1;
+      read_valid <= 1'b1;
+    end else begin
+      read_valid <= header_active;
+
+      if (header_active) begin
+        header_active <= header_index != 5'd17;
+        header_index <= (header_index == 5'd17) ? 5'd0 : header_index + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_bank <= 1'b0;
+    end else if (idle && !walk_start) begin
+      walk_bank <= start_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_crossing <= header_index;
+    read_count <= header_count;
+    read_truncations <= header_truncations;
+  end
+
+  assign next_total = running_total + 11'(read_count);
+  assign fits = next_total <= 11'(STREAM_BUDGET);
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      running_total <= 11'd0;
+      sent_total <= 10'd0;
+      cut_crossing <= 5'd18;
+    end else if (read_valid) begin
+      running_total <= next_total;
+
+      if (fits) begin
+        sent_total <= sent_total + read_count;
+      end else if (cut_crossing == 5'd18) begin
+        cut_crossing <= read_crossing;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !walk_level) begin
       header_ready <= 1'b0;
       stream_active <= 1'b0;
     end else if (walk_start) begin
-      header_active <= 1'b1;
       header_ready <= 1'b0;
       stream_active <= 1'b0;
     end else begin
-      header_ready <= header_active;
+      header_ready <= read_valid;
 
-      if (header_active && header_index == 5'd17) begin
-        header_active <= 1'b0;
+      if (read_valid && read_crossing == 5'd17) begin
         stream_active <= 1'b1;
       end else if (stream_active && !read_enable) begin
         stream_active <= 1'b0;
@@ -74,26 +128,7 @@ module tmux_walker #(
   end
 
   always_ff @(posedge clk) begin
-    if (walk_start) begin
-      walk_bank <= start_bank;
-      header_index <= 5'd0;
-      running_total <= 11'd0;
-      sent_total <= 10'd0;
-      cut_crossing <= 5'd18;
-    end else if (header_active) begin
-      header_index <= header_index + 5'd1;
-      running_total <= next_total;
-
-      if (fits) begin
-        sent_total <= sent_total + header_count;
-      end else if (cut_crossing == 5'd18) begin
-        cut_crossing <= header_index;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    header_slot <= {13'd0, ~fits, header_truncations, fits ? header_count : 10'd0};
+    header_slot <= {13'd0, ~fits, read_truncations, fits ? read_count : 10'd0};
   end
 
   // Overrun losses
@@ -101,12 +136,12 @@ module tmux_walker #(
     if (rst) begin
       lost_event <= 1'b0;
     end else begin
-      lost_event <= header_active & ~fits & (header_count != 10'd0);
+      lost_event <= read_valid & ~fits & (read_count != 10'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    lost_count <= header_count;
+    lost_count <= read_count;
   end
 
   // NEXT CROSSING
@@ -141,7 +176,7 @@ module tmux_walker #(
       pending <= 18'd0;
       next_valid <= 1'b0;
     end else begin
-      if (header_active && header_index == 5'd0) begin
+      if (read_valid && read_crossing == 5'd0) begin
         pending <= occupied;
       end else if (refill) begin
         pending <= pending & ~pending_lowest;
@@ -167,20 +202,29 @@ module tmux_walker #(
   logic        more_in_crossing;
   logic        chain;
   logic [9:0]  crossing_left;
-  logic        half_select;
+  logic [3:0]  entry_select;     // one-hot bank and half of the entry being read
   logic [63:0] entry;
   logic        entry_valid;
   logic        entry_last;
   logic [9:0]  issued;
+  logic        next_half;
 
-  assign entry = half_select ? read_data[1] : read_data[0];
+  always_comb begin
+    entry = 64'd0;
+
+    for (int source = 0; source < 4; source++) begin
+      entry |= {64{entry_select[source]}} & read_data[source / 2][source % 2];
+    end
+  end
+
   assign chain = more_in_crossing;
   assign take_next = stream_active & ~chain & next_sendable;
   assign read_enable = stream_active & (chain | next_sendable);
   assign read_address = chain ? entry[7:0] : next_tail[7:0];
+  assign next_half = chain ? entry[8] : next_tail[8];
 
   always_ff @(posedge clk) begin
-    half_select <= chain ? entry[8] : next_tail[8];
+    entry_select <= {walk_bank & next_half, walk_bank & ~next_half, ~walk_bank & next_half, ~walk_bank & ~next_half};
   end
 
   always_ff @(posedge clk) begin
@@ -225,7 +269,7 @@ module tmux_walker #(
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      entry_address <= {chain ? entry[8] : next_tail[8], read_address};
+      entry_address <= {next_half, read_address};
     end
   end
 
@@ -245,7 +289,7 @@ module tmux_walker #(
     else $error("change of crossing missed the next tail");
 
   a_crossing_change_half: assert property (@(posedge clk) disable iff (rst)
-    $past(take_next) |-> half_select == $past(next_tail[8]))
+    $past(take_next) |-> entry_select[{walk_bank, $past(next_tail[8])}])
     else $error("change of crossing selected the wrong half");
 
   c_crossing_change: cover property (@(posedge clk) disable iff (rst) take_next && entry_valid);
@@ -255,11 +299,11 @@ module tmux_walker #(
     else $error("stream ended before every sent stub was read");
 
   a_headers_start: assert property (@(posedge clk) disable iff (rst || !walk_level)
-    $past(walk_start) |-> header_active && header_index == 5'd0)
-    else $error("header phase did not start");
+    walk_start |-> header_crossing == 5'd0 && walk_bank == start_bank)
+    else $error("header phase did not start at crossing 0 of the walked bank");
 
   a_headers_then_stream: assert property (@(posedge clk) disable iff (rst || !walk_level)
-    header_active && header_index == 5'd17 |=> stream_active && !header_active)
+    read_valid && read_crossing == 5'd17 |=> stream_active && !read_valid)
     else $error("header phase is not 18 cycles");
 
 endmodule
