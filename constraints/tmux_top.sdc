@@ -62,16 +62,36 @@ set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_p
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# Scan ports. The flow times the shift enable and test mode at the functional period only to give them buffer
-# trees, so they take a short budget there.
+# Scan ports. Chain 29 runs on the APB clock, the others on the core clock.
 set scan_budget [expr {$mode eq "shift" ? 4000 : 310}]
-set enable_budget [expr {$mode eq "flow" ? 100 : $scan_budget}]
-set_input_delay {*}$core -max $enable_budget [get_ports {scan_en scan_mode}]
+set core_scan_in [get_ports -filter "name != scan_in\[29\]" scan_in*]
+set core_scan_out [get_ports -filter "name != scan_out\[29\]" scan_out*]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_input_delay {*}$core -max $scan_budget $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $scan_budget $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[29]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[29]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[29]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[29]}]
+
+# The flow times function and shift in one session at the functional period. Shift runs at 10 ns, so the
+# flow gives shift paths (scan ports, the shift enable and every scan input pin) twelve core periods for
+# setup and keeps their hold check where it was.
+if {$mode eq "flow"} {
+    set shift_paths [concat [get_ports {scan_en scan_mode}] $core_scan_in]
+    set_multicycle_path -setup 12 -from $shift_paths
+    set_multicycle_path -hold 11 -from $shift_paths
+    set_multicycle_path -setup 12 -to $core_scan_out
+    set_multicycle_path -hold 11 -to $core_scan_out
+    set scan_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+    if {[llength $scan_pins]} {
+        set_multicycle_path -setup 12 -to $scan_pins
+        set_multicycle_path -hold 11 -to $scan_pins
+    }
+}
 
 # ASYNCHRONOUS RESETS
 # Each reset goes to a two-flop synchronizer in its own domain, so its path is bounded to one period of that
