@@ -81,5 +81,43 @@ $(FIGURES)/tmux_part_place.png: $(PART)/place.odb flow/picture.tcl
 	PICTURE_DEF=$(PART)/place.def PICTURE_OUT=$@ PICTURE_DENSITY=$(PART)/reports/place_density.png \
 	$(call picture,flow/picture.tcl) > $(PART)/logs/picture.log 2>&1 || { tail -20 $(PART)/logs/picture.log; exit 1; }
 
+# TOP
+TOP = $(FLOW_BUILD)/tmux_top
+TOP_CORNERS ?= SS FF
+
+top-synth: $(TOP)/synth/tmux_top.v
+top-floorplan: $(TOP)/floorplan.odb
+top-place: $(TOP)/place.odb
+top-picture: $(FIGURES)/tmux_top_place.png
+
+$(TOP)/synth.stamp: $(PART)/views/tmux_part_SS.lib FORCE
+	@$(STAMP) $@ tools/synth_tmux_top.tcl constraints/tmux_top.sdc $(PART)/views/tmux_part_SS.lib $(RTL_FILES) \
+	    -- $(RTL_FILES)
+$(TOP)/synth/tmux_top.v: $(TOP)/synth.stamp
+	mkdir -p $(TOP)/synth $(TOP)/logs
+	FLOW_SDC_DIR=constraints FLOW_PART_VIEW=$(PART)/views/tmux_part_SS.lib \
+	$(call synthesize,tmux_top,$(TOP)/synth,$(RTL_FILES)) > $(TOP)/logs/synth.log 2>&1 \
+	|| { tail -20 $(TOP)/logs/synth.log; exit 1; }
+	cp $(TOP)/logs/synth.log $(TOP)/logs/synth.$$(date +%Y%m%d-%H%M%S).log
+	grep -E "^(cells|registers|area|worst slack) " $(TOP)/logs/synth.log
+
+$(TOP)/floorplan.stamp: $(TOP)/synth/tmux_top.v $(PART_VIEWS) FORCE
+	@$(STAMP) $@ $< $(PART_VIEWS) $(COMMON_SCRIPTS) flow/tmux_top/setup.tcl flow/tmux_top/floorplan.tcl \
+	    flow/tmux_top/pdn.tcl constraints/tmux_top.sdc
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call run_stage,tmux_top,floorplan)
+
+$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(PART_VIEWS) $(COMMON_SCRIPTS) flow/tmux_top/setup.tcl flow/tmux_top/place.tcl \
+	    constraints/tmux_top.sdc
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call run_stage,tmux_top,place,$(TOP)/floorplan.odb)
+
+$(FIGURES)/tmux_top_place.png: $(TOP)/place.odb flow/picture.tcl
+	mkdir -p $(FIGURES)
+	PICTURE_DEF=$(TOP)/place.def PICTURE_LEFS=$(PART)/views/tmux_part.lef PICTURE_OUT=$@ \
+	PICTURE_DENSITY=$(TOP)/reports/place_density.png \
+	$(call picture,flow/picture.tcl) > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
 .PHONY: FORCE
 FORCE:

@@ -29,24 +29,28 @@ proc swap_scan_flops {enable_port} {
     return $swapped
 }
 
-# Chains by location: the flops are split into equal groups by x, and each group is walked in bands of
-# rows, turning at each band, so that neighbours in a chain are neighbours on the die.
-proc stitch_scan_chains {chain_count in_port out_port {band 2.7}} {
+# Chains by location: the flops of one clock are split into equal groups by x, and each group is walked in
+# bands of rows, turning at each band, so that neighbours in a chain are neighbours on the die. A flop whose
+# name matches avoid_last (a synchronizer's first stage) never ends a chain.
+proc stitch_scan_chains {clock_port chains in_port out_port {avoid_last {}} {band 2.7}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set clock_net [[$block findBTerm $clock_port] getNet]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lassign [$inst getLocation] x y
-            lappend flops [list $inst $x $y]
-        }
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[clock_source [[$inst findITerm CLK] getNet]] ne $clock_net} continue
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
     }
     set flops [lsort -integer -index 1 $flops]
     set total [llength $flops]
+    set chain_count [llength $chains]
     set band_dbu [expr {int($band * $dbu)}]
-    for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set first [expr {$chain * $total / $chain_count}]
-        set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set chain [lindex $chains $index]
+        set first [expr {$index * $total / $chain_count}]
+        set last [expr {($index + 1) * $total / $chain_count - 1}]
         set ordered {}
         foreach flop [lrange $flops $first $last] {
             lassign $flop inst x y
@@ -56,10 +60,17 @@ proc stitch_scan_chains {chain_count in_port out_port {band 2.7}} {
         }
         set ordered [lsort -integer -index 2 $ordered]
         set ordered [lsort -integer -index 1 $ordered]
+        set ordered [lmap flop $ordered { lindex $flop 0 }]
+        if {$avoid_last ne ""} {
+            set end [expr {[llength $ordered] - 1}]
+            while {$end > 0 && [string match $avoid_last [[lindex $ordered $end] getName]]} {
+                incr end -1
+            }
+            set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
+        }
 
         set net [[$block findBTerm "$in_port\[$chain\]"] getNet]
-        foreach flop $ordered {
-            set inst [lindex $flop 0]
+        foreach inst $ordered {
             set scan_in [$inst findITerm SI]
             $scan_in disconnect
             $scan_in connect $net
@@ -72,8 +83,27 @@ proc stitch_scan_chains {chain_count in_port out_port {band 2.7}} {
         if {$old ne "NULL" && $old ne $net} {
             remove_dead_net $old
         }
-        puts "scan: chain $chain holds [llength $ordered] flops"
+        puts "scan: chain $chain on $clock_port holds [llength $ordered] flops"
     }
+}
+
+# The net at the root of a clock: back through buffers and clock gates to a port.
+proc clock_source {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set next NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+    return $net
 }
 
 # Removes a net that no port and no input reads, with the cells that only drive it, back to the first net that

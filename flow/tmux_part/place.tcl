@@ -9,7 +9,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
-stitch_scan_chains 4 scan_in scan_out
+stitch_scan_chains core_clk {0 1 2 3} scan_in scan_out
 
 # SPARES
 # Beside each allocator's truncate decision, of the kinds that the crossing cap needs.
