@@ -299,7 +299,7 @@ module tmux_alloc (
   // Back-to-back stores of one row see the previous store's table update.
   a_chain_same_crossing: assert property (@(posedge clk) disable iff (rst)
     store && $past(store) && row_select == $past(row_select) && !$past(clear[selected_parity])
-    |-> selected_tail == $past(selected_pointer[8:0]) && selected_count == $past(next_count))
+    |-> selected_tail == $past(selected_pointer[8:0]) && selected_count == $past(selected_count) + 10'd1)
     else $error("back-to-back store missed the previous tail or count");
 
   c_chain_same_crossing: cover property (@(posedge clk) disable iff (rst)
@@ -317,7 +317,7 @@ module tmux_alloc (
 
   a_drop_counted: assert property (@(posedge clk) disable iff (rst)
     drop_q && $past(drop_q) && drop_row_q == $past(drop_row_q) && drop_link_q == $past(drop_link_q)
-    |-> drop_count == $past(drop_next_count))
+    |-> drop_count == ($past(drop_count) == 8'd255 ? 8'd255 : $past(drop_count) + 8'd1))
     else $error("back-to-back truncation missed the previous count");
 
   c_truncate: cover property (@(posedge clk) disable iff (rst) drop);

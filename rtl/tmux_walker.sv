@@ -171,8 +171,9 @@ module tmux_walker #(
   assign next_sendable = next_valid & (next_crossing < cut_crossing);
   assign refill = ~next_valid | take_next;
 
+  // Crossings past an overrun cut are never read, so the end of the stream drops them.
   always_ff @(posedge clk) begin
-    if (rst || !walk_level || walk_start) begin
+    if (rst || !walk_level || walk_start || (stream_active && !read_enable)) begin
       pending <= 18'd0;
       next_valid <= 1'b0;
     end else begin
