@@ -18,12 +18,12 @@ module tmux_alloc (
   output logic [8:0]       write_address,
   output logic [63:0]      write_data,
 
-  // Table reads of the walker
+  // Table reads of the walker, by one-hot rows (18 x bank + crossing)
   input  logic             walk_bank,
-  input  logic [4:0]       header_crossing,
+  input  logic [35:0]      header_select,
   output logic [9:0]       header_count,
   output logic [31:0]      header_truncations,
-  input  logic [4:0]       stream_crossing,
+  input  logic [35:0]      stream_select,
   output logic [9:0]       stream_count,
   output logic [8:0]       stream_tail,
   output logic [17:0]      occupied        // crossings of walk_bank with stubs
@@ -286,12 +286,15 @@ module tmux_alloc (
     stream_count = 10'd0;
     stream_tail = 9'd0;
 
+    for (int row = 0; row < ROWS; row++) begin
+      header_count |= {10{header_select[row]}} & count_table[row];
+      header_truncations |= {32{header_select[row]}} & truncation_table[row];
+      stream_count |= {10{stream_select[row]}} & count_table[row];
+      stream_tail |= {9{stream_select[row]}} & tail_table[row];
+    end
+
     for (int crossing = 0; crossing < 18; crossing++) begin
-      header_count |= {10{header_crossing == 5'(crossing)}} & count_table[18 * walk_bank + crossing];
-      header_truncations |= {32{header_crossing == 5'(crossing)}} & truncation_table[18 * walk_bank + crossing];
-      stream_count |= {10{stream_crossing == 5'(crossing)}} & count_table[18 * walk_bank + crossing];
-      stream_tail |= {9{stream_crossing == 5'(crossing)}} & tail_table[18 * walk_bank + crossing];
-      occupied[crossing] = count_table[18 * walk_bank + crossing] != 10'd0;
+      occupied[crossing] = (walk_bank ? count_table[18 + crossing] : count_table[crossing]) != 10'd0;
     end
   end
 

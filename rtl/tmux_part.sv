@@ -46,7 +46,7 @@ module tmux_part #(
   // TIMELINE
   logic [1:0] window_open;
   logic       flush;
-  logic [1:0] clear;
+  logic [2:0][1:0] clear;
   logic       drain;
   logic       old_parity;
   logic       walk_level;
@@ -146,10 +146,10 @@ module tmux_part #(
     logic [8:0]       write_address;
     logic [63:0]      write_data;
     logic             walk_bank;
-    logic [4:0]       header_crossing;
+    logic [35:0]      header_select;
     logic [9:0]       header_count;
     logic [31:0]      header_truncations;
-    logic [4:0]       stream_crossing;
+    logic [35:0]      stream_select;
     logic [9:0]       stream_count;
     logic [8:0]       stream_tail;
     logic [17:0]      occupied;
@@ -165,15 +165,15 @@ module tmux_part #(
       .pop                (pop[4 * quad +: 4]),
       .drain              (drain),
       .old_parity         (old_parity),
-      .clear              (clear),
+      .clear              (clear[quad]),
       .write_enable       (write_enable),
       .write_address      (write_address),
       .write_data         (write_data),
       .walk_bank          (walk_bank),
-      .header_crossing    (header_crossing),
+      .header_select      (header_select),
       .header_count       (header_count),
       .header_truncations (header_truncations),
-      .stream_crossing    (stream_crossing),
+      .stream_select      (stream_select),
       .stream_count       (stream_count),
       .stream_tail        (stream_tail),
       .occupied           (occupied)
@@ -200,10 +200,10 @@ module tmux_part #(
       .walk_level         (walk_level),
       .start_bank         (start_bank),
       .walk_bank          (walk_bank),
-      .header_crossing    (header_crossing),
+      .header_select      (header_select),
       .header_count       (header_count),
       .header_truncations (header_truncations),
-      .stream_crossing    (stream_crossing),
+      .stream_select      (stream_select),
       .stream_count       (stream_count),
       .stream_tail        (stream_tail),
       .occupied           (occupied),
@@ -231,29 +231,30 @@ module tmux_part #(
         else $error("bank written while its walk is in progress");
 
       a_tables_kept: assert property (@(posedge core_clk) disable iff (reset_quads[quad])
-        clear[bank] |-> !(walk_bank == bank[0] && (u_walker.header_active || u_walker.pending != 18'd0)))
+        clear[quad][bank] |-> !(walk_bank == bank[0] && (u_walker.header_active || u_walker.pending != 18'd0)))
         else $error("bank tables cleared while its walk still reads them");
     end
 
-    // Lane timing from the first edge that samples tl_walk high
+    // Lane timing: a register that samples the lanes at edge W + 3 sees header 0, where W is
+    // the first edge that samples tl_walk high.
     logic [1:0] own_kind;
 
     assign own_kind = lane_out[58 * (6 + quad) + 56 +: 2];
 
     a_first_header: assert property (@(posedge core_clk) disable iff (reset_quads[quad] || !walk_level)
-      $past(walk_start, 3) |-> own_kind == 2'd1)
+      $past(walk_start, 2) |-> own_kind == 2'd1)
       else $error("header 0 off its cycle");
 
     a_last_header: assert property (@(posedge core_clk) disable iff (reset_quads[quad] || !walk_level)
-      $past(walk_start, 20) |-> own_kind == 2'd1)
+      $past(walk_start, 19) |-> own_kind == 2'd1)
       else $error("header 17 off its cycle");
 
     a_stream_start: assert property (@(posedge core_clk) disable iff (reset_quads[quad] || !walk_level)
-      $past(walk_start, 21) |-> own_kind != 2'd1)
+      $past(walk_start, 20) |-> own_kind != 2'd1)
       else $error("stream does not follow header 17");
 
     c_stream_start: cover property (@(posedge core_clk) disable iff (reset_quads[quad])
-      $past(walk_start, 21) && own_kind[1]);
+      $past(walk_start, 20) && own_kind[1]);
   end
 
   // LANE FEEDTHROUGH

@@ -11,7 +11,7 @@ module tmux_part_ctl #(
   input  logic       tl_walk,
   output logic [1:0] window_open,   // same edge as the link input registers
   output logic       flush,
-  output logic [1:0] clear,
+  output logic [2:0][1:0] clear,     // one copy a quad
   output logic       drain,
   output logic       old_parity,
   output logic       walk_level,
@@ -25,7 +25,6 @@ module tmux_part_ctl #(
   logic       parity_q;
   logic [9:0] cycle_q;
   logic [1:0] open_q;
-  logic [1:0] open_before;
   logic       walk_q;
   logic       walk_before;
 
@@ -36,7 +35,6 @@ module tmux_part_ctl #(
       parity_q <= 1'b0;
       cycle_q <= 10'd0;
       open_q <= 2'd0;
-      open_before <= 2'd0;
       walk_q <= 1'b0;
       walk_before <= 1'b0;
     end else begin
@@ -44,7 +42,6 @@ module tmux_part_ctl #(
       parity_q <= tl_parity;
       cycle_q <= tl_cycle;
       open_q <= tl_open;
-      open_before <= open_q;
       walk_q <= tl_walk;
       walk_before <= walk_q;
     end
@@ -53,7 +50,16 @@ module tmux_part_ctl #(
   // WINDOWS AND TABLE CLEAR
   assign window_open = open_q;
   assign flush = ~locked_q;
-  assign clear = open_q & ~open_before;
+
+  // The clear reaches every table row, so it is taken from the port and registered in the
+  // edge that first samples tl_open high, which keeps its timing with a full cycle of fanout.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear <= '0;
+    end else begin
+      clear <= {3{tl_open & ~open_q}};
+    end
+  end
 
   // DRAIN PHASE
   // The allocator sees a stub one cycle after its input register, so the drain flag is
@@ -82,6 +88,6 @@ module tmux_part_ctl #(
 
   c_walk_start: cover property (@(posedge clk) disable iff (rst) walk_start);
 
-  c_clear: cover property (@(posedge clk) disable iff (rst) clear != 2'd0);
+  c_clear: cover property (@(posedge clk) disable iff (rst) clear[0] != 2'd0);
 
 endmodule

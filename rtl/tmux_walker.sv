@@ -12,10 +12,10 @@ module tmux_walker #(
 
   // Table reads
   output logic             walk_bank,
-  output logic [4:0]       header_crossing,
+  output logic [35:0]      header_select,    // one-hot row, 18 x bank + crossing
   input  logic [9:0]       header_count,
   input  logic [31:0]      header_truncations,
-  output logic [4:0]       stream_crossing,
+  output logic [35:0]      stream_select,
   input  logic [9:0]       stream_count,
   input  logic [8:0]       stream_tail,
   input  logic [17:0]      occupied,
@@ -35,43 +35,52 @@ module tmux_walker #(
   localparam int STREAM_BUDGET = 576 - 4 - DRAIN_CYCLES - 21;
 
   // HEADER PHASE
-  // One crossing a cycle: its count and truncations are read into registers, then the
-  // overrun cut is decided from the running total and the quad header is built.
+  // One crossing a cycle: its count and truncations are read and the overrun cut is
+  // decided from the running total, then the quad header goes to the lane.
   logic        header_active;
   logic [4:0]  header_index;
+  logic        header_read;
   logic        idle;
-  logic        read_valid;
-  logic [4:0]  read_crossing;
-  logic [9:0]  read_count;
-  logic [31:0] read_truncations;
   logic [10:0] running_total;
   logic [10:0] next_total;
   logic        fits;
   logic [9:0]  sent_total;
   logic [4:0]  cut_crossing;
-  logic        header_ready;
-  logic [55:0] header_slot;
+  logic        read_valid;
+  logic [9:0]  read_count;
+  logic [31:0] read_truncations;
+  logic        read_fits;
   logic        stream_active;
 
   // Crossing 0 is read in the cycle of walk_start, from the bank tracked while idle.
-  assign header_crossing = header_index;
+  assign header_read = walk_start | header_active;
   assign idle = ~header_active & ~read_valid & ~stream_active;
+  assign next_total = running_total + 11'(header_count);
+  assign fits = next_total <= 11'(STREAM_BUDGET);
 
   always_ff @(posedge clk) begin
     if (rst || !walk_level) begin
       header_active <= 1'b0;
       header_index <= 5'd0;
       read_valid <= 1'b0;
+      stream_active <= 1'b0;
     end else if (walk_start) begin
       header_active <= 1'b1;
       header_index <= 5'd1;
       read_valid <= 1'b1;
+      stream_active <= 1'b0;
     end else begin
       read_valid <= header_active;
 
       if (header_active) begin
         header_active <= header_index != 5'd17;
         header_index <= (header_index == 5'd17) ? 5'd0 : header_index + 5'd1;
+      end
+
+      if (header_active && header_index == 5'd17) begin
+        stream_active <= 1'b1;
+      end else if (stream_active && !read_enable) begin
+        stream_active <= 1'b0;
       end
     end
   end
@@ -85,50 +94,33 @@ module tmux_walker #(
   end
 
   always_ff @(posedge clk) begin
-    read_crossing <= header_index;
-    read_count <= header_count;
-    read_truncations <= header_truncations;
+    if (header_read) begin
+      header_select <= header_select << 1;
+    end else if (idle) begin
+      header_select <= start_bank ? 36'd1 << 18 : 36'd1;
+    end
   end
 
-  assign next_total = running_total + 11'(read_count);
-  assign fits = next_total <= 11'(STREAM_BUDGET);
-
   always_ff @(posedge clk) begin
-    if (walk_start) begin
+    if (idle && !walk_start) begin
       running_total <= 11'd0;
       sent_total <= 10'd0;
       cut_crossing <= 5'd18;
-    end else if (read_valid) begin
+    end else if (header_read) begin
       running_total <= next_total;
 
       if (fits) begin
-        sent_total <= sent_total + read_count;
+        sent_total <= sent_total + header_count;
       end else if (cut_crossing == 5'd18) begin
-        cut_crossing <= read_crossing;
+        cut_crossing <= header_index;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !walk_level) begin
-      header_ready <= 1'b0;
-      stream_active <= 1'b0;
-    end else if (walk_start) begin
-      header_ready <= 1'b0;
-      stream_active <= 1'b0;
-    end else begin
-      header_ready <= read_valid;
-
-      if (read_valid && read_crossing == 5'd17) begin
-        stream_active <= 1'b1;
-      end else if (stream_active && !read_enable) begin
-        stream_active <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    header_slot <= {13'd0, ~fits, read_truncations, fits ? read_count : 10'd0};
+    read_count <= header_count;
+    read_truncations <= header_truncations;
+    read_fits <= fits;
   end
 
   // Overrun losses
@@ -136,7 +128,7 @@ module tmux_walker #(
     if (rst) begin
       lost_event <= 1'b0;
     end else begin
-      lost_event <= read_valid & ~fits & (read_count != 10'd0);
+      lost_event <= read_valid & ~read_fits & (read_count != 10'd0);
     end
   end
 
@@ -148,6 +140,7 @@ module tmux_walker #(
   // The next crossing with stubs is fetched ahead, so a change of crossing costs no cycle.
   logic [17:0] pending;
   logic [17:0] pending_lowest;
+  logic [4:0]  stream_crossing;
   logic        next_valid;
   logic [4:0]  next_crossing;
   logic [9:0]  next_count;
@@ -156,7 +149,18 @@ module tmux_walker #(
   logic        take_next;
   logic        refill;
 
-  assign pending_lowest = pending & (~pending + 18'd1);
+  always_comb begin
+    logic below;
+
+    below = 1'b0;
+
+    for (int crossing = 0; crossing < 18; crossing++) begin
+      pending_lowest[crossing] = pending[crossing] & ~below;
+      below |= pending[crossing];
+    end
+  end
+
+  assign stream_select = walk_bank ? {pending_lowest, 18'd0} : {18'd0, pending_lowest};
 
   always_comb begin
     stream_crossing = 5'd0;
@@ -173,13 +177,14 @@ module tmux_walker #(
 
   // Crossings past an overrun cut are never read, so the end of the stream drops them.
   always_ff @(posedge clk) begin
-    if (rst || !walk_level || walk_start || (stream_active && !read_enable)) begin
+    if (rst || !walk_level || (stream_active && !read_enable)) begin
       pending <= 18'd0;
       next_valid <= 1'b0;
+    end else if (walk_start) begin
+      pending <= occupied;
+      next_valid <= 1'b0;
     end else begin
-      if (read_valid && read_crossing == 5'd0) begin
-        pending <= occupied;
-      end else if (refill) begin
+      if (refill) begin
         pending <= pending & ~pending_lowest;
       end
 
@@ -256,8 +261,8 @@ module tmux_walker #(
       lane <= 58'd0;
     end else if (entry_valid) begin
       lane <= {entry_last ? 2'd3 : 2'd2, 1'b1, entry[63:9]};
-    end else if (header_ready) begin
-      lane <= {2'd1, header_slot};
+    end else if (read_valid) begin
+      lane <= {2'd1, 13'd0, ~read_fits, read_truncations, read_fits ? read_count : 10'd0};
     end else begin
       lane <= 58'd0;
     end
@@ -300,11 +305,11 @@ module tmux_walker #(
     else $error("stream ended before every sent stub was read");
 
   a_headers_start: assert property (@(posedge clk) disable iff (rst || !walk_level)
-    walk_start |-> header_crossing == 5'd0 && walk_bank == start_bank)
+    walk_start |-> header_index == 5'd0 && walk_bank == start_bank && header_select == (start_bank ? 36'd1 << 18 : 36'd1))
     else $error("header phase did not start at crossing 0 of the walked bank");
 
   a_headers_then_stream: assert property (@(posedge clk) disable iff (rst || !walk_level)
-    read_valid && read_crossing == 5'd17 |=> stream_active && !read_valid)
+    header_active && header_index == 5'd17 |=> stream_active && read_valid && !header_active)
     else $error("header phase is not 18 cycles");
 
 endmodule
