@@ -135,18 +135,18 @@ module tmux_link_fifo #(
     end
   end
 
-  a_no_push_when_full: assert property (@(posedge clk) disable iff (rst)
+  a_no_push_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     full |-> !push)
     else $error("push into a full FIFO");
 
-  a_head_first: assert property (@(posedge clk) disable iff (rst)
+  a_head_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !head_valid |-> body_empty)
     else $error("FIFO body holds stubs behind an empty head");
 
-  a_pop_needs_head: assert property (@(posedge clk) disable iff (rst)
+  a_pop_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pop |-> head_valid)
     else $error("pop of an empty FIFO");
 
-  c_full: cover property (@(posedge clk) disable iff (rst) full);
+  c_full: cover property (@(posedge clk) disable iff (rst !== 1'b0) full);
 
 endmodule

@@ -58,7 +58,7 @@ module tmux_link_in (
   end
 
   // ASSERTIONS
-  a_one_outcome: assert property (@(posedge clk) disable iff (rst)
+  a_one_outcome: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     offered |-> $onehot({push, ~tag_good, tag_good & ~in_window, tag_good & in_window & fifo_full}))
     else $error("stub with no single outcome");
 

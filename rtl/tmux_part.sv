@@ -218,19 +218,19 @@ module tmux_part #(
     // ASSERTIONS
     // Every stub of the walked bank has left the FIFOs when the walk starts.
     for (genvar member = 0; member < 4; member++) begin : g_member
-      a_drained: assert property (@(posedge core_clk) disable iff (reset_quads[quad])
+      a_drained: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0)
         walk_start |-> !g_link[4 * quad + member].u_fifo.queued_parity[start_bank])
         else $error("stub of the walked bank still queued at the walk start");
     end
 
     // The walk ends before its bank takes writes or loses its tables.
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank_check
-      a_bank_apart: assert property (@(posedge core_clk) disable iff (reset_quads[quad])
+      a_bank_apart: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0)
         write_enable[bank] |-> !(walk_bank == bank[0] && (u_walker.header_active || u_walker.stream_active
                                                            || u_walker.entry_valid)))
         else $error("bank written while its walk is in progress");
 
-      a_tables_kept: assert property (@(posedge core_clk) disable iff (reset_quads[quad])
+      a_tables_kept: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0)
         clear[quad][bank] |-> !(walk_bank == bank[0] && (u_walker.header_active || u_walker.pending != 18'd0)))
         else $error("bank tables cleared while its walk still reads them");
     end
@@ -241,19 +241,19 @@ module tmux_part #(
 
     assign own_kind = lane_out[58 * (6 + quad) + 56 +: 2];
 
-    a_first_header: assert property (@(posedge core_clk) disable iff (reset_quads[quad] || !walk_level)
+    a_first_header: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !walk_level)
       $past(walk_start, 2) |-> own_kind == 2'd1)
       else $error("header 0 off its cycle");
 
-    a_last_header: assert property (@(posedge core_clk) disable iff (reset_quads[quad] || !walk_level)
+    a_last_header: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !walk_level)
       $past(walk_start, 19) |-> own_kind == 2'd1)
       else $error("header 17 off its cycle");
 
-    a_stream_start: assert property (@(posedge core_clk) disable iff (reset_quads[quad] || !walk_level)
+    a_stream_start: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !walk_level)
       $past(walk_start, 20) |-> own_kind != 2'd1)
       else $error("stream does not follow header 17");
 
-    c_stream_start: cover property (@(posedge core_clk) disable iff (reset_quads[quad])
+    c_stream_start: cover property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0)
       $past(walk_start, 20) && own_kind[1]);
   end
 

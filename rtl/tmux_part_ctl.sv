@@ -82,12 +82,12 @@ module tmux_part_ctl #(
   // ASSERTIONS
   // The top starts each column's walk between DRAIN_CYCLES + 1 and DRAIN_CYCLES + 3, once
   // every stub of the walked bank has been allocated.
-  a_walk_start_cycle: assert property (@(posedge clk) disable iff (rst)
+  a_walk_start_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     walk_start |-> cycle_q >= 10'(DRAIN_CYCLES + 1) && cycle_q <= 10'(DRAIN_CYCLES + 3))
     else $error("tl_walk rose at timeline cycle %0d", cycle_q);
 
-  c_walk_start: cover property (@(posedge clk) disable iff (rst) walk_start);
+  c_walk_start: cover property (@(posedge clk) disable iff (rst !== 1'b0) walk_start);
 
-  c_clear: cover property (@(posedge clk) disable iff (rst) clear[0] != 2'd0);
+  c_clear: cover property (@(posedge clk) disable iff (rst !== 1'b0) clear[0] != 2'd0);
 
 endmodule

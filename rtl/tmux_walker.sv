@@ -279,36 +279,36 @@ module tmux_walker #(
     end
   end
 
-  a_pointer_older: assert property (@(posedge clk) disable iff (rst)
+  a_pointer_older: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     entry_valid && chain |-> entry[8:0] < entry_address)
     else $error("back pointer does not lead to an older entry");
 
-  a_pointer_known: assert property (@(posedge clk) disable iff (rst)
+  a_pointer_known: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     entry_valid && chain |-> !$isunknown(entry[8:0]))
     else $error("pointer loop read an unknown back pointer");
 
-  c_chain: cover property (@(posedge clk) disable iff (rst) entry_valid && chain);
+  c_chain: cover property (@(posedge clk) disable iff (rst !== 1'b0) entry_valid && chain);
 
   // A change of crossing while streaming takes the fetched tail in the same cycle.
-  a_crossing_change: assert property (@(posedge clk) disable iff (rst)
+  a_crossing_change: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     take_next |-> read_address == next_tail[7:0])
     else $error("change of crossing missed the next tail");
 
-  a_crossing_change_half: assert property (@(posedge clk) disable iff (rst)
+  a_crossing_change_half: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(take_next) |-> entry_select[{walk_bank, $past(next_tail[8])}])
     else $error("change of crossing selected the wrong half");
 
-  c_crossing_change: cover property (@(posedge clk) disable iff (rst) take_next && entry_valid);
+  c_crossing_change: cover property (@(posedge clk) disable iff (rst !== 1'b0) take_next && entry_valid);
 
-  a_stream_whole: assert property (@(posedge clk) disable iff (rst || !walk_level)
+  a_stream_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !walk_level)
     $fell(stream_active) |-> issued == sent_total)
     else $error("stream ended before every sent stub was read");
 
-  a_headers_start: assert property (@(posedge clk) disable iff (rst || !walk_level)
+  a_headers_start: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !walk_level)
     walk_start |-> header_index == 5'd0 && walk_bank == start_bank && header_select == (start_bank ? 36'd1 << 18 : 36'd1))
     else $error("header phase did not start at crossing 0 of the walked bank");
 
-  a_headers_then_stream: assert property (@(posedge clk) disable iff (rst || !walk_level)
+  a_headers_then_stream: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !walk_level)
     header_active && header_index == 5'd17 |=> stream_active && read_valid && !header_active)
     else $error("header phase is not 18 cycles");
 
