@@ -2,6 +2,7 @@
 module tmux_alloc (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // FIFO heads of the quad's four links
   input  logic [3:0]       head_valid,
@@ -238,13 +239,22 @@ module tmux_alloc (
     drop_next_count = (drop_count == 8'd255) ? 8'd255 : drop_count + 8'd1;
   end
 
+  // Truncations are rare, so each row of counters sits behind a clock gate.
   for (genvar row = 0; row < ROWS; row++) begin : g_truncation_row
     localparam int BANK = row / 18;
 
+    logic            row_clk;
     logic [3:0][7:0] truncations;
 
+    tmux_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | clear[BANK] | (drop_q & drop_row_q[row])),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
     for (genvar link = 0; link < 4; link++) begin : g_link
-      always_ff @(posedge clk) begin
+      always_ff @(posedge row_clk) begin
         if (rst || clear[BANK]) begin
           truncations[link] <= 8'd0;
         end else if (drop_q && drop_row_q[row] && drop_link_q[link]) begin

@@ -84,6 +84,7 @@ module tmux_part #(
   tmux_part_regs u_regs (
     .clk             (core_clk),
     .rst             (reset_registers),
+    .scan_en         (scan_en),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -160,6 +161,7 @@ module tmux_part #(
     tmux_alloc u_alloc (
       .clk                (core_clk),
       .rst                (reset_quads[quad]),
+      .scan_en            (scan_en),
       .head_valid         (head_valid[4 * quad +: 4]),
       .head_entry         (head_entry[4 * quad +: 4]),
       .pop                (pop[4 * quad +: 4]),

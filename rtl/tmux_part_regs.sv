@@ -2,6 +2,7 @@
 module tmux_part_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Register bus
   input  logic        reg_valid,
@@ -55,26 +56,43 @@ module tmux_part_regs (
   logic [11:0][15:0] tag_error_count;
   logic [11:0][15:0] late_count;
 
+  // Drops are rare, so each link's counters sit behind a clock gate.
   for (genvar link = 0; link < 12; link++) begin : g_link
-    always_ff @(posedge clk) begin
+    logic        link_clk;
+    logic [15:0] overflow;
+    logic [15:0] tag_error;
+    logic [15:0] late;
+
+    tmux_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | clear_counters | overflow_event[link] | tag_error_event[link] | late_event[link]),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
       if (rst || clear_counters) begin
-        overflow_count[link] <= 16'd0;
-        tag_error_count[link] <= 16'd0;
-        late_count[link] <= 16'd0;
+        overflow <= 16'd0;
+        tag_error <= 16'd0;
+        late <= 16'd0;
       end else begin
-        if (overflow_event[link] && overflow_count[link] != 16'hFFFF) begin
-          overflow_count[link] <= overflow_count[link] + 16'd1;
+        if (overflow_event[link] && overflow != 16'hFFFF) begin
+          overflow <= overflow + 16'd1;
         end
 
-        if (tag_error_event[link] && tag_error_count[link] != 16'hFFFF) begin
-          tag_error_count[link] <= tag_error_count[link] + 16'd1;
+        if (tag_error_event[link] && tag_error != 16'hFFFF) begin
+          tag_error <= tag_error + 16'd1;
         end
 
-        if (late_event[link] && late_count[link] != 16'hFFFF) begin
-          late_count[link] <= late_count[link] + 16'd1;
+        if (late_event[link] && late != 16'hFFFF) begin
+          late <= late + 16'd1;
         end
       end
     end
+
+    assign overflow_count[link] = overflow;
+    assign tag_error_count[link] = tag_error;
+    assign late_count[link] = late;
   end
 
   // LOST COUNTERS
