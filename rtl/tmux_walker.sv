@@ -186,9 +186,6 @@ module tmux_walker #(
     end else begin
       if (refill) begin
         pending <= pending & ~pending_lowest;
-      end
-
-      if (refill) begin
         next_valid <= pending != 18'd0;
       end
     end
@@ -271,16 +268,8 @@ module tmux_walker #(
   // ASSERTIONS
   // Within a crossing the chain runs from newer to older entries, so every back pointer
   // followed is below the address it was read from.
-  logic [8:0] entry_address;
-
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      entry_address <= {next_half, read_address};
-    end
-  end
-
   a_pointer_older: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    entry_valid && chain |-> entry[8:0] < entry_address)
+    entry_valid && chain |-> entry[8:0] < $past({next_half, read_address}))
     else $error("back pointer does not lead to an older entry");
 
   a_pointer_known: assert property (@(posedge clk) disable iff (rst !== 1'b0)
