@@ -77,20 +77,20 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[29]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[29]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[29]}]
 
-# The flow times function and shift in one session at the functional period. Shift runs at 10 ns, so the
-# flow gives shift paths (scan ports, the shift enable and every scan input pin) twelve core periods for
-# setup and keeps their hold check where it was.
-if {$mode eq "flow"} {
-    set shift_paths [concat [get_ports {scan_en scan_mode}] $core_scan_in]
-    set_multicycle_path -setup 12 -from $shift_paths
-    set_multicycle_path -hold 11 -from $shift_paths
+# Scan inputs and outputs carry shift data only, which moves at 10 ns: outside shift they get twelve core
+# periods for setup and keep their hold check where it was.
+if {$mode ne "shift"} {
+    set_multicycle_path -setup 12 -from $core_scan_in
+    set_multicycle_path -hold 11 -from $core_scan_in
     set_multicycle_path -setup 12 -to $core_scan_out
     set_multicycle_path -hold 11 -to $core_scan_out
-    set scan_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
-    if {[llength $scan_pins]} {
-        set_multicycle_path -setup 12 -to $scan_pins
-        set_multicycle_path -hold 11 -to $scan_pins
-    }
+}
+
+# The flow times function and shift in one session at the functional period, so it gives the shift enable
+# and test mode the same twelve periods.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 12 -from [get_ports {scan_en scan_mode}]
+    set_multicycle_path -hold 11 -from [get_ports {scan_en scan_mode}]
 }
 
 # ASYNCHRONOUS RESETS
