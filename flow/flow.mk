@@ -7,6 +7,17 @@ STAMP = flow/stamp.sh
 COMMON_SCRIPTS = flow/platform.tcl flow/wires.tcl flow/reports.tcl flow/scan.tcl flow/spares.tcl
 
 # run_stage LEVEL STAGE FROM SETTINGS: runs flow/LEVEL/STAGE.tcl and keeps a dated copy of its log.
+# mode_report LEVEL STAGE: setup and hold of a stage in each sign-off mode at the slow and fast corners.
+define mode_report
+	for mode in func shift; do for corner in SS FF; do \
+	    FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC_DIR=constraints FLOW_THREADS=$(LAYOUT_THREADS) \
+	    FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_FROM=$(FLOW_BUILD)/$(1)/$(2).odb FLOW_MODE=$$mode FLOW_CORNERS=$$corner \
+	    $(call layout,flow/modes.tcl) > $(FLOW_BUILD)/$(1)/logs/$(2).$$mode.$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).$$mode.$$corner.log; exit 1; }; \
+	    grep "^$(2) " $(FLOW_BUILD)/$(1)/logs/$(2).$$mode.$$corner.log; \
+	done; done
+endef
+
 define run_stage
 	mkdir -p $(FLOW_BUILD)/$(1)/logs
 	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC_DIR=constraints FLOW_THREADS=$(LAYOUT_THREADS) \
@@ -17,7 +28,8 @@ define run_stage
 	cat $(FLOW_BUILD)/$(1)/reports/$(2).summary.rpt 2>/dev/null || true
 endef
 
-.PHONY: flow flow-part flow-top part-synth part-floorplan part-place part-cts part-views part-picture top-synth top-floorplan top-place top-picture
+.PHONY: flow flow-part flow-top part-synth part-floorplan part-place part-cts part-views part-modes part-picture \
+    top-synth top-floorplan top-place top-modes top-picture
 flow: flow-part flow-top
 flow-part: part-place part-picture
 flow-top: top-place top-picture
@@ -35,6 +47,8 @@ part-floorplan: $(PART)/floorplan.odb
 part-place: $(PART)/place.odb
 part-cts: $(PART)/cts.odb
 part-views: $(PART_VIEWS)
+part-modes: $(PART)/place.odb
+	$(call mode_report,tmux_part,place)
 part-picture: $(FIGURES)/tmux_part_place.png
 
 $(PART)/synth.stamp: FORCE
@@ -78,7 +92,7 @@ $(PART)/views/tmux_part_SS.lib $(PART)/views/tmux_part_TT.lib $(PART)/views/tmux
 
 $(FIGURES)/tmux_part_place.png: $(PART)/place.odb flow/picture.tcl
 	mkdir -p $(FIGURES)
-	PICTURE_DEF=$(PART)/place.def PICTURE_OUT=$@ PICTURE_DENSITY=$(PART)/reports/place_density.png \
+	PICTURE_DEF=$(PART)/place.def PICTURE_OUT=$@ PICTURE_CELLS=$(PART)/reports/place_cells.png \
 	$(call picture,flow/picture.tcl) > $(PART)/logs/picture.log 2>&1 || { tail -20 $(PART)/logs/picture.log; exit 1; }
 
 # TOP
@@ -89,6 +103,8 @@ top-synth: $(TOP)/synth/tmux_top.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
 top-picture: $(FIGURES)/tmux_top_place.png
+top-modes: $(TOP)/place.odb
+	$(call mode_report,tmux_top,place)
 
 $(TOP)/synth.stamp: $(PART)/views/tmux_part_SS.lib FORCE
 	@$(STAMP) $@ tools/synth_tmux_top.tcl constraints/tmux_top.sdc $(PART)/views/tmux_part_SS.lib $(RTL_FILES) \
@@ -116,7 +132,6 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 $(FIGURES)/tmux_top_place.png: $(TOP)/place.odb flow/picture.tcl
 	mkdir -p $(FIGURES)
 	PICTURE_DEF=$(TOP)/place.def PICTURE_LEFS=$(PART)/views/tmux_part.lef PICTURE_OUT=$@ \
-	PICTURE_DENSITY=$(TOP)/reports/place_density.png \
 	$(call picture,flow/picture.tcl) > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
 .PHONY: FORCE

@@ -29,12 +29,12 @@ proc swap_scan_flops {enable_port} {
     return $swapped
 }
 
-# Chains by location: the flops of one clock are split into equal groups by x, and each group is walked in
-# bands of rows, turning at each band, so that neighbours in a chain are neighbours on the die. A flop whose
-# name matches avoid_last (a synchronizer's first stage) never ends a chain.
-proc stitch_scan_chains {clock_port chains in_port out_port {avoid_last {}} {band 2.7}} {
+# Chains by location: the flops of one clock are walked from the scan ports, each step to the nearest flop
+# not yet taken, and the walk is cut into chains of equal length, so that neighbours in a chain are
+# neighbours on the die. A flop whose name matches avoid_last (a synchronizer's first stage) never ends a
+# chain.
+proc stitch_scan_chains {clock_port chains in_port out_port {avoid_last {}}} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set clock_net [[$block findBTerm $clock_port] getNet]
     set flops {}
     foreach inst [$block getInsts] {
@@ -43,24 +43,15 @@ proc stitch_scan_chains {clock_port chains in_port out_port {avoid_last {}} {ban
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]
     }
-    set flops [lsort -integer -index 1 $flops]
-    set total [llength $flops]
+    lassign [[$block findBTerm "$in_port\[[lindex $chains 0]\]"] getFirstPinLocation] found start_x start_y
+    set walk [nearest_neighbour_walk $flops $start_x $start_y [expr {10 * [$block getDbUnitsPerMicron]}]]
+    set total [llength $walk]
     set chain_count [llength $chains]
-    set band_dbu [expr {int($band * $dbu)}]
     for {set index 0} {$index < $chain_count} {incr index} {
         set chain [lindex $chains $index]
         set first [expr {$index * $total / $chain_count}]
         set last [expr {($index + 1) * $total / $chain_count - 1}]
-        set ordered {}
-        foreach flop [lrange $flops $first $last] {
-            lassign $flop inst x y
-            set row [expr {$y / $band_dbu}]
-            set key [expr {$row % 2 ? -$x : $x}]
-            lappend ordered [list $inst $row $key]
-        }
-        set ordered [lsort -integer -index 2 $ordered]
-        set ordered [lsort -integer -index 1 $ordered]
-        set ordered [lmap flop $ordered { lindex $flop 0 }]
+        set ordered [lrange $walk $first $last]
         if {$avoid_last ne ""} {
             set end [expr {[llength $ordered] - 1}]
             while {$end > 0 && [string match $avoid_last [[lindex $ordered $end] getName]]} {
@@ -85,6 +76,53 @@ proc stitch_scan_chains {clock_port chains in_port out_port {avoid_last {}} {ban
         }
         puts "scan: chain $chain on $clock_port holds [llength $ordered] flops"
     }
+}
+
+# Orders {inst x y} items by always stepping to the nearest one left, found in square bins of the given
+# size by widening rings around the current place.
+proc nearest_neighbour_walk {items x y bin} {
+    array set bins {}
+    set index 0
+    foreach item $items {
+        lassign $item inst ix iy
+        lappend bins([expr {$ix / $bin}],[expr {$iy / $bin}]) $index
+        set place($index) [list $ix $iy]
+        set object($index) $inst
+        incr index
+    }
+    set left $index
+    set walk {}
+    while {$left > 0} {
+        set bx [expr {$x / $bin}]
+        set by [expr {$y / $bin}]
+        set best -1
+        set best_distance 0
+        for {set ring 0} {$best < 0 || $ring * $bin <= $best_distance + $bin} {incr ring} {
+            for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+                for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+                    if {max(abs($i - $bx), abs($j - $by)) != $ring} continue
+                    if {![info exists bins($i,$j)]} continue
+                    foreach candidate $bins($i,$j) {
+                        lassign $place($candidate) cx cy
+                        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                        if {$best < 0 || $distance < $best_distance} {
+                            set best $candidate
+                            set best_distance $distance
+                        }
+                    }
+                }
+            }
+        }
+        lassign $place($best) x y
+        set key [expr {$x / $bin}],[expr {$y / $bin}]
+        set bins($key) [lsearch -all -inline -not -exact $bins($key) $best]
+        if {![llength $bins($key)]} {
+            unset bins($key)
+        }
+        lappend walk $object($best)
+        incr left -1
+    }
+    return $walk
 }
 
 # The net at the root of a clock: back through buffers and clock gates to a port.

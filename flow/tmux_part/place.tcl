@@ -23,7 +23,7 @@ for {set quad 0} {$quad < 3} {incr quad} {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 15
 detailed_placement
 check_placement -verbose
 optimize_mirroring

@@ -17,7 +17,7 @@ stitch_scan_chains apb_clk {29} scan_in scan_out *sync*
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 15
 detailed_placement
 check_placement -verbose
 optimize_mirroring
