@@ -45,4 +45,9 @@ growth still to come from routing. The clock tree reached 209 to 226 ps of
 insertion with 16 ps of skew in the tree (53 ps by the timer with derates)
 and took 2,564 hold buffers over the slow and fast corners.
 
-Not checked: routing, and hold at the fast corner after extraction.
+A trial global route of the clocked partition on M2 to M6 used 30% of the
+tracks (M4 41%, the fullest) and ended with 12 tracks of overflow on 12 gcell
+edges, so the SRAM columns and the lane pins, one a track, leave the block
+routable.
+
+Not checked: detailed routing, and hold at the fast corner after extraction.

@@ -6,3 +6,4 @@ top-place-3,tmux_top,place,-17.4,-17.4,33.4,,,176883,placement_margin.rst
 part-place-2,tmux_part,place,46.9,0,0.8,,,17365,placement_margin.rst
 top-place-4,tmux_top,place,8.5,0,13.9,,,176883,placement_margin.rst
 part-cts-1,tmux_part,cts,0.7,0,,,,17728,part_first_placement.rst
+part-grt-1,tmux_part,global route (trial),,,,12,,17728,part_first_placement.rst
