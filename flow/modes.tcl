@@ -1,4 +1,3 @@
-# Setup and hold of a placed stage in one sign-off mode, on one corner a session.
 set ::SIGNOFF_MODE $::env(FLOW_MODE)
 if {[info exists ::env(FLOW_TREE_BUILT)]} {
     set clock_tree_built 1
