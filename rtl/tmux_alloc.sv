@@ -40,6 +40,29 @@ module tmux_alloc (
   logic [3:0][7:0] truncation_table [ROWS];
   logic [9:0]      bank_pointer [2];
 
+  // TABLE COLUMNS
+  // Reads pick one row by a one-hot select and OR each column, which keeps every read a
+  // balanced tree.
+  logic [9:0][ROWS-1:0]  count_column;
+  logic [8:0][ROWS-1:0]  tail_column;
+  logic [31:0][ROWS-1:0] truncation_column;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        count_column[bit_index][row] = count_table[row][bit_index];
+      end
+
+      for (int bit_index = 0; bit_index < 9; bit_index++) begin
+        tail_column[bit_index][row] = tail_table[row][bit_index];
+      end
+
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        truncation_column[bit_index][row] = truncation_table[row][bit_index / 8][bit_index % 8];
+      end
+    end
+  end
+
   // HEAD LOOKUPS
   // Each head looks up its own row while the arbiter decides, so the loop only adds the
   // final pick by the grant.
@@ -54,12 +77,12 @@ module tmux_alloc (
         head_row[link][row] = head_entry[link][60:55] == {1'(row / 18), 5'(row % 18)};
       end
 
-      head_count[link] = 10'd0;
-      head_tail[link] = 9'd0;
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        head_count[link][bit_index] = |(count_column[bit_index] & head_row[link]);
+      end
 
-      for (int row = 0; row < ROWS; row++) begin
-        head_count[link] |= {10{head_row[link][row]}} & count_table[row];
-        head_tail[link] |= {9{head_row[link][row]}} & tail_table[row];
+      for (int bit_index = 0; bit_index < 9; bit_index++) begin
+        head_tail[link][bit_index] = |(tail_column[bit_index] & head_row[link]);
       end
 
       head_next_count[link] = head_count[link] + 10'd1;
@@ -230,9 +253,9 @@ module tmux_alloc (
   always_comb begin
     drop_count = 8'd0;
 
-    for (int row = 0; row < ROWS; row++) begin
-      for (int link = 0; link < 4; link++) begin
-        drop_count |= {8{drop_row_q[row] & drop_link_q[link]}} & truncation_table[row][link];
+    for (int link = 0; link < 4; link++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        drop_count[bit_index] |= drop_link_q[link] & |(truncation_column[8 * link + bit_index] & drop_row_q);
       end
     end
 
@@ -291,16 +314,17 @@ module tmux_alloc (
 
   // WALKER READS
   always_comb begin
-    header_count = 10'd0;
-    header_truncations = 32'd0;
-    stream_count = 10'd0;
-    stream_tail = 9'd0;
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      header_count[bit_index] = |(count_column[bit_index] & header_select);
+      stream_count[bit_index] = |(count_column[bit_index] & stream_select);
+    end
 
-    for (int row = 0; row < ROWS; row++) begin
-      header_count |= {10{header_select[row]}} & count_table[row];
-      header_truncations |= {32{header_select[row]}} & truncation_table[row];
-      stream_count |= {10{stream_select[row]}} & count_table[row];
-      stream_tail |= {9{stream_select[row]}} & tail_table[row];
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      header_truncations[bit_index] = |(truncation_column[bit_index] & header_select);
+    end
+
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      stream_tail[bit_index] = |(tail_column[bit_index] & stream_select);
     end
 
     for (int crossing = 0; crossing < 18; crossing++) begin
@@ -311,7 +335,7 @@ module tmux_alloc (
   // ASSERTIONS
   // Back-to-back stores of one row see the previous store's table update.
   a_chain_same_crossing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    store && $past(store) && row_select == $past(row_select) && !$past(clear[selected_parity])
+    store && $past(store) && row_select == $past(row_select) && !(selected_parity ? $past(clear[1]) : $past(clear[0]))
     |-> selected_tail == $past(selected_pointer[8:0]) && selected_count == $past(selected_count) + 10'd1)
     else $error("back-to-back store missed the previous tail or count");
 
@@ -340,7 +364,7 @@ module tmux_alloc (
 
   // Consecutive stores into different banks leave each other's pointer alone.
   a_bank_swap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    store && $past(store) && selected_parity != $past(selected_parity) && !$past(clear[selected_parity])
+    store && $past(store) && selected_parity != $past(selected_parity) && !(selected_parity ? $past(clear[1]) : $past(clear[0]))
     |-> (selected_parity ? bank_pointer[1] == $past(bank_pointer[1]) : bank_pointer[0] == $past(bank_pointer[0])))
     else $error("store into one bank moved the other bank's pointer");
 

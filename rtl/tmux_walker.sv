@@ -150,13 +150,8 @@ module tmux_walker #(
   logic        refill;
 
   always_comb begin
-    logic below;
-
-    below = 1'b0;
-
     for (int crossing = 0; crossing < 18; crossing++) begin
-      pending_lowest[crossing] = pending[crossing] & ~below;
-      below |= pending[crossing];
+      pending_lowest[crossing] = pending[crossing] & ~|(pending & ((18'd1 << crossing) - 18'd1));
     end
   end
 
