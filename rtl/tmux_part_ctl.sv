@@ -2,21 +2,21 @@
 module tmux_part_ctl #(
   parameter int FIFO_DEPTH = 8
 ) (
-  input  logic       clk,
-  input  logic       rst,
-  input  logic       tl_locked,
-  input  logic       tl_parity,
-  input  logic [9:0] tl_cycle,
-  input  logic [1:0] tl_open,
-  input  logic       tl_walk,
-  output logic [1:0] window_open,   // same edge as the link input registers
-  output logic       flush,
-  output logic [2:0][1:0] clear,     // one copy a quad
-  output logic       drain,
-  output logic       old_parity,
-  output logic       walk_level,
-  output logic       walk_start,
-  output logic       walk_bank
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            tl_locked,
+  input  logic            tl_parity,
+  input  logic [9:0]      tl_cycle,
+  input  logic [1:0]      tl_open,
+  input  logic            tl_walk,
+  output logic [1:0]      window_open,   // same edge as the link input registers
+  output logic            flush,
+  output logic [2:0][1:0] clear,         // one copy a quad
+  output logic            drain,
+  output logic            old_parity,
+  output logic            walk_level,
+  output logic            walk_start,
+  output logic            walk_bank
 );
 
   localparam int DRAIN_CYCLES = 4 * FIFO_DEPTH + 6;
