@@ -24,3 +24,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# PORTS THE LOCKED LIMITS LEAVE OUT
+# Budgets of the partition's own ports, derived in the layout flow notes; drivers and loads are the top's
+# port buffers and a short channel wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "link_*"
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "lane_in*"
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "lane_out*"
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "tl_*"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "reg_rdata*"
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "reg_*"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "rst"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -30,3 +30,43 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# PORTS THE LOCKED LIMITS LEAVE OUT
+# The marker is timed like the links; shift mode keeps the functional budgets on data ports, and scan
+# ports get 4 ns there.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "mark_*"
+input_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
