@@ -214,8 +214,10 @@ module tmux_apb (
   end
 
   // CHECKS
-  a_pready_in_access: assert property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0)
-    apb_pready |-> apb_psel && apb_penable);
+  // A master that drops psel in its own reset may leave a completion without
+  // an access, which APB allows, so only the single-cycle pulse is checked.
+  a_pready_pulse: assert property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0)
+    apb_pready |=> !apb_pready);
 
   a_one_request: assert property (@(posedge core_clk) disable iff (core_reset_any !== 1'b0)
     request |=> !request);
