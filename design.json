@@ -53,8 +53,9 @@
       "model/tmux_model_pkg.sv",
       "tb/tmux_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
