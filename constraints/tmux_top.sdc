@@ -87,10 +87,13 @@ if {$mode ne "shift"} {
 }
 
 # The flow times function and shift in one session at the functional period, so it gives the shift enable
-# and test mode the same twelve periods.
+# and test mode the same twelve periods. Their paths to the APB flops' scan enables would otherwise fall under
+# the crossing bound below, counted from the core registers' mean clock arrival.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 12 -from [get_ports {scan_en scan_mode}]
     set_multicycle_path -hold 11 -from [get_ports {scan_en scan_mode}]
+    set_max_delay -ignore_clock_latency [expr {12 * $core_period}] -from [get_ports {scan_en scan_mode}] \
+        -to [get_clocks apb_clk]
 }
 
 # ASYNCHRONOUS RESETS
@@ -102,6 +105,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000.0 -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
+
+# With test mode free, the flow also sees the core reset through the synchronizer's test bypass, which only
+# shift uses, so there it has the shift enable's twelve periods.
+if {$mode eq "flow"} {
+    set_max_delay -ignore_clock_latency [expr {12 * $core_period}] -from [get_ports core_rst_n]
+}
 
 # CLOCK CROSSINGS
 # APB requests, acknowledges and their data cross on synchronized toggles, with the data held until the
