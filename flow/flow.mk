@@ -99,9 +99,19 @@ $(FIGURES)/tmux_part_place.png: $(PART)/place.odb flow/picture.tcl
 TOP = $(FLOW_BUILD)/tmux_top
 TOP_CORNERS ?= SS FF
 
+TOP_SCRIPTS = $(COMMON_SCRIPTS) flow/tmux_top/setup.tcl flow/tmux_top/trunk.tcl
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: top-cts top-groute top-route top-final top-gds
+
 top-synth: $(TOP)/synth/tmux_top.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.def
+top-gds: $(TOP)/final.gds
 top-picture: $(FIGURES)/tmux_top_place.png
 top-modes: $(TOP)/place.odb
 	$(call mode_report,tmux_top,place)
@@ -128,6 +138,39 @@ $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 	    constraints/tmux_top.sdc
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_stage,tmux_top,place,$(TOP)/floorplan.odb)
+
+# Clock tree: the hand-built trunk, then trees below the strip roots, padded to the partitions' registers.
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
+	@$(STAMP) $@ $< $(PART_VIEWS) $(TOP_SCRIPTS) flow/tmux_top/cts.tcl constraints/tmux_top.sdc \
+	    tools/layout_settings.tcl -- $(TOP_CORNERS)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run_stage,tmux_top,cts,$(TOP)/place.odb,FLOW_CORNERS='$(TOP_CORNERS)')
+
+$(TOP)/groute.stamp: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ $< $(PART_VIEWS) $(TOP_SCRIPTS) flow/tmux_top/groute.tcl constraints/tmux_top.sdc \
+	    tools/layout_settings.tcl -- $(TOP_CORNERS)
+$(TOP)/groute.odb: $(TOP)/groute.stamp
+	$(call run_stage,tmux_top,groute,$(TOP)/cts.odb,FLOW_CORNERS='$(TOP_CORNERS)')
+
+$(TOP)/route.stamp: $(TOP)/groute.odb FORCE
+	@$(STAMP) $@ $< $(PART_VIEWS) $(TOP_SCRIPTS) flow/tmux_top/route.tcl constraints/tmux_top.sdc -- $(TOP_CORNERS)
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call run_stage,tmux_top,route,$(TOP)/groute.odb,FLOW_CORNERS='$(TOP_CORNERS)')
+
+# Final database, DEF, netlist and parasitics
+$(TOP)/final.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $< $(PART_VIEWS) $(TOP_SCRIPTS) flow/tmux_top/final.tcl constraints/tmux_top.sdc -- $(TOP_CORNERS)
+$(TOP)/final.def: $(TOP)/final.stamp
+	$(call run_stage,tmux_top,final,$(TOP)/route.odb,FLOW_CORNERS='$(TOP_CORNERS)')
+
+# GDS: the top's DEF with the cells' and the partition's layouts as instances
+$(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds $(PART)/views/tmux_part.lef flow/tmux_top/stream.py
+	klayout -zz -r flow/tmux_top/stream.py -rd design=$(TOP)/final.def -rd out=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART)/views/tmux_part.lef" \
+	    -rd cells="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART)/final.gds" \
+	    > $(TOP)/logs/stream.log 2>&1 || { tail -20 $(TOP)/logs/stream.log; exit 1; }
+	tail -1 $(TOP)/logs/stream.log
 
 $(FIGURES)/tmux_top_place.png: $(TOP)/place.odb flow/picture.tcl
 	mkdir -p $(FIGURES)

@@ -1,0 +1,38 @@
+set clock_tree_built 1
+source $::env(FLOW_DIR)/tmux_top/setup.tcl
+source $flow_dir/tmux_top/trunk.tcl
+source $flow_dir/reports.tcl
+
+# LAYERS
+# Signals on M2 to M7 and the trunk on M6 and M7. The partitions close M1 to M6 over themselves, so only M7
+# crosses them; the channels and strips carry everything else.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.10
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build_dir/reports/groute.congestion.rpt
+estimate_parasitics -global_routing
+puts "groute: before repair, setup WNS [sta::time_sta_ui [sta::worst_slack_cmd max]] ps,\
+    hold WNS [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+
+# REPAIR
+# In one session of edits, so that only the nets that changed are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 {*}$tool_repair_options
+repair_timing -hold -hold_margin 5 {*}$tool_repair_options
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_trunk [partition_clock_pins] [east_strip_edge]
+report_stage groute
+write_db $build_dir/groute.odb
+write_guides $build_dir/groute.guide
