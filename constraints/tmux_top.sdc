@@ -98,9 +98,10 @@ if {$mode eq "flow"} {
 
 # ASYNCHRONOUS RESETS
 # Each reset goes to a two-flop synchronizer in its own domain, so its path is bounded to one period of that
-# domain and carries no hold check.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$apb 0 [get_ports apb_rst_n]
+# domain and carries no hold check. The bound counts from the port, since an asynchronous edge keeps no
+# phase to the registers' clock arrival.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000.0 -from [get_ports apb_rst_n]
