@@ -172,6 +172,39 @@ $(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds $(PART)/views/tmux_part.lef
 	    > $(TOP)/logs/stream.log 2>&1 || { tail -20 $(TOP)/logs/stream.log; exit 1; }
 	tail -1 $(TOP)/logs/stream.log
 
+# FLAT TIMING
+# Both levels' final netlists and parasitics timed together, in each mode at the slow and fast corners, with the
+# clock insertion, skew and port register checks of the specification.
+FLAT = $(TOP)/flat
+FLAT_PART_DB ?= $(PART)/final.odb
+.PHONY: top-flat
+top-flat: $(FLAT)/tmux_part.spef $(FLAT)/tmux_top.spef scripts/flat_timing.tcl constraints/tmux_top.sdc
+	rm -f $(FLAT)/*.result
+	for mode in func shift; do for corner in SS FF; do \
+	    FLAT_DIR=$(FLAT) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(call layout,scripts/flat_timing.tcl) \
+	    > $(FLAT)/$$mode.$$corner.log 2>&1 || { tail -20 $(FLAT)/$$mode.$$corner.log; exit 1; }; \
+	    tail -1 $(FLAT)/$$mode.$$corner.result; \
+	done; done
+	! grep -h "^FAIL" $(FLAT)/*.result
+
+# The top's own checks, each of which is first seen to fail on a planted fault
+.PHONY: top-checks
+top-checks: $(TOP)/final.def $(FLAT)/tmux_part.spef $(FLAT)/tmux_top.spef
+	CHECK_LEVEL=tmux_top CHECK_DEF=$(TOP)/final.def CHECK_PART_LEF=$(PART)/views/tmux_part.lef \
+	    openroad -exit scripts/check_floorplan.tcl > $(TOP)/logs/check_floorplan.log 2>&1 \
+	    || { grep "^FAIL" $(TOP)/logs/check_floorplan.log; exit 1; }
+	tests/check_channel_fault.sh $(TOP)/final.def $(PART)/views/tmux_part.lef
+	LAYOUT="$(LAYOUT)" tests/flat_timing_fault.sh $(FLAT)
+
+$(FLAT)/tmux_part.spef: $(FLAT_PART_DB) scripts/flat_parasitics.tcl
+	mkdir -p $(FLAT)
+	LEVEL_DB=$< LEVEL_OUT=$(FLAT)/tmux_part $(call layout,scripts/flat_parasitics.tcl) > $(FLAT)/tmux_part.log 2>&1 \
+	|| { tail -20 $(FLAT)/tmux_part.log; exit 1; }
+$(FLAT)/tmux_top.spef: $(TOP)/final.def scripts/flat_parasitics.tcl
+	mkdir -p $(FLAT)
+	LEVEL_DB=$(TOP)/final.odb LEVEL_OUT=$(FLAT)/tmux_top $(call layout,scripts/flat_parasitics.tcl) \
+	> $(FLAT)/tmux_top.log 2>&1 || { tail -20 $(FLAT)/tmux_top.log; exit 1; }
+
 $(FIGURES)/tmux_top_place.png: $(TOP)/place.odb flow/picture.tcl
 	mkdir -p $(FIGURES)
 	PICTURE_DEF=$(TOP)/place.def PICTURE_LEFS=$(PART)/views/tmux_part.lef PICTURE_OUT=$@ \
