@@ -196,6 +196,11 @@ top-checks: $(TOP)/final.def $(FLAT)/tmux_part.spef $(FLAT)/tmux_top.spef
 	tests/check_channel_fault.sh $(TOP)/final.def $(PART)/views/tmux_part.lef
 	LAYOUT="$(LAYOUT)" tests/flat_timing_fault.sh $(FLAT)
 
+# Equivalence of the final netlist with the RTL, the partitions as black boxes
+.PHONY: top-eqcheck
+top-eqcheck: $(TOP)/final.def tools/eqcheck_top.sh
+	tools/eqcheck_top.sh $(TOP)/eqcheck $(TOP)/final.v $(TOP)/synth/stages $(RTL_FILES)
+
 $(FLAT)/tmux_part.spef: $(FLAT_PART_DB) scripts/flat_parasitics.tcl
 	mkdir -p $(FLAT)
 	LEVEL_DB=$< LEVEL_OUT=$(FLAT)/tmux_part $(call layout,scripts/flat_parasitics.tcl) > $(FLAT)/tmux_part.log 2>&1 \

@@ -7,7 +7,17 @@ source $flow_dir/reports.tcl
 # Written before extraction, which drops the router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [lmap master [get_lib_cells {FILLER* TAPCELL*}] { get_name $master }] $build_dir/final.v
+
+# The netlist leaves out the cells that hold no logic.
+set empty {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+            lappend empty [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $empty $build_dir/final.v
 
 # EXTRACTION
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
