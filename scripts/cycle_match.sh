@@ -22,9 +22,15 @@ done
 # BENCH FILES FROM design.json
 bench_files=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
 bench_top=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["bench"]["top"])')
+bench_includes=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join("-I" + folder for folder in d["bench"].get("inc") or []))')
+timescale=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["bench"].get("timescale") or "1ns/1ps")')
 mapfile -t runs < <(python3 -c 'import json; d=json.load(open("design.json")); print("\n".join(d["bench"]["plusargs"]))')
+if [ -n "${CYCLE_MATCH_RUNS:-}" ]; then
+  mapfile -t runs < <(tr ' ' '\n' <<< "$CYCLE_MATCH_RUNS" | sed 's/^/+test=/')
+fi
 
-verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench_top" \
+verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT \
+  --timescale "$timescale" $bench_includes --top-module "$bench_top" \
   -Mdir "$work/obj" -o pair_bench \
   sim/*.sv "$work"/ref/rtl/*.sv "$work"/cur/rtl/*.sv tests/cycle_match/tmux_top_pair.sv $bench_files \
   > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }
@@ -39,7 +45,8 @@ for run in "${runs[@]}"; do
   line=$(grep -h "CYCLE MATCH" "$work/run.log" | tail -1 || true)
   if [ -z "$line" ] || ! grep -q "misses 0$" <<< "$line"; then
     status=1
-    line="${line:-CYCLE MATCH no summary (run did not finish)}"
+    first=$(grep -h -m1 "CYCLE MISMATCH" "$work/run.log" | sed 's/.*CYCLE MISMATCH/first mismatch at/' || true)
+    line="${line:-CYCLE MATCH no summary (run stopped) ${first}}"
   fi
   echo "$run: $line" | tee -a "$work/summary.txt"
 done

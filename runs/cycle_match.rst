@@ -1,0 +1,66 @@
+Cycle match against the reference RTL
+=====================================
+
+The reference is the RTL of commit ``eda8899``, the first RTL that the flow
+synthesized from committed sources and that passed every bench run. Its
+commit is kept in ``tests/cycle_match/reference_commit``. ``make
+cycle-match`` builds the current and the reference RTL side by side under the
+bench (modules renamed ``cur_*`` and ``ref_*`` inside a wrapper named
+``tmux_top``), drives both from every bench run and compares every output
+at every edge of ``core_clk`` and ``apb_clk``.
+
+First run, current RTL at ``9952b8a`` (the reference itself plus the bench
+and flow changes), all ten runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core edges
+     - APB edges
+     - Mismatches
+   * - workload
+     - 9,850
+     - 768
+     - 0
+   * - uneven
+     - 2,971
+     - 231
+     - 0
+   * - edges
+     - 4,273
+     - 333
+     - 0
+   * - full
+     - 5,132
+     - 400
+     - 0
+   * - burst
+     - 18,273
+     - 1,425
+     - 0
+   * - markers
+     - 5,748
+     - 448
+     - 0
+   * - lockreset
+     - 25,023
+     - 1,951
+     - 0
+   * - apbreset
+     - 14,824
+     - 1,156
+     - 0
+   * - resets
+     - 5,696
+     - 444
+     - 0
+   * - regs
+     - 33,038
+     - 2,577
+     - 0
+
+The run took 4 min 49 s. The comparison was seen to fail once: with
+``LAST`` forced high on every data beat of a local copy of the packer, the
+``uneven`` run stopped at core edge 1,359 with ``CYCLE MISMATCH`` and the
+script ended with ``CYCLE MATCH FAIL``.
