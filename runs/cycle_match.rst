@@ -1,8 +1,9 @@
 Cycle match against the reference RTL
 =====================================
 
-The reference is the RTL of commit ``eda8899``, the first RTL that the flow
-synthesized from committed sources and that passed every bench run. Its
+The reference is the RTL of commit ``eda8899``, the first that passed every
+bench run, and the RTL that the back-end flow then synthesized from committed
+sources (earlier trial syntheses ran on sources still being written). Its
 commit is kept in ``tests/cycle_match/reference_commit``. ``make
 cycle-match`` builds the current and the reference RTL side by side under the
 bench (modules renamed ``cur_*`` and ``ref_*`` inside a wrapper named
