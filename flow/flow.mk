@@ -196,6 +196,20 @@ top-checks: $(TOP)/final.def $(FLAT)/tmux_part.spef $(FLAT)/tmux_top.spef
 	tests/check_channel_fault.sh $(TOP)/final.def $(PART)/views/tmux_part.lef
 	LAYOUT="$(LAYOUT)" tests/flat_timing_fault.sh $(FLAT)
 
+# CI: the routed top held to what CI demands in both modes at both corners, then its equivalence with the RTL
+.PHONY: ci-top
+ci-top: $(TOP)/final.def
+	for mode in func shift; do for corner in SS FF; do \
+	    FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC_DIR=constraints FLOW_THREADS=$(LAYOUT_THREADS) \
+	    FLOW_LEVEL=tmux_top FLOW_FROM=$(TOP)/final.odb FLOW_MODE=$$mode FLOW_CORNERS=$$corner \
+	    FLOW_SPEF=$(TOP)/final.spef $(call layout,scripts/check_routed.tcl) \
+	    > $(TOP)/logs/check_routed.$$mode.$$corner.log 2>&1 \
+	    || { grep -E "^FAIL|Error" $(TOP)/logs/check_routed.$$mode.$$corner.log; exit 1; }; \
+	    grep "^check_routed" $(TOP)/logs/check_routed.$$mode.$$corner.log; \
+	done; done
+	LAYOUT="$(LAYOUT)" tests/check_routed_fault.sh tmux_top $(TOP)/final.odb
+	$(MAKE) --no-print-directory top-eqcheck
+
 # Equivalence of the final netlist with the RTL, the partitions as black boxes
 .PHONY: top-eqcheck
 top-eqcheck: $(TOP)/final.def tools/eqcheck_top.sh

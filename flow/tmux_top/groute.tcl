@@ -21,11 +21,12 @@ puts "groute: before repair, setup WNS [sta::time_sta_ui [sta::worst_slack_cmd m
     hold WNS [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 
 # REPAIR
-# In one session of edits, so that only the nets that changed are routed again.
+# In one session of edits, so that only the nets that changed are routed again. Hold keeps 15 ps in hand,
+# because extraction took about 5 ps from the link inputs' hold at the fast corner.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 {*}$tool_repair_options
-repair_timing -hold -hold_margin 5 {*}$tool_repair_options
+repair_timing -hold -hold_margin 15 {*}$tool_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt
