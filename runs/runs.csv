@@ -7,3 +7,12 @@ part-place-2,tmux_part,place,46.9,0,0.8,,,17365,placement_margin.rst
 top-place-4,tmux_top,place,8.5,0,13.9,,,176883,placement_margin.rst
 part-cts-1,tmux_part,cts,0.7,0,,,,17728,part_first_placement.rst
 part-grt-1,tmux_part,global route (trial),,,,12,,17728,part_first_placement.rst
+top-cts-1,tmux_top,clock tree,-311.9,-26132,8.2,,,176912,top_reset_bound.rst
+top-cts-2,tmux_top,clock tree,51.1,0,8.2,,,176900,top_clock_trunk.rst
+top-grt-1,tmux_top,global route,44.4,0,,0,,177043,top_clock_trunk.rst
+top-route-1,tmux_top,detailed route,36.0,0,,,0,177043,top_clock_trunk.rst
+top-final-1,tmux_top,final (extracted),85.0,0,,,0,177043,top_clock_trunk.rst
+top-flat-1,whole block,flat func SS,-255.5,-7635,16.7,,,,top_reset_bound.rst
+top-flat-2,whole block,flat func SS,30.7,0,21.8,,,,top_reset_bound.rst
+top-final-2,tmux_top,final (extracted),82.5,0,0.1,,0,177118,top_hold_margin.rst
+top-final-3,tmux_top,final (extracted),82.6,0,6.4,,0,177272,top_hold_margin.rst
