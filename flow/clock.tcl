@@ -11,6 +11,22 @@ proc detach_macro_clocks {master pin} {
     return $detached
 }
 
+# The net above a clock net through buffers alone: a clock gate or any other cell ends the walk.
+proc buffered_source {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# A macro joins only a leaf that its own clock net reaches through buffers, never one behind a clock gate.
 proc attach_macro_clocks {detached pin} {
     set block [ord::get_db_block]
     set leaves {}
@@ -26,17 +42,17 @@ proc attach_macro_clocks {detached pin} {
         }
         if {$registers == 0} continue
         lassign [$driver getAvgXY] found x y
-        lappend leaves [list $net $x $y]
+        lappend leaves [list $net $x $y [buffered_source $net]]
     }
     foreach entry $detached {
         lassign $entry inst root
         set iterm [$inst findITerm $pin]
-        lassign [$inst getLocation] mx my
-        set box [[$inst getMaster] getWidth]
+        lassign [$iterm getAvgXY] found mx my
         set best ""
         set best_distance 0
         foreach leaf $leaves {
-            lassign $leaf net x y
+            lassign $leaf net x y source
+            if {$source ne $root} continue
             set distance [expr {abs($x - $mx) + abs($y - $my)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $net

@@ -41,15 +41,23 @@ PART_VIEWS = $(PART)/views/tmux_part.lef $(PART)/views/tmux_part_SS.lib $(PART)/
 tmux_part_SETTINGS = FLOW_ALLOC_PATTERN='$(PART_ALLOC_PATTERN)'
 PART_CORNERS ?= SS FF
 PART_ALLOC_PATTERN ?= ^g_quad\[%d\]\.u_alloc\.
+STREAM ?= python3
+
+.PHONY: part-groute part-route part-final part-gds part-route-picture
 
 part-synth: $(PART)/synth/tmux_part.v
 part-floorplan: $(PART)/floorplan.odb
 part-place: $(PART)/place.odb
 part-cts: $(PART)/cts.odb
+part-groute: $(PART)/groute.odb
+part-route: $(PART)/route.odb
+part-final: $(PART)/final.odb
+part-gds: $(PART)/final.gds
 part-views: $(PART_VIEWS)
 part-modes: $(PART)/place.odb
 	$(call mode_report,tmux_part,place)
 part-picture: $(FIGURES)/tmux_part_place.png
+part-route-picture: $(FIGURES)/tmux_part_route.png
 
 $(PART)/synth.stamp: FORCE
 	@$(STAMP) $@ tools/synth_tmux_part.tcl constraints/tmux_part.sdc $(RTL_FILES) -- $(RTL_FILES)
@@ -78,17 +86,48 @@ $(PART)/cts.stamp: $(PART)/place.odb FORCE
 $(PART)/cts.odb: $(PART)/cts.stamp
 	$(call run_stage,tmux_part,cts,$(PART)/place.odb,FLOW_CORNERS='$(PART_CORNERS)')
 
-# Views for the top, from the database with the clock tree: LEF and a Liberty view per corner.
-$(PART)/views.stamp: $(PART)/cts.odb FORCE
+$(PART)/groute.stamp: $(PART)/cts.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_SCRIPTS) flow/tmux_part/setup.tcl flow/tmux_part/groute.tcl constraints/tmux_part.sdc \
+	    tools/layout_settings.tcl -- $(PART_CORNERS)
+$(PART)/groute.odb: $(PART)/groute.stamp
+	$(call run_stage,tmux_part,groute,$(PART)/cts.odb,FLOW_CORNERS='$(PART_CORNERS)')
+
+$(PART)/route.stamp: $(PART)/groute.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_SCRIPTS) flow/tmux_part/setup.tcl flow/tmux_part/route.tcl constraints/tmux_part.sdc \
+	    -- $(PART_CORNERS)
+$(PART)/route.odb: $(PART)/route.stamp
+	$(call run_stage,tmux_part,route,$(PART)/groute.odb,FLOW_CORNERS='$(PART_CORNERS)')
+
+$(PART)/final.stamp: $(PART)/route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_SCRIPTS) flow/tmux_part/setup.tcl flow/tmux_part/finish.tcl constraints/tmux_part.sdc \
+	    -- $(PART_CORNERS)
+$(PART)/final.odb: $(PART)/final.stamp
+	$(call run_stage,tmux_part,finish,$(PART)/route.odb,FLOW_CORNERS='$(PART_CORNERS)')
+$(PART)/final.def $(PART)/final.v: $(PART)/final.odb
+
+# GDS: the routed layout with the cells' own layouts as instances.
+$(PART)/final.gds: $(PART)/final.def flow/tmux_part/stream.py
+	$(STREAM) flow/tmux_part/stream.py $(PART)/final.def $@ > $(PART)/logs/stream.log 2>&1 \
+	|| { tail -20 $(PART)/logs/stream.log; exit 1; }
+	tail -1 $(PART)/logs/stream.log
+
+# Views for the top, from the routed database: LEF and a Liberty view per corner.
+$(PART)/views.stamp: $(PART)/final.odb FORCE
 	@$(STAMP) $@ $< flow/platform.tcl flow/tmux_part/setup.tcl flow/tmux_part/abstract.tcl constraints/tmux_part.sdc
 $(PART)/views/tmux_part.lef: $(PART)/views.stamp
-	$(call run_stage,tmux_part,abstract,$(PART)/cts.odb,FLOW_CORNERS=SS TIMING_VIEW=1)
+	$(call run_stage,tmux_part,abstract,$(PART)/final.odb,FLOW_CORNERS=SS TIMING_VIEW=1)
 	mv $(PART)/logs/abstract.log $(PART)/logs/abstract_SS.log
-	$(call run_stage,tmux_part,abstract,$(PART)/cts.odb,FLOW_CORNERS=TT TIMING_VIEW=1)
+	$(call run_stage,tmux_part,abstract,$(PART)/final.odb,FLOW_CORNERS=TT TIMING_VIEW=1)
 	mv $(PART)/logs/abstract.log $(PART)/logs/abstract_TT.log
-	$(call run_stage,tmux_part,abstract,$(PART)/cts.odb,FLOW_CORNERS=FF TIMING_VIEW=1)
+	$(call run_stage,tmux_part,abstract,$(PART)/final.odb,FLOW_CORNERS=FF TIMING_VIEW=1)
 	mv $(PART)/logs/abstract.log $(PART)/logs/abstract_FF.log
 $(PART)/views/tmux_part_SS.lib $(PART)/views/tmux_part_TT.lib $(PART)/views/tmux_part_FF.lib: $(PART)/views/tmux_part.lef
+
+$(FIGURES)/tmux_part_route.png: $(PART)/final.def flow/tmux_part/picture.tcl
+	mkdir -p $(FIGURES)
+	PICTURE_DEF=$(PART)/final.def PICTURE_OUT=$@ \
+	$(call picture,flow/tmux_part/picture.tcl) > $(PART)/logs/route_picture.log 2>&1 \
+	|| { tail -20 $(PART)/logs/route_picture.log; exit 1; }
 
 $(FIGURES)/tmux_part_place.png: $(PART)/place.odb flow/picture.tcl
 	mkdir -p $(FIGURES)

@@ -80,6 +80,10 @@ foreach name $east {
 # to back. The band starts above the lane pins on a y that puts the SRAM pins on M4 tracks.
 set sram_width 16.72
 set sram_height 42.0
+
+# The lowest read pin sits 48 nm above the SRAM's edge, under the end of its supply rail, and the router can
+# reach it only from a free track below. Stacked SRAMs therefore stand ten M4 tracks apart, not abutted.
+set stack_gap 0.48
 set band_bottom [expr {2.16 * ceil(($lane_top + 1.0) / 2.16)}]
 set quad_width [expr {($die_width - 2 * $margin) / 3}]
 set gap 0.864
@@ -99,7 +103,7 @@ for {set quad 0} {$quad < 3} {incr quad} {
     foreach {offset x orientation} [list 0 $left MY 2 $right R0] {
         for {set half 0} {$half < 2} {incr half} {
             set name [lindex $srams [expr {4 * $quad + $offset + $half}]]
-            place_macro -macro_name $name -location [list $x [expr {$band_bottom + $half * $sram_height}]] \
+            place_macro -macro_name $name -location [list $x [expr {$band_bottom + $half * ($sram_height + $stack_gap)}]] \
                 -orientation $orientation -exact
         }
     }
@@ -107,7 +111,7 @@ for {set quad 0} {$quad < 3} {incr quad} {
 foreach name $srams {
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
-puts "floorplan: SRAM band from $band_bottom to [expr {$band_bottom + 2 * $sram_height}] um"
+puts "floorplan: SRAM band from $band_bottom to [expr {$band_bottom + 2 * $sram_height + $stack_gap}] um"
 
 # ROWS AND TAPS
 # Rows stop 1.08 um from each SRAM; a tap every 25 um keeps every cell well within reach.
