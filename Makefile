@@ -9,6 +9,7 @@ CI_OUT ?= build/ci
 include tools/tools.mk
 include flow/flow.mk
 -include tb/tb.mk
+include tests/tests.mk
 
 .PHONY: help ci ci-function ci-early ci-floorplan cycle-match
 
@@ -17,6 +18,9 @@ help:
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make flow         synthesis and layout of both levels"
 	@echo "make cycle-match  every bench run on the current and the reference RTL, compared cycle by cycle"
+	@echo "make scan-check   every scan chain of both levels traced and shifted in the final netlists"
+	@echo "make xcheck       the top RTL in four states: no output unknown once the resets have acted"
+	@echo "make xcheck-netlist  the same on the final netlists of both levels"
 
 # FUNCTION
 ci-function:
