@@ -25,6 +25,11 @@ lef = "build/tmux_part/views/tmux_part.lef"
 gds = "build/tmux_part/final.gds"
 lib = { slow = "build/tmux_part/views/tmux_part_SS.lib", typical = "build/tmux_part/views/tmux_part_TT.lib", fast = "build/tmux_part/views/tmux_part_FF.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the interface ignores address bits 1 and 0, every register takes at most 16 bits of a write, and the slave starts an access on psel in the setup phase, so the enable that follows by the protocol decides nothing"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -70,3 +75,9 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Each partition counts with the power of its own whole run. Its 12 SRAMs alone add 42 mW there, so six
+# partitions below 252 mW mean that a run was missing and the grid was judged unloaded.
+[[goal]]
+figure = "macro_power_mw"
+min = 252
