@@ -333,58 +333,78 @@ module tmux_alloc (
   end
 
   // ASSERTIONS
+  // Checks start once reset has been held for eight cycles. A random start state
+  // can look like a short reset, and means nothing before a real one.
+  logic [3:0] reset_run;
+  logic       checks_on;
+
+  initial reset_run = 4'd0;
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b1) begin
+      reset_run <= 4'd0;
+    end else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Back-to-back stores of one row see the previous store's table update.
-  a_chain_same_crossing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_chain_same_crossing: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     store && $past(store) && row_select == $past(row_select) && !(selected_parity ? $past(clear[1]) : $past(clear[0]))
     |-> selected_tail == $past(selected_pointer[8:0]) && selected_count == $past(selected_count) + 10'd1)
     else $error("back-to-back store missed the previous tail or count");
 
-  c_chain_same_crossing: cover property (@(posedge clk) disable iff (rst !== 1'b0)
+  c_chain_same_crossing: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     store && $past(store) && row_select == $past(row_select));
 
   // Truncation leaves the entries alone and is counted at the stub's link and crossing.
-  a_full_truncates: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_full_truncates: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     granted && bank_full |-> truncate)
     else $error("store into a full bank");
 
-  a_drop_keeps_pointer: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_drop_keeps_pointer: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     drop && !clear[selected_parity]
     |=> ($past(selected_parity) ? $stable(bank_pointer[1]) : $stable(bank_pointer[0])))
     else $error("truncated stub moved the bank pointer");
 
-  a_drop_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_drop_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     drop_q && $past(drop_q) && drop_row_q == $past(drop_row_q) && drop_link_q == $past(drop_link_q)
     |-> drop_count == ($past(drop_count) == 8'd255 ? 8'd255 : $past(drop_count) + 8'd1))
     else $error("back-to-back truncation missed the previous count");
 
-  c_truncate: cover property (@(posedge clk) disable iff (rst !== 1'b0) drop);
+  c_truncate: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) drop);
 
-  c_truncate_back_to_back: cover property (@(posedge clk) disable iff (rst !== 1'b0)
+  c_truncate_back_to_back: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     drop_q && $past(drop_q) && drop_row_q == $past(drop_row_q) && drop_link_q == $past(drop_link_q));
 
   // Consecutive stores into different banks leave each other's pointer alone.
-  a_bank_swap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_bank_swap: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     store && $past(store) && selected_parity != $past(selected_parity) && !(selected_parity ? $past(clear[1]) : $past(clear[0]))
     |-> (selected_parity ? bank_pointer[1] == $past(bank_pointer[1]) : bank_pointer[0] == $past(bank_pointer[0])))
     else $error("store into one bank moved the other bank's pointer");
 
-  c_bank_swap: cover property (@(posedge clk) disable iff (rst !== 1'b0)
+  c_bank_swap: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     store && $past(store) && selected_parity != $past(selected_parity));
 
   // The SRAM write follows its allocation by one cycle, gated by the bank-full test only.
-  a_write_follows: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_write_follows: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     granted |=> write_valid_q == $past(!bank_full) && write_address == $past(selected_pointer[8:0]))
     else $error("SRAM write does not follow its allocation");
 
-  a_clear_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_clear_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     store |-> !clear[selected_parity])
     else $error("store into a bank in the cycle of its clear");
 
-  a_pointer_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_pointer_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     bank_pointer[0] <= 10'd512 && bank_pointer[1] <= 10'd512)
     else $error("bank pointer past the bank");
 
-  a_grant_onehot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_grant_onehot: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     $onehot0(grant) && (granted == (head_valid != 4'd0)) && (grant & ~request) == 4'd0)
     else $error("arbiter grant is not one of the requests");
 

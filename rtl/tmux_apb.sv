@@ -214,26 +214,64 @@ module tmux_apb (
   end
 
   // CHECKS
+  // Checks start once reset has been held for eight cycles. A random start state
+  // can look like a short reset, and means nothing before a real one.
+  logic [3:0] apb_reset_run;
+  logic       apb_checks_on;
+
+  initial apb_reset_run = 4'd0;
+  initial apb_checks_on = 1'b0;
+
+  always @(posedge apb_clk) begin
+    if (slave_rst !== 1'b1) begin
+      apb_reset_run <= 4'd0;
+    end else if (apb_reset_run != 4'd8) begin
+      apb_reset_run <= apb_reset_run + 4'd1;
+    end
+
+    if (apb_reset_run == 4'd8) begin
+      apb_checks_on <= 1'b1;
+    end
+  end
+
+  logic [3:0] core_reset_run;
+  logic       core_checks_on;
+
+  initial core_reset_run = 4'd0;
+  initial core_checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset_any !== 1'b1) begin
+      core_reset_run <= 4'd0;
+    end else if (core_reset_run != 4'd8) begin
+      core_reset_run <= core_reset_run + 4'd1;
+    end
+
+    if (core_reset_run == 4'd8) begin
+      core_checks_on <= 1'b1;
+    end
+  end
+
   // A master that drops psel in its own reset may leave a completion without
   // an access, which APB allows, so only the single-cycle pulse is checked.
-  a_pready_pulse: assert property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0)
+  a_pready_pulse: assert property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0 || !apb_checks_on)
     apb_pready |=> !apb_pready);
 
-  a_one_request: assert property (@(posedge core_clk) disable iff (core_reset_any !== 1'b0)
+  a_one_request: assert property (@(posedge core_clk) disable iff (core_reset_any !== 1'b0 || !core_checks_on)
     request |=> !request);
 
   // The APB side launches one APB cycle after it sees the core flag fall, so
   // the core's echo has fallen before any request can arrive.
-  a_request_after_echo: assert property (@(posedge core_clk) disable iff (core_reset_any !== 1'b0)
+  a_request_after_echo: assert property (@(posedge core_clk) disable iff (core_reset_any !== 1'b0 || !core_checks_on)
     accept |-> core_link_q == LINK_RUN);
 
   c_request_ignored: cover property (@(posedge core_clk)
     request_toggle != request_toggle_seen_q && (core_reset_any || apb_reset_seen));
 
-  c_abandoned: cover property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0)
+  c_abandoned: cover property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0 || !apb_checks_on)
     slave_q == SLAVE_WAIT && core_reset_seen);
 
-  c_response: cover property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0)
+  c_response: cover property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0 || !apb_checks_on)
     slave_q == SLAVE_WAIT && response_edge && !core_reset_seen);
 
 endmodule

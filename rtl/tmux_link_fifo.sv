@@ -135,18 +135,38 @@ module tmux_link_fifo #(
     end
   end
 
-  a_no_push_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once reset has been held for eight cycles. A random start state
+  // can look like a short reset, and means nothing before a real one.
+  logic [3:0] reset_run;
+  logic       checks_on;
+
+  initial reset_run = 4'd0;
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b1) begin
+      reset_run <= 4'd0;
+    end else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_no_push_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     full |-> !push)
     else $error("push into a full FIFO");
 
-  a_head_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_head_first: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !head_valid |-> body_empty)
     else $error("FIFO body holds stubs behind an empty head");
 
-  a_pop_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_pop_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     pop |-> head_valid)
     else $error("pop of an empty FIFO");
 
-  c_full: cover property (@(posedge clk) disable iff (rst !== 1'b0) full);
+  c_full: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) full);
 
 endmodule

@@ -58,7 +58,27 @@ module tmux_link_in (
   end
 
   // ASSERTIONS
-  a_one_outcome: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once reset has been held for eight cycles. A random start state
+  // can look like a short reset, and means nothing before a real one.
+  logic [3:0] reset_run;
+  logic       checks_on;
+
+  initial reset_run = 4'd0;
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b1) begin
+      reset_run <= 4'd0;
+    end else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_one_outcome: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     offered |-> $onehot({push, ~tag_good, tag_good & ~in_window, tag_good & in_window & fifo_full}))
     else $error("stub with no single outcome");
 

@@ -96,16 +96,36 @@ module tmux_pack (
   end
 
   // CHECKS
-  a_idle_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once reset has been held for eight cycles. A random start state
+  // can look like a short reset, and means nothing before a real one.
+  logic [3:0] reset_run;
+  logic       checks_on;
+
+  initial reset_run = 4'd0;
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b1) begin
+      reset_run <= 4'd0;
+    end else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_idle_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !out_valid |-> out_data == '0);
 
-  a_header_run: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_header_run: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     header && crossing_q != 5'd17 |=> header);
 
-  c_empty_packet: cover property (@(posedge clk) disable iff (rst !== 1'b0)
+  c_empty_packet: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     header && last);
 
-  c_data_last: cover property (@(posedge clk) disable iff (rst !== 1'b0)
+  c_data_last: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     data && last);
 
 endmodule

@@ -218,21 +218,41 @@ module tmux_part #(
     );
 
     // ASSERTIONS
+    // Checks start once reset has been held for eight cycles. A random start state
+    // can look like a short reset, and means nothing before a real one.
+    logic [3:0] reset_run;
+    logic       checks_on;
+
+    initial reset_run = 4'd0;
+    initial checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+      if (reset_quads[quad] !== 1'b1) begin
+        reset_run <= 4'd0;
+      end else if (reset_run != 4'd8) begin
+        reset_run <= reset_run + 4'd1;
+      end
+
+      if (reset_run == 4'd8) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     // Every stub of the walked bank has left the FIFOs when the walk starts.
     for (genvar member = 0; member < 4; member++) begin : g_member
-      a_drained: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0)
+      a_drained: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
         walk_start |-> !g_link[4 * quad + member].u_fifo.queued_parity[start_bank])
         else $error("stub of the walked bank still queued at the walk start");
     end
 
     // The walk ends before its bank takes writes or loses its tables.
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank_check
-      a_bank_apart: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0)
+      a_bank_apart: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
         write_enable[bank] |-> !(walk_bank == bank[0] && (u_walker.header_active || u_walker.stream_active
                                                            || u_walker.entry_valid)))
         else $error("bank written while its walk is in progress");
 
-      a_tables_kept: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0)
+      a_tables_kept: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
         clear[quad][bank] |-> !(walk_bank == bank[0] && (u_walker.header_active || u_walker.pending != 18'd0)))
         else $error("bank tables cleared while its walk still reads them");
     end
@@ -243,19 +263,19 @@ module tmux_part #(
 
     assign own_kind = lane_out[58 * (6 + quad) + 56 +: 2];
 
-    a_first_header: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !walk_level)
+    a_first_header: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on || !walk_level)
       $past(walk_start, 2) |-> own_kind == 2'd1)
       else $error("header 0 off its cycle");
 
-    a_last_header: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !walk_level)
+    a_last_header: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on || !walk_level)
       $past(walk_start, 19) |-> own_kind == 2'd1)
       else $error("header 17 off its cycle");
 
-    a_stream_start: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !walk_level)
+    a_stream_start: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on || !walk_level)
       $past(walk_start, 20) |-> own_kind != 2'd1)
       else $error("stream does not follow header 17");
 
-    c_stream_start: cover property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0)
+    c_stream_start: cover property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
       $past(walk_start, 20) && own_kind[1]);
   end
 

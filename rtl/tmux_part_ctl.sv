@@ -80,14 +80,34 @@ module tmux_part_ctl #(
   assign walk_bank = ~parity_q;
 
   // ASSERTIONS
+  // Checks start once reset has been held for eight cycles. A random start state
+  // can look like a short reset, and means nothing before a real one.
+  logic [3:0] reset_run;
+  logic       checks_on;
+
+  initial reset_run = 4'd0;
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b1) begin
+      reset_run <= 4'd0;
+    end else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The top starts each column's walk between DRAIN_CYCLES + 1 and DRAIN_CYCLES + 3, once
   // every stub of the walked bank has been allocated.
-  a_walk_start_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_walk_start_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     walk_start |-> cycle_q >= 10'(DRAIN_CYCLES + 1) && cycle_q <= 10'(DRAIN_CYCLES + 3))
     else $error("tl_walk rose at timeline cycle %0d", cycle_q);
 
-  c_walk_start: cover property (@(posedge clk) disable iff (rst !== 1'b0) walk_start);
+  c_walk_start: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) walk_start);
 
-  c_clear: cover property (@(posedge clk) disable iff (rst !== 1'b0) clear[0] != 2'd0);
+  c_clear: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) clear[0] != 2'd0);
 
 endmodule

@@ -185,10 +185,30 @@ module tmux_regbus (
   end
 
   // CHECKS
-  a_one_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once reset has been held for eight cycles. A random start state
+  // can look like a short reset, and means nothing before a real one.
+  logic [3:0] reset_run;
+  logic       checks_on;
+
+  initial reset_run = 4'd0;
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b1) begin
+      reset_run <= 4'd0;
+    end else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_one_at_a_time: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     request |-> !decoded_q && read_stage_q == 3'd0);
 
-  c_clear_with_error: cover property (@(posedge clk) disable iff (rst !== 1'b0)
+  c_clear_with_error: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     clear && marker_error);
 
 endmodule

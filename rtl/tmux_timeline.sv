@@ -150,19 +150,39 @@ module tmux_timeline #(
   assign walk_slice = walk_slice_q;
 
   // CHECKS
-  a_cycle_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks start once reset has been held for eight cycles. A random start state
+  // can look like a short reset, and means nothing before a real one.
+  logic [3:0] reset_run;
+  logic       checks_on;
+
+  initial reset_run = 4'd0;
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b1) begin
+      reset_run <= 4'd0;
+    end else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_cycle_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     cycle_q <= 10'(SLICE_LAST));
 
-  a_open_needs_lock: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_open_needs_lock: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     open_q != 2'b00 |-> locked_q);
 
-  a_slice_parity: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_slice_parity: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     locked_q |-> slice_q[0] == parity_q);
 
-  a_walk_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_walk_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     walk_start |-> !walk_q);
 
-  c_relock: cover property (@(posedge clk) disable iff (rst !== 1'b0)
+  c_relock: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     unlock);
 
 endmodule

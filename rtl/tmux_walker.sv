@@ -261,38 +261,58 @@ module tmux_walker #(
   end
 
   // ASSERTIONS
+  // Checks start once reset has been held for eight cycles. A random start state
+  // can look like a short reset, and means nothing before a real one.
+  logic [3:0] reset_run;
+  logic       checks_on;
+
+  initial reset_run = 4'd0;
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b1) begin
+      reset_run <= 4'd0;
+    end else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Within a crossing the chain runs from newer to older entries, so every back pointer
   // followed is below the address it was read from.
-  a_pointer_older: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_pointer_older: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     entry_valid && chain |-> entry[8:0] < $past({next_half, read_address}))
     else $error("back pointer does not lead to an older entry");
 
-  a_pointer_known: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_pointer_known: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     entry_valid && chain |-> !$isunknown(entry[8:0]))
     else $error("pointer loop read an unknown back pointer");
 
-  c_chain: cover property (@(posedge clk) disable iff (rst !== 1'b0) entry_valid && chain);
+  c_chain: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) entry_valid && chain);
 
   // A change of crossing while streaming takes the fetched tail in the same cycle.
-  a_crossing_change: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_crossing_change: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     take_next |-> read_address == next_tail[7:0])
     else $error("change of crossing missed the next tail");
 
-  a_crossing_change_half: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_crossing_change_half: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     $past(take_next) |-> entry_select[{walk_bank, $past(next_tail[8])}])
     else $error("change of crossing selected the wrong half");
 
-  c_crossing_change: cover property (@(posedge clk) disable iff (rst !== 1'b0) take_next && entry_valid);
+  c_crossing_change: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) take_next && entry_valid);
 
-  a_stream_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !walk_level)
+  a_stream_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on || !walk_level)
     $fell(stream_active) |-> issued == sent_total)
     else $error("stream ended before every sent stub was read");
 
-  a_headers_start: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !walk_level)
+  a_headers_start: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on || !walk_level)
     walk_start |-> header_index == 5'd0 && walk_bank == start_bank && header_select == (start_bank ? 36'd1 << 18 : 36'd1))
     else $error("header phase did not start at crossing 0 of the walked bank");
 
-  a_headers_then_stream: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !walk_level)
+  a_headers_then_stream: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on || !walk_level)
     header_active && header_index == 5'd17 |=> stream_active && read_valid && !header_active)
     else $error("header phase is not 18 cycles");
 
