@@ -24,11 +24,6 @@ what = "unread_input"
 names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "tl_cycle[0]"]
 reason = "port widths follow the interface. A register write carries 16 bits and LINK_ENABLE keeps 12 of them, and the drain test compares the timeline cycle with 38, an even bound that bit 0 never decides"
 
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "tl_cycle[0]"]
-reason = "the partition's registers are 12 bits wide at most, and the drain phase ends on an even cycle, so its decode needs no bit 0"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
