@@ -14,7 +14,7 @@ include tests/tests.mk
 .PHONY: help ci ci-function ci-early ci-floorplan cycle-match
 
 help:
-	@echo "make ci           function checks, both levels synthesized and placed, early sign-off, floorplan check"
+	@echo "make ci           function checks, both levels placed, early sign-off, floorplan check, the partition routed and proved"
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make flow         synthesis and layout of both levels"
 	@echo "make cycle-match  every bench run on the current and the reference RTL, compared cycle by cycle"
@@ -32,7 +32,7 @@ ci-early: flow
 	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) --early $(PART)/place.def --out $(CI_OUT)/early-part
 	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/place.def --out $(CI_OUT)/early-top
 
-ci: ci-function ci-early ci-floorplan
+ci: ci-function ci-early ci-floorplan ci-part
 
 cycle-match:
 	scripts/cycle_match.sh

@@ -1,5 +1,6 @@
 # SRAM clock pins leave the clock net while the tree is built, so that the tree builder does not put them on
-# a macro tree of their own; each then joins the leaf net of the nearest register cluster.
+# a macro tree of their own. Each then gets a leaf buffer of its own beside its pin, fed where the nearest
+# register leaf is fed, so that it arrives with the registers and adds its 25 fF pin to no register leaf.
 proc detach_macro_clocks {master pin} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -27,7 +28,7 @@ proc buffered_source {net} {
 }
 
 # A macro joins only a leaf that its own clock net reaches through buffers, never one behind a clock gate.
-proc attach_macro_clocks {detached pin} {
+proc attach_macro_clocks {detached pin buffer} {
     set block [ord::get_db_block]
     set leaves {}
     foreach net [$block getNets] {
@@ -60,9 +61,22 @@ proc attach_macro_clocks {detached pin} {
             }
         }
         if {$best eq ""} {
-            set best $root
+            $iterm connect $root
+            puts "clock: [$inst getName] on [$root getName]"
+            continue
         }
-        $iterm connect $best
-        puts "clock: [$inst getName] on [$best getName]"
+
+        set feed [[[$best getFirstOutput] getInst] findITerm A]
+        set name [$inst getName]
+        regsub -all {[^A-Za-z0-9]+} $name _ label
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] clkbuf_macro_$label]
+        set net [odb::dbNet_create $block clknet_macro_$label]
+        $net setSigType CLOCK
+        [$leaf findITerm A] connect [$feed getNet]
+        [$leaf findITerm Y] connect $net
+        $iterm connect $net
+        $leaf setLocation [expr {int($mx)}] [expr {int($my)}]
+        $leaf setPlacementStatus PLACED
+        puts "clock: $name on [$net getName] from [[$feed getNet] getName]"
     }
 }

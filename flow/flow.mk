@@ -134,6 +134,54 @@ $(FIGURES)/tmux_part_place.png: $(PART)/place.odb flow/picture.tcl
 	PICTURE_DEF=$(PART)/place.def PICTURE_OUT=$@ PICTURE_CELLS=$(PART)/reports/place_cells.png \
 	$(call picture,flow/picture.tcl) > $(PART)/logs/picture.log 2>&1 || { tail -20 $(PART)/logs/picture.log; exit 1; }
 
+# Own checks of the routed partition against the specification's targets that sign-off does not measure: clock
+# insertion and skew at both corners (the plan gives the partition 280 ps of the 646), the SLVT share and
+# the utilization, each followed by its planted-fault test.
+.PHONY: part-checks part-eqcheck part-signoff ci-part
+part-checks: $(PART)/final.def
+	for corner in SS FF; do \
+	    CHECK_DEF=$(PART)/final.def CHECK_SPEF=$(PART)/final.spef CHECK_SDC=constraints/tmux_part.sdc \
+	    CHECK_CLOCK=core_clk CHECK_CORNER=$$corner CHECK_INSERTION_PS=280 CHECK_SKEW_PS=60 \
+	    openroad -exit scripts/check_clock_tree.tcl > $(PART)/logs/check_clock_tree.$$corner.log 2>&1 \
+	    || { grep -A2 -E "^clock|^FAIL|Error" $(PART)/logs/check_clock_tree.$$corner.log; exit 1; }; \
+	    grep -A2 "^clock" $(PART)/logs/check_clock_tree.$$corner.log; \
+	done
+	CHECK_DEF=$(PART)/final.def CHECK_LIMIT_PCT=28 openroad -exit scripts/check_slvt_share.tcl \
+	    > $(PART)/logs/check_slvt_share.log 2>&1 || { grep -E "^SLVT|^FAIL|Error" $(PART)/logs/check_slvt_share.log; exit 1; }
+	grep "^SLVT" $(PART)/logs/check_slvt_share.log
+	CHECK_DEF=$(PART)/final.def CHECK_LIMIT_PCT=63 openroad -exit scripts/check_utilization.tcl \
+	    > $(PART)/logs/check_utilization.log 2>&1 || { grep -E "^utilization|^FAIL|Error" $(PART)/logs/check_utilization.log; exit 1; }
+	grep "^utilization" $(PART)/logs/check_utilization.log
+	tests/check_clock_tree_fault.sh $(PART)/final.def $(PART)/final.spef
+	tests/check_slvt_share_fault.sh $(PART)/final.def
+	tests/check_utilization_fault.sh $(PART)/final.def
+
+# Equivalence of the final netlist with the RTL, scan held off
+part-eqcheck: $(PART)/final.def tools/eqcheck_part.sh tools/eqcheck_tmux_part.yaml
+	tools/eqcheck_part.sh $(PART)/eqcheck $(PART)/final.v $(PART)/synth/stages
+
+# The whole sign-off of the partition, then its own checks
+part-signoff: $(PART)/final.gds $(PART_VIEWS)
+	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/tmux_part
+	$(MAKE) --no-print-directory part-checks
+
+# CI: the routed partition held to what CI demands in both modes at both corners, then its equivalence with
+# the RTL. The four sessions run side by side.
+ci-part: $(PART)/final.def
+	for mode in func shift; do for corner in SS FF; do \
+	    FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC_DIR=constraints FLOW_THREADS=2 \
+	    FLOW_LEVEL=tmux_part FLOW_FROM=$(PART)/final.odb FLOW_MODE=$$mode FLOW_CORNERS=$$corner \
+	    FLOW_SPEF=$(PART)/final.spef $(call layout,scripts/check_routed.tcl) \
+	    > $(PART)/logs/check_routed.$$mode.$$corner.log 2>&1 & \
+	done; done; wait
+	for mode in func shift; do for corner in SS FF; do \
+	    grep -q "^check_routed .* 0 failures" $(PART)/logs/check_routed.$$mode.$$corner.log \
+	    || { grep -E "^FAIL|Error" $(PART)/logs/check_routed.$$mode.$$corner.log; exit 1; }; \
+	    grep "^check_routed" $(PART)/logs/check_routed.$$mode.$$corner.log; \
+	done; done
+	LAYOUT="$(LAYOUT)" tests/check_routed_fault.sh tmux_part $(PART)/final.odb
+	$(MAKE) --no-print-directory part-eqcheck
+
 # TOP
 TOP = $(FLOW_BUILD)/tmux_top
 TOP_CORNERS ?= SS FF

@@ -19,10 +19,12 @@ if {![design_is_routed -verbose]} {
 }
 
 # OUTPUTS
-# The netlist leaves out the cells that have no logic. One set of parasitics serves every corner.
+# The netlist leaves out the cells that have no logic. One set of parasitics serves every corner, and the
+# report times the layout on the file that is handed over.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 report_stage finish
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_spef $build_dir/final.spef
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build_dir/final.v

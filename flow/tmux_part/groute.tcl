@@ -24,11 +24,11 @@ puts "groute: before repair, setup WNS [sta::time_sta_ui [sta::worst_slack_cmd m
 # Slew and load, setup and hold on the routed estimate, in one session of edits so that only the nets that
 # changed are routed again. Hold repair puts its smallest buffers on the SRAM data pins, which serve both
 # SRAMs of a stack, so slew and load are repaired once more after it, with a tenth of each limit in hand for
-# the detailed routes.
+# the detailed routes. Hold keeps 15 ps in hand, since the partition read flat at the top loses some.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 {*}$tool_repair_options
-repair_timing -hold -hold_margin 5 {*}$tool_repair_options
+repair_timing -hold -hold_margin 15 {*}$tool_repair_options
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
