@@ -189,7 +189,7 @@ TOP_CORNERS ?= SS FF
 TOP_SCRIPTS = $(COMMON_SCRIPTS) flow/tmux_top/setup.tcl flow/tmux_top/trunk.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: top-cts top-groute top-route top-final top-gds
+.PHONY: top-cts top-groute top-route top-final top-gds top-route-picture
 
 top-synth: $(TOP)/synth/tmux_top.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -295,7 +295,7 @@ ci-top: $(TOP)/final.def
 	    grep "^check_routed" $(TOP)/logs/check_routed.$$mode.$$corner.log; \
 	done; done
 	LAYOUT="$(LAYOUT)" tests/check_routed_fault.sh tmux_top $(TOP)/final.odb
-	$(MAKE) --no-print-directory top-eqcheck
+	tools/eqcheck_top.sh $(TOP)/eqcheck $(TOP)/final.v $(TOP)/synth/stages $(RTL_FILES)
 
 # Equivalence of the final netlist with the RTL, the partitions as black boxes
 .PHONY: top-eqcheck
@@ -310,6 +310,14 @@ $(FLAT)/tmux_top.spef: $(TOP)/final.def scripts/flat_parasitics.tcl
 	mkdir -p $(FLAT)
 	LEVEL_DB=$(TOP)/final.odb LEVEL_OUT=$(FLAT)/tmux_top $(call layout,scripts/flat_parasitics.tcl) \
 	> $(FLAT)/tmux_top.log 2>&1 || { tail -20 $(FLAT)/tmux_top.log; exit 1; }
+
+# Routed picture: every cell and wire but the supplies
+top-route-picture: $(FIGURES)/tmux_top_route.png
+$(FIGURES)/tmux_top_route.png: $(TOP)/final.def flow/picture.tcl
+	mkdir -p $(FIGURES)
+	PICTURE_DEF=$(TOP)/final.def PICTURE_LEFS=$(PART)/views/tmux_part.lef PICTURE_CELLS=$@ \
+	PICTURE_OUT=$(TOP)/reports/final_density.png $(call picture,flow/picture.tcl) > $(TOP)/logs/route_picture.log 2>&1 \
+	|| { tail -20 $(TOP)/logs/route_picture.log; exit 1; }
 
 $(FIGURES)/tmux_top_place.png: $(TOP)/place.odb flow/picture.tcl
 	mkdir -p $(FIGURES)
