@@ -30,6 +30,32 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the interface ignores address bits 1 and 0, every register takes at most 16 bits of a write, and the slave starts an access on psel in the setup phase, so the enable that follows by the protocol decides nothing"
 
+# CLOCK CROSSINGS
+# The APB and core sides hand over on toggles and reset flags through two-flop synchronizers, and each side
+# echoes the other's reset flag from its synchronizer. Request and response fields are held from before their
+# toggle changes until the handshake ends.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle_q", "u_apb.response_toggle_core", "u_apb.apb_link_q", "u_apb.core_link_q", "u_apb.u_apb_in.stage_second", "u_apb.u_core_in.stage_second"]
+reason = "handshake toggles and reset flags, and the echoes of the reset flags"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write_q", "u_apb.request_address_q", "u_apb.request_wdata_q", "u_regbus.response_error", "u_regbus.response_rdata"]
+reason = "request and response fields, taken only once the synchronized toggle has changed"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each into a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses both synchronizers, and the tester drives the resets"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
