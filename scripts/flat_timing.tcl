@@ -122,8 +122,8 @@ if {$latest - $earliest > $die_skew_limit} {
 foreach partition $partitions {
     set inside [dict filter $sinks key $partition/*]
     lassign [spread $inside] earliest latest mean
-    set line [format "%s: %d sinks, %.1f to %.1f ps, skew %.2f ps" $partition [dict size $inside] $earliest \
-        $latest [expr {$latest - $earliest}]]
+    set line [format "%s: %d sinks, %.1f to %.1f ps, mean %.1f ps, skew %.2f ps" $partition [dict size $inside] \
+        $earliest $latest $mean [expr {$latest - $earliest}]]
     puts $line
     puts $file $line
     puts $file "    [extremes $inside]"
@@ -138,8 +138,8 @@ set top [dict filter $sinks script {pin arrival} {
     expr {[lsearch -exact $partitions [lindex [split $pin /] 0]] < 0}
 }]
 lassign [spread $top] earliest latest mean
-set line [format "top: %d sinks, %.1f to %.1f ps, skew %.1f ps" [dict size $top] $earliest $latest \
-    [expr {$latest - $earliest}]]
+set line [format "top: %d sinks, %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" [dict size $top] $earliest \
+    $latest $mean [expr {$latest - $earliest}]]
 puts $line
 puts $file $line
 puts $file "    [extremes $top]"

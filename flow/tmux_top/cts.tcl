@@ -121,8 +121,10 @@ estimate_parasitics -placement
 
 # PADDING
 # The partitions' registers arrive at their clock pin's arrival plus the partition's own insertion, which its
-# timing view gives. Each group's mean arrival is brought to that by pad buffers ahead of its root.
-set partition_insertion [view_insertion $views/tmux_part_[lindex $corners 0].lib]
+# timing view bounds. Most of them sit close to the latest of these paths, a few short branches make the
+# earliest, and this estimate of the trunk's wire runs late, so each group's mean arrival is brought to the
+# latest by pad buffers ahead of its root.
+lassign [view_insertion $views/tmux_part_[lindex $corners 0].lib] earliest partition_insertion
 set target [expr {[mean_arrival $partition_pins] + $partition_insertion}]
 puts [format "clock: partition insertion %.1f ps, target arrival %.1f ps" $partition_insertion $target]
 dict for {name root} $group_roots {

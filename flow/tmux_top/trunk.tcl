@@ -19,8 +19,8 @@ proc trunk_stage {name cell input x y} {
     return $output
 }
 
-# Middle of the partition's own insertion, from the clock tree paths of its timing view (rise, at the
-# smallest input slew).
+# Earliest and latest insertion of the partition, from the clock tree paths of its timing view (rise, at the
+# smallest input slew)
 proc view_insertion {file_name} {
     set file [open $file_name]
     set text [read $file]
@@ -33,7 +33,7 @@ proc view_insertion {file_name} {
         }
         lappend bounds $value
     }
-    expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}
+    return $bounds
 }
 
 # Latest rising arrival at each pin, averaged
