@@ -50,12 +50,6 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into a two-flop synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses both synchronizers, and the tester drives the resets"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
