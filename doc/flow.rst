@@ -36,12 +36,30 @@ stage before it, from which it is run again.
    * - ``part-cts``
      - ``cts.odb``
      - clock tree, setup and hold repair at the slow and fast corners
+   * - ``part-groute``, ``part-route``
+     - ``groute.odb``, ``route.odb``
+     - global route and repair, detailed route
+   * - ``part-final``, ``part-gds``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``
+     - fill, the partition's final views and its GDS
    * - ``part-views``
      - ``views/tmux_part.lef``, ``views/tmux_part_{SS,TT,FF}.lib``
-     - the block's abstract and one timing view per corner
+     - the block's abstract and one timing view per corner, from the routed database
+   * - ``part-checks``, ``part-eqcheck``
+     - ``logs/check_*.log``, ``eqcheck/``
+     - the partition's own checks of its targets, and its equivalence with the RTL
    * - ``top-synth`` to ``top-place``
      - ``build/tmux_top/...``
      - the same steps for the top
+   * - ``top-cts``
+     - ``cts.odb``
+     - the top's trunk, trees below its own registers, padding, repair
+   * - ``top-groute``, ``top-route``
+     - ``groute.odb``, ``route.odb``
+     - global route and repair, detailed route, fill
+   * - ``top-final``, ``top-gds``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.gds``
+     - the top's final views and its GDS with the partition's merged in
    * - ``part-modes``, ``top-modes``
      - ``reports/place.MODE.CORNER.rpt``
      - setup and hold of the placed level in ``func`` and ``shift`` at SS and FF
@@ -76,10 +94,10 @@ when its origin lies on a multiple of 48 nm.
 - The clock pin is at the middle of the south (channel) edge, with the
   register bus to its west and the timeline levels, reset and scan ports to
   its east, on M5.
-- The SRAM band runs from 28.08 to 112.08 um, above the lane pins. Each quad
+- The SRAM band runs from 28.08 to 112.56 um, above the lane pins. Each quad
   has bank A mirrored on the west and bank B in R0 on the east, each bank a
-  stacked pair, so both pairs face the 30 um column between them, which holds
-  the quad's allocator tables and walker. Neighbouring quads stand back to
+  pair stacked 0.48 um apart, so both pairs face the 30 um column between
+  them, which holds the quad's allocator tables and walker. Neighbouring quads stand back to
   back. Rows stop 1.08 um from every SRAM.
 - The grid has rails on M1 and M2 and straps every 5.4 um on M5 and M6; the
   supply pins are the M6 straps. The SRAM rails on M4 join the M5 straps.
@@ -92,6 +110,40 @@ when its origin lies on a multiple of 48 nm.
 Placed, the cells, taps and SRAMs fill 60% of the core and 62% after the clock
 tree. No 10 um row band exceeds 52% after placement; the fullest bin is 67%,
 at the east end of the lane pins.
+
+Partition clock tree and routing
+--------------------------------
+
+The tree builder builds the partition's tree in SLVT buffers, with leaves of
+at most 24 registers, and the SRAM clock pins stay off the clock net while it
+runs (``flow/tmux_part/cts.tcl``). Each SRAM then gets a ``BUFx8`` leaf of its
+own beside its clock pin, fed from the net that feeds the nearest register
+leaf reached through buffers alone. The SRAMs so arrive with the registers,
+their 25 fF pins load no register leaf, and no SRAM hangs behind a clock gate.
+
+Global routing runs on M2 to M6 with the tree on M4 to M6
+(``groute.tcl``). The reserves per layer come from the congestion map of the
+clocked placement: 30% on M2 for pin access, 10% on the vertical M3 and M5,
+which carry the quad columns' traffic between the SRAM pairs, and 15% and 10%
+on M4 and M6 for the lane band along the channel edge. Repair at global route
+fixes slew and load with a tenth of each limit in hand, then setup, then hold
+with 15 ps in hand, then slew and load once more, since hold repair puts its
+smallest buffers on the SRAM data pins that serve both SRAMs of a stack.
+
+Detailed routing follows the global routes on the same layers
+(``route.tcl``). The final stage fills every gap in the rows with plain
+fillers of the neighbouring threshold, checks that every net is routed,
+extracts the parasitics and writes the database, the DEF, the SPEF and a
+netlist without fill or taps (``finish.tcl``). The GDS is the final DEF
+streamed by KLayout with the platform's layer map and every LEF by its full
+path, the cells as instances of the kit's layouts (``stream.py``). The kit
+ships the SRAM as LEF and Liberty only, so its cell in the GDS is empty. The
+LEF abstract and one Liberty view per corner are written from the routed
+database on its extracted wires, one corner a session (``abstract.tcl``).
+
+The two SRAMs of a stack stand 0.48 um apart. Abutted, the upper SRAM's
+lowest read pin, 48 nm above its edge, could not be reached without breaking
+spacing to the lower SRAM.
 
 Top floorplan
 -------------
@@ -112,6 +164,100 @@ strips along the link edges 8.0 um (north) and 6.5 um (south).
   supply pins; the top's supply pins are these M7 straps.
 - The top's chains 24 to 28 hold the core-clock flops and chain 29 the APB
   flops, and no chain ends on a synchronizer's first stage.
+
+Top clock tree
+--------------
+
+The top's tree is built by hand above the partitions and by the tree builder
+below the top's own registers (``flow/tmux_top/cts.tcl``). The script finds
+the clock port, the six partition clock pins and the top's registers on the
+clock port's net and lays the trunk out from their places.
+
+- A root buffer stands at the clock port in the south-west corner. Two stages
+  climb the west strip and four run east along the middle of the centre
+  channel (y = 162.54 um) to the middle column.
+- There the trunk splits into three arms of two stages, one for each column.
+  The west and east arms run 206 um to their column. The middle arm runs
+  103 um east and back, so that every arm has the same wire and cells.
+- Each arm ends in one buffer that drives the clock pins of its column's
+  north and south partitions, which face each other across the channel.
+- Trunk cells are ``BUFx16f`` in SLVT, about 100 um apart. The trunk routes
+  on M6 and M7, the nets into the partition pins on the signal layers.
+
+The placer keeps the top's logic in the east strip (output and lane
+registers, 2,077 flops) and in the centre channel between x = 150 and
+375 um (APB slave, register bus master, marker, reset pipeline, 272 flops),
+and none in the west strip. Each group has a root buffer fed from the trunk
+and a tree of its own built by the tree builder. The APB clock gets its own
+small tree from its west edge pin.
+
+A partition's registers arrive at its pin's arrival plus the partition's own
+insertion, which its timing view bounds by the clock tree paths of its clock
+pin (187 to 227 ps at SS). Most of its registers sit near the latest of these,
+and only a few short branches make the earliest. Pad buffers go in ahead of
+each group's root, one at a time, until the group's mean arrival lies within
+half a stage of the partition pin's arrival plus the latest path. The
+strips' registers therefore arrive with the partitions' registers, not at
+their tap. Padding with the middle of the range left them 25 ps early and the
+marker's registers 38 ps from the mean of the link registers at FF.
+
+Top routing
+-----------
+
+Global routing runs on M2 to M7 with reserves of 30% on M2 and 10 to 15% above
+(``flow/tmux_top/groute.tcl``). The partitions close M1 to M6 over themselves,
+so only M7 crosses them; everything else runs in the channels and strips.
+Repair at global route sizes and buffers the long nets over the partitions
+and pads hold towards 15 ps, which extraction brings to about 6 ps at FF.
+Detailed routing then runs on M1 to M7, and plain fillers of each threshold
+fill every row (``route.tcl``). The final stage writes the database, the DEF
+and a netlist without fill or taps before it extracts the parasitics
+(``final.tcl``). The GDS is the final DEF streamed with the platform's layer
+map and the layouts of the cells and of the partition as instances
+(``stream.py``).
+
+Whole-block checks
+------------------
+
+The top is signed off with the partition as its Liberty views, so it does not
+see the partitions' registers. Our own scripts cover what that leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Fails when
+   * - ``top-flat``
+     - ``scripts/flat_timing.tcl``
+     - setup or hold is negative with both levels' netlists linked and each
+       partition's parasitics read at its instance, in ``func`` and ``shift``
+       at SS and FF; any clock sink (register or SRAM clock pin) arrives after
+       646 ps; sinks spread over 60 ps inside a partition or 120 ps over the
+       die; a port register group (behind the link and marker inputs, ahead
+       of the output) lies more than 30 ps from its mean
+   * - ``top-checks``
+     - ``scripts/check_floorplan.tcl``
+     - the final layout breaks a floorplan target, channels over 12 um among
+       them
+   * - ``ci-top``
+     - ``scripts/check_routed.tcl``
+     - in either mode at SS or FF: an endpoint is unconstrained, a constraint
+       matches nothing, a macro is loose, outside the die or on another, a
+       supply pin is on no net, a net is not routed, the router finds a
+       violation, or slack is negative, unless the open items list it
+   * - ``top-eqcheck``
+     - equivalence run in ``tools/``
+     - the final netlist differs from the RTL, with the partitions as black
+       boxes and scan held off
+
+Arrivals in the flat run are the latest rising arrivals with the 5% late
+derate, as the timer gives them. The fault tests under ``tests/`` plant a
+partition clocked from an output register's leaf net, a channel widened by
+0.7 um, and a routed copy with an unwired net, a loose supply pin, two
+overlapping partitions, a constraint on a missing port and a clock that is too
+fast, and each check is seen to fail on them. The top's constraints do not
+limit clock slew, so no slew check of our own is needed beyond sign-off's.
 
 Partition port budgets
 ----------------------
@@ -197,4 +343,70 @@ and the SRAM has a typical view only, so the figures are estimates.
 
 The pictures ``doc/figures/tmux_part_place.png`` and
 ``doc/figures/tmux_top_place.png`` show the placement density in 5 um bins.
-The clock tree of the top, routing and the ECO are not built yet.
+
+Routed top
+~~~~~~~~~~
+
+The routed top alone, timed with the partition's views from its routed
+database and the top's extracted parasitics (``make ci-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup WNS, ``func`` (ps)
+     - +61.6
+     - +253.0
+   * - Hold WNS, ``func`` and ``shift`` (ps)
+     - +42.1
+     - +12.7
+   * - Router violations
+     - 0
+     -
+   * - Cells (without fill and taps)
+     - 17,295
+     -
+
+Global routing ends with no overflow. Its fullest spot, 85% of what detailed
+routing can fill, lies in the east strip beside the output pins; the centre
+channel stays below that.
+
+The whole block, flat (``make top-flat``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup WNS, ``func`` (ps)
+     - +22.0
+     - +235.7
+   * - Hold WNS, ``func`` and ``shift`` (ps)
+     - +29.8
+     - +5.4
+   * - Latest clock arrival at any sink (ps, limit 646)
+     - 521.2
+     - 367.7
+   * - Skew over the die (ps, limit 120)
+     - 37.5
+     - 47.7
+   * - Skew inside a partition (ps, limit 60)
+     - 28.5
+     - 22.7
+   * - Top registers (ps)
+     - 483.7 to 498.0
+     - 320.0 to 347.5
+   * - Link and marker registers, furthest from their mean (ps, limit 30)
+     - 16.5
+     - 26.3
+   * - Output registers, furthest from their mean (ps, limit 30)
+     - 4.4
+     - 7.2
+
+``doc/figures/tmux_top_route.png`` shows the routed top: the partitions as
+blocks, the trunk and the top's logic in the centre channel, and the output
+registers and their wires in the east strip. The SRAM's timing view is
+typical only, so every figure that includes the partitions is an estimate.
