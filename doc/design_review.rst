@@ -54,7 +54,7 @@ runs are named by their test (``+test=NAME``).
      - Strip registers on short local branches clock at 440 to 480 ps, 140 to 180 ps ahead of partition registers, over the 120 ps limit.
      - Serious
      - Strip branches padded to arrive with the partitions' sinks, within 646 ps.
-     - clock skew script, slow and fast corners
+     - ``make top-flat``, clock sinks of the flat layout at SS and FF
    * - R9
      - With the old drain, pre-pass, header and latency overheads only 494 stubs fit in 576 cycles, against 512 in a bank.
      - Minor
@@ -94,7 +94,7 @@ runs are named by their test (``+test=NAME``).
      - About 290 per-link nets would run along the 12 um centre channel, against about 437 M4 and M6 tracks less the trunk and straps.
      - Minor
      - Drop counters and link enables inside the partitions behind a register bus, about 213 wires at most.
-     - global-route congestion
+     - top global route, no overflow
    * - R17
      - The walker loop left out the SRAM's 50 ps hold padding, the partition clock share had no margin, and flop count and cell area were low.
      - Minor
@@ -109,12 +109,12 @@ runs are named by their test (``+test=NAME``).
      - The top's IR check sees no partition current, so the M7 grid passes unloaded.
      - Serious
      - The top's IR run loads each partition with its own signed-off power and fails when a partition has none.
-     - IR check
+     - IR check, and the top's goal of at least 252 mW over the partitions
    * - S2
      - Link and output delays had no stated clock reference, while the tree delays the port registers by about 600 ps.
      - Serious
      - Port delays count from the mean clock arrival at the port registers at each corner, and integration gets that latency and its tolerance as a requirement on the deserializer and receiver clocks.
-     - clock skew script, port registers within 30 ps of their mean
+     - ``make top-flat``, port registers within 30 ps of their mean
    * - S3
      - After an odd number of transfers a reset of the sending side alone clears its toggle while the receiver holds 1, which reads as a phantom clear or request.
      - Serious
