@@ -344,6 +344,54 @@ and the SRAM has a typical view only, so the figures are estimates.
 The pictures ``doc/figures/tmux_part_place.png`` and
 ``doc/figures/tmux_top_place.png`` show the placement density in 5 um bins.
 
+Routed partition
+~~~~~~~~~~~~~~~~
+
+The routed partition as the sign-off command judged it (``make part-signoff``,
+SIGNOFF PASS), with its parasitics extracted afresh, 5% derates and the setup
+uncertainty, and the project's own checks (``make part-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup WNS, ``func`` (ps)
+     - +29.0
+     - +168.4
+   * - Setup TNS, ``func`` (ps)
+     - 0
+     - 0
+   * - Hold WNS, ``func`` and ``shift`` (ps)
+     - +30.5
+     - +5.8
+   * - Clock insertion to every register and SRAM (ps, limit 280)
+     - 237.5
+     - 159.5
+   * - Clock skew over the same sinks (ps, limit 60)
+     - 27.6
+     - 21.6
+   * - Router violations, DRC beyond stock blocks
+     - 0, 0
+     -
+   * - Cells (without fill and taps)
+     - 64,053
+     -
+   * - SLVT share (limit 28%)
+     - 5.6%
+     -
+   * - Utilization, cells, taps and SRAMs over the core (target 63%)
+     - 62.5%
+     -
+
+Global routing ends with no overflow, and timing after its repair was +14 ps
+at SS, which detailed routing brought to +22 ps on the flow's own extraction.
+Static IR drop is 0.56% (limit 1.5% for a partition) and power 100.2 mW, of
+which 85.0 mW is the SRAMs with their added 3.5 mW each.
+``doc/figures/tmux_part_route.png`` shows the routed partition: every cell,
+the SRAM pairs and the routed clock tree, with signal wires hidden.
+
 Routed top
 ~~~~~~~~~~
 

@@ -16,3 +16,8 @@ top-flat-1,whole block,flat func SS,-255.5,-7635,16.7,,,,top_reset_bound.rst
 top-flat-2,whole block,flat func SS,30.7,0,21.8,,,,top_reset_bound.rst
 top-final-2,tmux_top,final (extracted),82.5,0,0.1,,0,177118,top_hold_margin.rst
 top-final-3,tmux_top,final (extracted),82.6,0,6.4,,0,177272,top_hold_margin.rst
+part-grt-2,tmux_part,global route,18.2,0,,0,,17762,part_global_route.rst
+part-route-1,tmux_part,detailed route,33.5,0,,0,12,17762,part_stacked_sram_access.rst
+part-route-2,tmux_part,detailed route,29.6,0,4.8,0,0,17781,part_stacked_sram_access.rst
+part-signoff-1,tmux_part,sign-off,35.3,0,5.0,0,0,17781,part_first_signoff.rst
+part-signoff-2,tmux_part,sign-off,29.0,0,5.8,0,0,18012,part_first_signoff.rst
