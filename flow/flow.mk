@@ -180,7 +180,7 @@ ci-part: $(PART)/final.def
 	    grep "^check_routed" $(PART)/logs/check_routed.$$mode.$$corner.log; \
 	done; done
 	LAYOUT="$(LAYOUT)" tests/check_routed_fault.sh tmux_part $(PART)/final.odb
-	$(MAKE) --no-print-directory part-eqcheck
+	tools/eqcheck_part.sh $(PART)/eqcheck $(PART)/final.v $(PART)/synth/stages
 
 # TOP
 TOP = $(FLOW_BUILD)/tmux_top
