@@ -1,8 +1,3 @@
-# Clock insertion and skew of a routed level at one corner, from the clock port to every register and SRAM
-# clock pin, on its extracted wires.
-# Usage: openroad -exit scripts/check_clock_tree.tcl with CHECK_DEF, CHECK_SPEF, CHECK_SDC, CHECK_CLOCK,
-# CHECK_CORNER, CHECK_INSERTION_PS and CHECK_SKEW_PS; CHECK_LEFS and CHECK_LIBS add the views of blocks.
-
 set ::env(FLOW_CORNERS) $::env(CHECK_CORNER)
 source flow/platform.tcl
 foreach lef [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : {}}] {

@@ -1,6 +1,3 @@
-# Share of SLVT cells in a routed level, against the specification's limit.
-# Usage: openroad -exit scripts/check_slvt_share.tcl with CHECK_DEF and CHECK_LIMIT_PCT.
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -1,7 +1,3 @@
-# Utilization of a routed level: cells with taps and buffers, and SRAMs, over the core, against the
-# specification's target.
-# Usage: openroad -exit scripts/check_utilization.tcl with CHECK_DEF and CHECK_LIMIT_PCT.
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Plants a fault in a copy of a routed partition's parasitics (the wire of one clock leaf a thousand times
-# more resistive) and expects the clock tree check to fail on it.
 set -euo pipefail
 def=$1
 spef=$2
 work=$(mktemp -d)
+
+# One clock leaf's wire a thousand times more resistive
 python3 - "$spef" "$work/bad.spef" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Plants a fault in a copy of a routed partition (every RVT cell turned SLVT) and expects the SLVT share
-# check to fail on it.
 set -euo pipefail
 def=$1
 work=$(mktemp -d)
+
+# Every RVT cell turned SLVT
 sed -E 's/^( +- [^ ]+ [A-Za-z0-9]+_ASAP7_75t)_R /\1_SL /' "$def" > "$work/bad.def"
 if CHECK_DEF="$work/bad.def" CHECK_LIMIT_PCT=28 openroad -exit scripts/check_slvt_share.tcl > "$work/check.log" 2>&1; then
   echo "FAULT NOT CAUGHT: the SLVT share check passed a partition of SLVT cells"

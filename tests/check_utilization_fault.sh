@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Plants a fault in a copy of a routed partition (the top tenth of its rows removed, so the same cells stand
-# on a smaller core) and expects the utilization check to fail on it.
 set -euo pipefail
 def=$1
 work=$(mktemp -d)
+
+# The top tenth of the rows removed, so the same cells stand on a smaller core
 python3 - "$def" "$work/bad.def" <<'PY'
 import re, sys
 lines = open(sys.argv[1]).read().split("\n")
