@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
-# Proves the partition's final netlist equal to its RTL with scan held off.
-# Usage: tools/eqcheck_part.sh WORK_DIR NETLIST STAGES_DIR
+set -euo pipefail
+
 # eqcheck refuses paths through symbolic links and inputs in its working folder, so the folder is resolved
 # and the inputs go one folder below it.
-set -euo pipefail
 work=$(realpath -m "$1")
 netlist=$2
 stages=$3
