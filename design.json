@@ -56,7 +56,7 @@
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 22,
     "plusargs": [
       "+test=workload",
       "+test=uneven",
