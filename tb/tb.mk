@@ -20,13 +20,14 @@ $(BENCH_PROGRAM): $(BENCH_SOURCES) tb/tmux_tests.svh tb/tb.mk
 
 bench-build: $(BENCH_PROGRAM)
 
-# Every run; a run passes when its last line is BENCH PASS.
+# Every run, with the seed that sign-off uses; a run passes when its last
+# line is BENCH PASS.
 bench: $(BENCH_PROGRAM)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/run.$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_PROGRAM) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(BENCH_PROGRAM) +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^FIGURE\|^- ' $$log | grep -v '^\s*$$' | tail -1); \
 	  printf '%-10s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
