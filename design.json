@@ -14,6 +14,7 @@
     "rtl/tmux_part_ctl.sv",
     "rtl/tmux_part.sv",
     "rtl/tmux_sync.sv",
+    "rtl/tmux_test_gate.sv",
     "rtl/tmux_reset.sv",
     "rtl/tmux_marker.sv",
     "rtl/tmux_timeline.sv",
@@ -53,7 +54,9 @@
       "model/tmux_model_pkg.sv",
       "tb/tmux_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 22,

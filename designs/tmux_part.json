@@ -31,6 +31,7 @@
     "top": "tmux_tb",
     "files": [
       "rtl/tmux_sync.sv",
+      "rtl/tmux_test_gate.sv",
       "rtl/tmux_reset.sv",
       "rtl/tmux_marker.sv",
       "rtl/tmux_timeline.sv",

@@ -24,7 +24,19 @@ module tmux_reset (
     .sync_out (core_rst_n_sync)
   );
 
-  assign core_rst_n_used  = scan_mode ? core_rst_n : core_rst_n_sync;
+  // The bypass takes the raw reset through a gate of its own, kept whole by
+  // synthesis, so that no merged term passes it in functional mode where
+  // case analysis could not cut it.
+  logic core_rst_n_test;
+
+  tmux_test_gate u_core_test (
+    .test_mode  (scan_mode),
+    .signal_in  (core_rst_n),
+    .signal_out (core_rst_n_test)
+  );
+
+  assign core_rst_n_used = core_rst_n_test | (!scan_mode & core_rst_n_sync);
+
   assign core_reset_early = !core_rst_n_used;
 
   // The partitions register rst once more inside, and the top copies below
@@ -47,7 +59,15 @@ module tmux_reset (
     .sync_out (apb_rst_n_sync)
   );
 
-  assign apb_rst_n_used = scan_mode ? apb_rst_n : apb_rst_n_sync;
+  logic apb_rst_n_test;
+
+  tmux_test_gate u_apb_test (
+    .test_mode  (scan_mode),
+    .signal_in  (apb_rst_n),
+    .signal_out (apb_rst_n_test)
+  );
+
+  assign apb_rst_n_used = apb_rst_n_test | (!scan_mode & apb_rst_n_sync);
 
   always_ff @(posedge apb_clk) begin
     apb_rst <= !apb_rst_n_used;
