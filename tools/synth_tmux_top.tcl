@@ -27,6 +27,7 @@ set_layout_estimate -port_buffer BUFx2_ASAP7_75t_R
 # The partitions are hardened blocks; registers keep their source names.
 set_register_policy keep
 set_keep_registers
+set_keep_hierarchy -ports tmux_test_gate
 set_reset_inputs {core_rst_n apb_rst_n}
 read_rtl -top tmux_top -blackbox tmux_part -ignore_assertions $sources
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC_DIR)/tmux_top.sdc
