@@ -160,8 +160,10 @@ strips along the link edges 8.0 um (north) and 6.5 um (south).
   apart, the north row's quads first.
 - APB, marker, resets and scan ports are on the west edge on M4, and
   ``core_clk`` on the south edge at 4.8 um from the south-west corner.
-- M7 straps every 10.8 um cross the die and land on the partitions' M6
-  supply pins; the top's supply pins are these M7 straps.
+- M7 straps every 5.4 um cross the die and land on the partitions' M6
+  supply pins; the top's supply pins are these M7 straps. The drop check
+  feeds a partition's current into the middle of each of its M6 pins, so a
+  pair of M7 straps stands within about 2 um of each column's middle.
 - The top's chains 24 to 28 hold the core-clock flops and chain 29 the APB
   flops, and no chain ends on a synchronizer's first stage.
 

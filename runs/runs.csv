@@ -21,3 +21,5 @@ part-route-1,tmux_part,detailed route,33.5,0,,0,12,17762,part_stacked_sram_acces
 part-route-2,tmux_part,detailed route,29.6,0,4.8,0,0,17781,part_stacked_sram_access.rst
 part-signoff-1,tmux_part,sign-off,35.3,0,5.0,0,0,17781,part_first_signoff.rst
 part-signoff-2,tmux_part,sign-off,29.0,0,5.8,0,0,18012,part_first_signoff.rst
+top-ir-1,tmux_top,sign-off drop (M7 10.8 um),,,,,,,top_ir_drop.rst
+top-ir-2,tmux_top,drop check rerun (M7 5.4 um),,,,,,,top_ir_drop.rst
