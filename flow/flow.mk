@@ -1,5 +1,7 @@
 FLOW_BUILD ?= build
 RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The partition is synthesized from its own files alone, so a change of the top leaves its layout alone.
+PART_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tmux_part.json"))["files"]))')
 FIGURES ?= doc/figures
 
 # A stage is redone only when the content of its inputs changes: each stamp file holds their digest.
@@ -60,10 +62,10 @@ part-picture: $(FIGURES)/tmux_part_place.png
 part-route-picture: $(FIGURES)/tmux_part_route.png
 
 $(PART)/synth.stamp: FORCE
-	@$(STAMP) $@ tools/synth_tmux_part.tcl constraints/tmux_part.sdc $(RTL_FILES) -- $(RTL_FILES)
+	@$(STAMP) $@ tools/synth_tmux_part.tcl constraints/tmux_part.sdc $(PART_RTL_FILES) -- $(PART_RTL_FILES)
 $(PART)/synth/tmux_part.v: $(PART)/synth.stamp
 	mkdir -p $(PART)/synth $(PART)/logs
-	FLOW_SDC_DIR=constraints $(call synthesize,tmux_part,$(PART)/synth,$(RTL_FILES)) > $(PART)/logs/synth.log 2>&1 \
+	FLOW_SDC_DIR=constraints $(call synthesize,tmux_part,$(PART)/synth,$(PART_RTL_FILES)) > $(PART)/logs/synth.log 2>&1 \
 	|| { tail -20 $(PART)/logs/synth.log; exit 1; }
 	cp $(PART)/logs/synth.log $(PART)/logs/synth.$$(date +%Y%m%d-%H%M%S).log
 	grep -E "^(cells|registers|area|worst slack) " $(PART)/logs/synth.log
