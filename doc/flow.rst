@@ -407,16 +407,16 @@ database and the top's extracted parasitics (``make ci-top``):
      - SS
      - FF
    * - Setup WNS, ``func`` (ps)
-     - +61.6
-     - +253.0
+     - +101.1
+     - +252.1
    * - Hold WNS, ``func`` and ``shift`` (ps)
-     - +42.1
-     - +12.7
+     - +37.8
+     - +11.9
    * - Router violations
      - 0
      -
    * - Cells (without fill and taps)
-     - 17,295
+     - 15,701
      -
 
 Global routing ends with no overflow. Its fullest spot, 85% of what detailed
@@ -433,28 +433,28 @@ The whole block, flat (``make top-flat``):
      - FF
    * - Setup WNS, ``func`` (ps)
      - +22.0
-     - +235.7
+     - +242.2
    * - Hold WNS, ``func`` and ``shift`` (ps)
      - +29.8
      - +5.4
    * - Latest clock arrival at any sink (ps, limit 646)
-     - 521.2
-     - 367.7
+     - 520.0
+     - 366.7
    * - Skew over the die (ps, limit 120)
-     - 37.5
-     - 47.7
+     - 33.0
+     - 39.0
    * - Skew inside a partition (ps, limit 60)
      - 28.5
      - 22.7
    * - Top registers (ps)
-     - 483.7 to 498.0
-     - 320.0 to 347.5
+     - 491.9 to 505.0
+     - 327.7 to 347.7
    * - Link and marker registers, furthest from their mean (ps, limit 30)
-     - 16.5
-     - 26.3
+     - 16.0
+     - 19.9
    * - Output registers, furthest from their mean (ps, limit 30)
-     - 4.4
-     - 7.2
+     - 6.9
+     - 4.1
 
 ``doc/figures/tmux_top_route.png`` shows the routed top: the partitions as
 blocks, the trunk and the top's logic in the centre channel, and the output
