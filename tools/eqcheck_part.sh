@@ -6,6 +6,7 @@ set -euo pipefail
 work=$(realpath -m "$1")
 netlist=$2
 stages=$3
+rtl_dir=${4:-rtl}
 root=$PWD
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -21,9 +22,10 @@ done
 libraries+=("$lib_dir/fakeram_256x64.lib")
 
 # REFERENCE
-# The RTL as the partition's design description lists it. It ties the scan outputs low, and the netlist
-# drives them from its chains.
-sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/tmux_part.json)
+# The RTL as the partition's design description lists it, taken from another folder for a revision patched
+# after freeze. It ties the scan outputs low, and the netlist drives them from its chains.
+sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + f[3:] for f in json.load(open(sys.argv[1]))["files"]))' \
+  designs/tmux_part.json "$rtl_dir")
 gatesyn ref --top tmux_part --remove-port scan_out --ignore-assertions $(printf -- '--lib %s ' "${libraries[@]}") \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" $sources > "$work/reference.log" 2>&1 \
   || { tail -20 "$work/reference.log"; exit 1; }
