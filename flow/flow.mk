@@ -184,6 +184,109 @@ ci-part: $(PART)/final.def
 	LAYOUT="$(LAYOUT)" tests/check_routed_fault.sh tmux_part $(PART)/final.odb
 	tools/eqcheck_part.sh $(PART)/eqcheck $(PART)/final.v $(PART)/synth/stages
 
+# ECO REVISION OF THE PARTITION
+# The crossing cap, taken after netlist freeze. The RTL change is a patch applied to a copy of rtl/, which is
+# synthesized for its own netlist and the equivalence run's hints. The layout change is a script on the routed
+# base, which it reads and never writes.
+ECO = $(FLOW_BUILD)/eco
+ECO_PART = $(ECO)/tmux_part
+ECO_PATCH = eco/crossing_cap.patch
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO)/rtl/%,$(PART_RTL_FILES))
+ECO_CELL_LIMIT = 300
+
+.PHONY: eco-rtl eco-synth eco-part eco-gds eco-design eco-cells eco-eqcheck eco-timing part-cap-slack
+
+eco-rtl: $(ECO)/rtl/patched
+eco-synth: $(ECO)/synth/tmux_part.v
+eco-part: $(ECO_PART)/final.odb
+eco-gds: $(ECO_PART)/final.gds
+eco-design: $(ECO)/tmux_part_eco.json
+
+$(ECO)/rtl.stamp: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) $(RTL_FILES)
+$(ECO)/rtl/patched: $(ECO)/rtl.stamp
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)/rtl
+	cp $(RTL_FILES) $(ECO)/rtl/
+	patch --fuzz=0 -p1 -d $(ECO) < $(ECO_PATCH)
+	touch $@
+
+$(ECO)/synth.stamp: $(ECO)/rtl/patched FORCE
+	@$(STAMP) $@ tools/synth_tmux_part.tcl constraints/tmux_part.sdc $(ECO_RTL_FILES) -- $(ECO_RTL_FILES)
+$(ECO)/synth/tmux_part.v: $(ECO)/synth.stamp
+	mkdir -p $(ECO)/synth $(ECO)/logs
+	FLOW_SDC_DIR=constraints $(call synthesize,tmux_part,$(ECO)/synth,$(ECO_RTL_FILES)) > $(ECO)/logs/synth.log 2>&1 \
+	|| { tail -20 $(ECO)/logs/synth.log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack) " $(ECO)/logs/synth.log
+
+# Design description of the patched revision for its own sign-off configuration. The bench is still the base's.
+$(ECO)/tmux_part_eco.json: designs/tmux_part.json $(ECO)/rtl/patched
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    move = lambda files: [sys.argv[2] + f[3:] if f.startswith("rtl/") else f for f in files]; \
+	    d["files"] = move(d["files"]); d["bench"]["files"] = move(d["bench"]["files"]); print(json.dumps(d, indent=2))' \
+	    designs/tmux_part.json $(ECO)/rtl > $@
+
+# The change itself, made on the routed base by rewiring spares and routing the touched nets again
+$(ECO)/eco.stamp: $(PART)/final.odb $(PART)/synth/tmux_part.v FORCE
+	@$(STAMP) $@ $(PART)/final.odb $(PART)/synth/tmux_part.v $(COMMON_SCRIPTS) flow/truncate.tcl \
+	    flow/tmux_part/setup.tcl flow/tmux_part/eco.tcl constraints/tmux_part.sdc -- $(PART_CORNERS)
+$(ECO_PART)/final.odb: $(ECO)/eco.stamp
+	mkdir -p $(ECO_PART)/logs
+	FLOW_DIR=flow FLOW_BUILD=$(ECO) FLOW_SDC_DIR=constraints FLOW_THREADS=$(LAYOUT_THREADS) \
+	FLOW_FROM=$(PART)/final.odb FLOW_CORNERS='$(PART_CORNERS)' ECO_SYNTH=$(PART)/synth/tmux_part.v \
+	$(call layout,flow/tmux_part/eco.tcl) > $(ECO_PART)/logs/eco.log 2>&1 \
+	|| { tail -20 $(ECO_PART)/logs/eco.log; exit 1; }
+	grep "^eco" $(ECO_PART)/logs/eco.log
+$(ECO_PART)/final.def $(ECO_PART)/final.v $(ECO_PART)/final.spef: $(ECO_PART)/final.odb
+
+$(ECO_PART)/final.gds: $(ECO_PART)/final.def flow/tmux_part/stream.py
+	$(STREAM) flow/tmux_part/stream.py $(ECO_PART)/final.def $@ > $(ECO_PART)/logs/stream.log 2>&1 \
+	|| { tail -20 $(ECO_PART)/logs/stream.log; exit 1; }
+	tail -1 $(ECO_PART)/logs/stream.log
+
+# Cells added or moved against the base, at most 300 in the partition, then the count's planted-fault test
+eco-cells: $(ECO_PART)/final.odb
+	COUNT_DB=$(PART)/final.odb COUNT_LIST=$(ECO)/base.cells $(call layout,scripts/check_eco_cells.tcl) \
+	    > $(ECO_PART)/logs/cells_base.log 2>&1 || { tail -5 $(ECO_PART)/logs/cells_base.log; exit 1; }
+	COUNT_DB=$(ECO_PART)/final.odb COUNT_LIST=$(ECO)/eco.cells COUNT_BASE=$(ECO)/base.cells \
+	    COUNT_LIMIT=$(ECO_CELL_LIMIT) $(call layout,scripts/check_eco_cells.tcl) > $(ECO_PART)/logs/cells.log 2>&1 \
+	    || { grep -E "^eco|^FAIL|Error" $(ECO_PART)/logs/cells.log; exit 1; }
+	grep "^eco" $(ECO_PART)/logs/cells.log
+	LAYOUT="$(LAYOUT)" tests/check_eco_cells_fault.sh $(ECO)/base.cells $(ECO_PART)/final.odb
+
+# Equivalence of the changed layout's netlist with the patched RTL, then a wrong compare that must fail
+eco-eqcheck: $(ECO_PART)/final.odb $(ECO)/synth/tmux_part.v tools/eqcheck_part.sh tools/eqcheck_tmux_part.yaml
+	tools/eqcheck_part.sh $(ECO_PART)/eqcheck $(ECO_PART)/final.v $(ECO)/synth/stages $(ECO)/rtl
+	tools/eqcheck_eco_fault.sh $(ECO_PART)/final.v $(ECO)/synth/stages $(ECO)/rtl
+
+# Timing of the changed layout as CI holds a routed level, and the slack behind each truncate decision
+eco-timing: $(ECO_PART)/final.odb
+	status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	    FLOW_DIR=flow FLOW_BUILD=$(ECO) FLOW_SDC_DIR=constraints FLOW_THREADS=2 \
+	    FLOW_LEVEL=tmux_part FLOW_FROM=$(ECO_PART)/final.odb FLOW_MODE=$$mode FLOW_CORNERS=$$corner \
+	    FLOW_SPEF=$(ECO_PART)/final.spef $(call layout,scripts/check_routed.tcl) \
+	    > $(ECO_PART)/logs/check_routed.$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -E "^check_routed|^FAIL" $(ECO_PART)/logs/check_routed.$$mode.$$corner.log; \
+	done; done; \
+	for corner in SS FF; do \
+	    CHECK_DB=$(ECO_PART)/final.odb CHECK_SPEF=$(ECO_PART)/final.spef CHECK_SDC=constraints/tmux_part.sdc \
+	    CHECK_CORNER=$$corner CHECK_SLACK_PS=0 $(call layout,scripts/check_cap_slack.tcl) \
+	    > $(ECO_PART)/logs/check_cap_slack.$$corner.log 2>&1 || status=1; \
+	    grep -E "^cap|^FAIL" $(ECO_PART)/logs/check_cap_slack.$$corner.log; \
+	done; \
+	exit $$status
+
+# The slack that the base keeps behind each truncate decision for the cap, at least 150 ps at SS. The check's
+# own test goes first, with bounds either side of the measured figure.
+part-cap-slack: $(PART)/final.def
+	mkdir -p $(ECO)/logs
+	LAYOUT="$(LAYOUT)" tests/check_cap_slack_fault.sh $(PART)/final.odb $(PART)/final.spef
+	CHECK_DB=$(PART)/final.odb CHECK_SPEF=$(PART)/final.spef CHECK_SDC=constraints/tmux_part.sdc CHECK_CORNER=SS \
+	    CHECK_SLACK_PS=150 $(call layout,scripts/check_cap_slack.tcl) > $(ECO)/logs/part_cap_slack.log 2>&1 \
+	    || { grep -E "^cap|^FAIL|Error" $(ECO)/logs/part_cap_slack.log; exit 1; }
+	grep "^cap" $(ECO)/logs/part_cap_slack.log
+
 # TOP
 TOP = $(FLOW_BUILD)/tmux_top
 TOP_CORNERS ?= SS FF
