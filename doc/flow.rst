@@ -460,3 +460,38 @@ The whole block, flat (``make top-flat``):
 blocks, the trunk and the top's logic in the centre channel, and the output
 registers and their wires in the east strip. The SRAM's timing view is
 typical only, so every figure that includes the partitions is an estimate.
+
+Crossing-cap ECO
+----------------
+
+The ECO revision is built beside the base, under ``build/eco/``, and never
+writes the base's files. The RTL change is a patch applied to a copy of
+``rtl/``, and the layout change is a script on the routed base
+(``flow/tmux_part/eco.tcl``). The script finds each allocator's truncate
+decision by its function, since layout repair renames nets, rewires spare
+cells beside the allocator into the compare, and routes the touched nets
+again. No cell is added or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Writes or checks
+   * - ``eco-rtl``, ``eco-synth``, ``eco-design``
+     - the patched RTL, its synthesized netlist and the revision's design description
+   * - ``eco-part``, ``eco-gds``
+     - ``build/eco/tmux_part/final.{odb,def,v,spef,gds}``
+   * - ``eco-cells``
+     - cells added or moved against the base, at most 300
+   * - ``eco-eqcheck``
+     - the changed netlist against the patched RTL
+   * - ``eco-timing``
+     - both modes at SS and FF, and the slack behind each truncate decision
+   * - ``part-cap-slack``
+     - the base's slack behind each truncate decision, at least 150 ps at SS
+
+On the signed-off base the change is correct and metal only, but setup at
+SS fails by 381.5 ps. The base keeps 63.2 ps behind the decision, not 150,
+and the selected count, which nothing reads in the base, arrives 100 to
+200 ps after the decision that it must join. The run record of the trial
+gives the paths and the base changes that the cap needs.

@@ -23,3 +23,5 @@ part-signoff-1,tmux_part,sign-off,35.3,0,5.0,0,0,17781,part_first_signoff.rst
 part-signoff-2,tmux_part,sign-off,29.0,0,5.8,0,0,18012,part_first_signoff.rst
 top-ir-1,tmux_top,sign-off drop (M7 10.8 um),,,,,,,top_ir_drop.rst
 top-ir-2,tmux_top,drop check rerun (M7 5.4 um),,,,,,,top_ir_drop.rst
+part-capslack-1,tmux_part,reserve behind the truncate decision (SS),63.2,,,,,,eco_trial.rst
+eco-trial-1,tmux_part,crossing-cap ECO (spares rewired and routed),-381.5,-673991,5.2,,0,,eco_trial.rst
