@@ -95,11 +95,40 @@ set srams [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
 if {[llength $srams] != 12} {
     error "floorplan: expected 12 SRAMs, found [llength $srams]"
 }
+# The core grid's M5 straps (pdn.tcl) cross the SRAMs' M4 rails with vias. A via within a few tens of nm of the
+# pin edge breaks M4 spacing to the signal wires that end on the pins, which the router does not check, so a
+# pair moves by whole site steps until no strap stands within 0.6 um of its pin edge.
+set m5_strap_offset 0.3
+set m5_strap_pitch 5.4
+set m5_strap_step 0.192
+
+proc pin_edge_clear {pin_edge} {
+    set first [expr {$::margin + $::m5_strap_offset}]
+    foreach strap [list $first [expr {$first + $::m5_strap_step}]] {
+        set nearest [expr {$strap + $::m5_strap_pitch * round(($pin_edge - $strap) / $::m5_strap_pitch)}]
+        if {abs($nearest - $pin_edge) < 0.6} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc clear_of_straps {x orientation} {
+    foreach shift {0 0.432 -0.432 0.864 -0.864 1.296 -1.296} {
+        set moved [expr {$x + $shift}]
+        set pin_edge [expr {$orientation eq "MY" ? $moved + $::sram_width : $moved}]
+        if {$moved >= $::margin && $moved + $::sram_width <= $::die_width - $::margin && [pin_edge_clear $pin_edge]} {
+            return $moved
+        }
+    }
+    error "floorplan: no place near $x keeps the SRAM pins clear of the M5 straps"
+}
+
 for {set quad 0} {$quad < 3} {incr quad} {
     set left [expr {$margin + $quad * $quad_width + ($quad > 0 ? $gap / 2 : 0)}]
     set right [expr {$margin + ($quad + 1) * $quad_width - $sram_width - ($quad < 2 ? $gap / 2 : 0)}]
-    set left [expr {0.432 * ceil($left / 0.432)}]
-    set right [expr {0.432 * floor($right / 0.432)}]
+    set left [clear_of_straps [expr {0.432 * ceil($left / 0.432)}] MY]
+    set right [clear_of_straps [expr {0.432 * floor($right / 0.432)}] R0]
     foreach {offset x orientation} [list 0 $left MY 2 $right R0] {
         for {set half 0} {$half < 2} {incr half} {
             set name [lindex $srams [expr {4 * $quad + $offset + $half}]]
