@@ -24,15 +24,15 @@ help:
 
 # FUNCTION
 ci-function:
-	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/function-top
-	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/function-part
+	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-top
+	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(CI_OUT)/function-part
 
 # EARLY SIGN-OFF ON THE PLACED LEVELS
 ci-early: flow
 	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) --early $(PART)/place.def --out $(CI_OUT)/early-part
 	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/place.def --out $(CI_OUT)/early-top
 
-ci: ci-function ci-early ci-floorplan ci-part
+ci: ci-function ci-early ci-floorplan ci-part ci-top
 
 cycle-match:
 	scripts/cycle_match.sh
