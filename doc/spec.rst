@@ -269,6 +269,11 @@ Utilization then comes out at 60.8, 63.1 and 65.5% for growth of 8, 16 and
 24%. The first placement gives the actual growth, and the outline is redone
 from it.
 
+The first placements came out at 60% placed and 62% after the clock tree
+on 194.4 x 150.12 um, so the layout keeps that outline, snapped to the site
+and track grid. With it the die is 653.184 x 326.592 um and the channels
+11.664 and 11.88 um. The routed figures are kept with the runs.
+
 Bands
 ~~~~~
 
