@@ -1,14 +1,14 @@
 name,figure,value
 tmux_part,bench_drain_cycles,564
-tmux_part,cell_area_um2,9477.52
+tmux_part,cell_area_um2,9460.28
 tmux_part,core_area_um2,28812.4
 tmux_part,die_area_um2,29183.3
 tmux_part,excepted_endpoints,0
 tmux_part,exceptions,2
-tmux_part,hold_slack_ns,0.005849
+tmux_part,hold_slack_ns,0.011326
 tmux_part,period_ns,0.7794
-tmux_part,power_mw,100.233
-tmux_part,setup_slack_ns,0.029048
+tmux_part,power_mw,100.302
+tmux_part,setup_slack_ns,0.038072
 tmux_part,synth_cells,49800
 tmux_part,timed_endpoints,61276
-tmux_part,wire_length_um,515623
+tmux_part,wire_length_um,516267
