@@ -407,16 +407,16 @@ database and the top's extracted parasitics (``make ci-top``):
      - SS
      - FF
    * - Setup WNS, ``func`` (ps)
-     - +101.1
-     - +252.1
+     - +96.0
+     - +250.2
    * - Hold WNS, ``func`` and ``shift`` (ps)
-     - +37.8
-     - +11.9
+     - +27.9
+     - +6.8
    * - Router violations
      - 0
      -
    * - Cells (without fill and taps)
-     - 15,701
+     - 15,430
      -
 
 Global routing ends with no overflow. Its fullest spot, 85% of what detailed
@@ -432,29 +432,29 @@ The whole block, flat (``make top-flat``):
      - SS
      - FF
    * - Setup WNS, ``func`` (ps)
-     - +22.0
-     - +242.2
+     - +37.6
+     - +240.9
    * - Hold WNS, ``func`` and ``shift`` (ps)
-     - +29.8
-     - +5.4
+     - +31.7
+     - +3.1
    * - Latest clock arrival at any sink (ps, limit 646)
-     - 520.0
-     - 366.7
+     - 514.1
+     - 363.6
    * - Skew over the die (ps, limit 120)
-     - 33.0
-     - 39.0
+     - 29.4
+     - 44.1
    * - Skew inside a partition (ps, limit 60)
-     - 28.5
-     - 22.7
+     - 25.9
+     - 20.2
    * - Top registers (ps)
-     - 491.9 to 505.0
-     - 327.7 to 347.7
+     - 486.3 to 507.5
+     - 319.6 to 345.3
    * - Link and marker registers, furthest from their mean (ps, limit 30)
-     - 16.0
-     - 19.9
+     - 10.0
+     - 23.7
    * - Output registers, furthest from their mean (ps, limit 30)
-     - 6.9
-     - 4.1
+     - 3.5
+     - 2.6
 
 ``doc/figures/tmux_top_route.png`` shows the routed top: the partitions as
 blocks, the trunk and the top's logic in the centre channel, and the output
