@@ -65,3 +65,60 @@ The run took 4 min 49 s. The comparison was seen to fail once: with
 ``LAST`` forced high on every data beat of a local copy of the packer, the
 ``uneven`` run stopped at core edge 1,359 with ``CYCLE MISMATCH`` and the
 script ended with ``CYCLE MATCH FAIL``.
+
+Run at RTL freeze
+-----------------
+
+The RTL changed twice after the reference: the assertions start only after
+a reset held for eight cycles (``21802d2``), and the raw resets of the scan
+bypass pass a gate of their own (``a12a2b1``). Neither may change an output.
+The run at commit ``f554f21``, whose RTL is the frozen ``a12a2b1`` and whose
+bench holds the later tests, matched in every run with no mismatch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core edges
+     - APB edges
+     - Mismatches
+   * - workload
+     - 9,850
+     - 768
+     - 0
+   * - uneven
+     - 2,971
+     - 231
+     - 0
+   * - edges
+     - 4,273
+     - 333
+     - 0
+   * - full
+     - 5,132
+     - 400
+     - 0
+   * - burst
+     - 18,286
+     - 1,426
+     - 0
+   * - markers
+     - 5,735
+     - 447
+     - 0
+   * - lockreset
+     - 25,023
+     - 1,951
+     - 0
+   * - apbreset
+     - 24,414
+     - 1,904
+     - 0
+   * - resets
+     - 5,707
+     - 445
+     - 0
+   * - regs
+     - 33,038
+     - 2,577
+     - 0
