@@ -14,7 +14,8 @@ include tests/tests.mk
 .PHONY: help ci ci-function ci-early ci-floorplan cycle-match
 
 help:
-	@echo "make ci           function checks, both levels placed, early sign-off, floorplan check, the partition routed and proved"
+	@echo "make ci           function checks with coverage and mutants, both levels routed and checked, equivalence, early sign-off, floorplan check"
+	@echo "make signoff      every level to GDS, the sign-off command on both levels, the own checks and the crossing-cap ECO trial"
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make flow         synthesis and layout of both levels"
 	@echo "make cycle-match  every bench run on the current and the reference RTL, compared cycle by cycle"
@@ -43,3 +44,19 @@ ci-floorplan: flow
 	CHECK_LEVEL=tmux_part CHECK_DEF=$(PART)/place.def openroad -exit scripts/check_floorplan.tcl
 	tests/check_floorplan_fault.sh $(PART)/place.def
 	CHECK_LEVEL=tmux_top CHECK_DEF=$(TOP)/place.def CHECK_PART_LEF=$(PART_LEF) openroad -exit scripts/check_floorplan.tcl
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, then the project's own checks. A failing
+# step does not stop the others; the target fails at the end if any did.
+.PHONY: signoff top-signoff
+top-signoff: $(TOP)/final.gds
+	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/tmux_top
+
+signoff:
+	status=0; \
+	for target in part-signoff top-signoff top-flat top-checks part-eqcheck top-eqcheck scan-check xcheck \
+	    xcheck-netlist part-cap-slack cycle-match eco-part eco-gds eco-cells eco-eqcheck eco-timing; do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "== $$target FAILED"; }; \
+	done; \
+	exit $$status
