@@ -25,3 +25,4 @@ top-ir-1,tmux_top,sign-off drop (M7 10.8 um),,,,,,,top_ir_drop.rst
 top-ir-2,tmux_top,drop check rerun (M7 5.4 um),,,,,,,top_ir_drop.rst
 part-capslack-1,tmux_part,reserve behind the truncate decision (SS),63.2,,,,,,eco_trial.rst
 eco-trial-1,tmux_part,crossing-cap ECO (spares rewired and routed),-381.5,-673991,5.2,,0,,eco_trial.rst
+part-signoff-3,tmux_part,sign-off,38.1,0,11.3,0,0,17887,part_sram_strap_clearance.rst
