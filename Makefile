@@ -48,13 +48,20 @@ ci-floorplan: flow
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then the project's own checks. A failing
 # step does not stop the others; the target fails at the end if any did.
-.PHONY: signoff top-signoff
+.PHONY: signoff top-signoff top-slvt
 top-signoff: $(TOP)/final.gds
 	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/tmux_top
 
+# Each level's own share bounds the die's, which is their weighted mean.
+top-slvt: $(TOP)/final.def
+	CHECK_DEF=$(TOP)/final.def CHECK_PART_LEF=$(PART)/views/tmux_part.lef CHECK_LIMIT_PCT=28 \
+	    openroad -exit scripts/check_slvt_share.tcl > $(TOP)/logs/check_slvt_share.log 2>&1 \
+	    || { grep -E "^SLVT|^FAIL|Error" $(TOP)/logs/check_slvt_share.log; exit 1; }
+	grep "^SLVT" $(TOP)/logs/check_slvt_share.log
+
 signoff:
 	status=0; \
-	for target in part-signoff top-signoff top-flat top-checks part-eqcheck top-eqcheck scan-check xcheck \
+	for target in part-signoff top-signoff top-flat top-checks top-slvt part-eqcheck top-eqcheck scan-check xcheck \
 	    xcheck-netlist part-cap-slack cycle-match eco-part eco-gds eco-cells eco-eqcheck eco-timing; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || { status=1; echo "== $$target FAILED"; }; \

@@ -4,6 +4,9 @@ foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef
+if {[info exists ::env(CHECK_PART_LEF)]} {
+    read_lef $::env(CHECK_PART_LEF)
+}
 read_def $::env(CHECK_DEF)
 
 # Fillers and taps hold no logic and are not counted.
