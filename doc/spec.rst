@@ -813,6 +813,14 @@ arrival at the port registers at each corner, not from the clock port.
      - held by case analysis
      -
 
+Scan ports carry shift data only. In ``func`` the chains still run from
+``scan_in`` through the scan flops' scan inputs to ``scan_out``, and the
+constraints give those paths twelve core periods for setup. This is safe
+because ``scan_en`` is held at 0 in ``func``, so no scan flop takes its scan
+input and no functional register depends on ``scan_in``, and because the
+tester samples ``scan_out`` only in ``shift``, at 10 ns. Both modes keep the
+hold checks of these paths.
+
 We give the marker the links' budget, since it is sampled in the same frame
 as the links. The link deserializers sit across the die, which is what the
 340 ps of input delay allows for.
