@@ -817,7 +817,9 @@ Scan ports carry shift data only. In ``func`` the chains still run from
 ``scan_in`` through the scan flops' scan inputs to ``scan_out``, and the
 constraints give those paths twelve core periods for setup. This is safe
 because ``scan_en`` is held at 0 in ``func``, so no scan flop takes its scan
-input and no functional register depends on ``scan_in``, and because the
+input and no functional register depends on ``scan_in`` (the equivalence
+runs, with ``scan_en`` held at 0, prove the netlists equal to the RTL, which
+never reads ``scan_in``), and because the
 tester samples ``scan_out`` only in ``shift``, at 10 ns. Both modes keep the
 hold checks of these paths.
 
