@@ -15,6 +15,7 @@ include tests/tests.mk
 
 help:
 	@echo "make ci           function checks with coverage and mutants, both levels routed and checked, equivalence, early sign-off, floorplan check"
+	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make signoff      every level to GDS, the sign-off command on both levels, the own checks and the crossing-cap ECO trial"
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make flow         synthesis and layout of both levels"
@@ -44,6 +45,19 @@ ci-floorplan: flow
 	CHECK_LEVEL=tmux_part CHECK_DEF=$(PART)/place.def openroad -exit scripts/check_floorplan.tcl
 	tests/check_floorplan_fault.sh $(PART)/place.def
 	CHECK_LEVEL=tmux_top CHECK_DEF=$(TOP)/place.def CHECK_PART_LEF=$(PART_LEF) openroad -exit scripts/check_floorplan.tcl
+
+# HAND-OFF VIEWS
+# Both levels' GDS, netlists and parasitics, the partition's abstract and timing views, and the constraints.
+HANDOFF = $(FLOW_BUILD)/handoff
+.PHONY: handoff
+handoff: $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.gds
+	mkdir -p $(HANDOFF)
+	for level in tmux_part tmux_top; do \
+	    for view in gds v spef def; do cp $(FLOW_BUILD)/$$level/final.$$view $(HANDOFF)/$$level.$$view; done; \
+	    cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc; \
+	done
+	cp $(PART)/views/tmux_part.lef $(PART)/views/tmux_part_*.lib $(HANDOFF)/
+	ls $(HANDOFF)
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then the project's own checks. A failing
