@@ -34,7 +34,7 @@ ci-early: flow
 	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) --early $(PART)/place.def --out $(CI_OUT)/early-part
 	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/place.def --out $(CI_OUT)/early-top
 
-ci: ci-function ci-early ci-floorplan ci-part ci-top
+ci: ci-function ci-early ci-floorplan ci-part ci-top scan-check
 
 cycle-match:
 	scripts/cycle_match.sh
