@@ -26,3 +26,8 @@ top-ir-2,tmux_top,drop check rerun (M7 5.4 um),,,,,,,top_ir_drop.rst
 part-capslack-1,tmux_part,reserve behind the truncate decision (SS),63.2,,,,,,eco_trial.rst
 eco-trial-1,tmux_part,crossing-cap ECO (spares rewired and routed),-381.5,-673991,5.2,,0,,eco_trial.rst
 part-signoff-3,tmux_part,sign-off,38.1,0,11.3,0,0,17887,part_sram_strap_clearance.rst
+top-final-4,tmux_top,final (extracted),96.0,0,6.8,0,0,177029,top_signoff.rst
+top-flat-3,whole block,flat func SS and FF,37.6,0,3.1,,,,top_signoff.rst
+top-signoff-1,tmux_top,sign-off,40.5,0,6.0,0,16,213325,top_signoff.rst
+top-signoff-2,tmux_top,sign-off,64.4,0,12.7,0,16,213325,top_signoff.rst
+top-signoff-3,tmux_top,sign-off,100.5,0,5.4,0,0,213325,top_signoff.rst
