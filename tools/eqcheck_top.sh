@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
-# Proves the top's final netlist equal to its RTL with the partitions as black boxes and scan held off.
-# Usage: tools/eqcheck_top.sh WORK_DIR NETLIST STAGES_DIR RTL_FILES...
-# eqcheck refuses paths through symbolic links and inputs in its working folder, so the folder is resolved
-# and the inputs go one folder below it.
 set -euo pipefail
+# eqcheck refuses paths through symbolic links and inputs in its working folder, so the folder is resolved and
+# the inputs go one folder below it.
 work=$(realpath -m "$1")
 netlist=$2
 stages=$3
