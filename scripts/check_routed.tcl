@@ -1,7 +1,3 @@
-# Holds a routed level to what CI demands, in one mode at one corner: every endpoint constrained, macros legal,
-# every supply pin joined, every net routed, no router violation, no constraint that matches nothing, and no
-# negative slack that signoff/pending does not list.
-# Usage: FLOW_LEVEL=... FLOW_FROM=final.odb FLOW_MODE=... FLOW_CORNERS=... FLOW_SPEF=... layout tool -exit
 set clock_tree_built 1
 set ::SIGNOFF_MODE $::env(FLOW_MODE)
 source $::env(FLOW_DIR)/$::env(FLOW_LEVEL)/setup.tcl

@@ -1,5 +1,3 @@
-# Netlist and extracted parasitics of one level's final database, for the flat timing of the whole block.
-# Usage: LEVEL_DB=... LEVEL_OUT=DIR/NAME layout tool -exit scripts/flat_parasitics.tcl
 read_db $::env(LEVEL_DB)
 set platform $::env(FLOW_HOME)/platforms/asap7
 

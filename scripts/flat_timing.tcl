@@ -1,7 +1,3 @@
-# Times the whole block flat in one mode at one corner: both levels' final netlists, each partition's parasitics
-# read at its instance, the top's constraints. Checks setup and hold, the clock insertion and skew limits of the
-# specification, and the spread of the port registers' clock arrival.
-# Usage: FLAT_DIR=DIR FLAT_MODE=func|shift FLAT_CORNER=SS|FF layout tool -exit scripts/flat_timing.tcl
 set flat_dir $::env(FLAT_DIR)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)

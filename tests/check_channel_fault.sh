@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Moves the middle column of partitions 0.7 um east in a copy of the top's layout, which widens the west column
-# channel past 12 um, and expects the floorplan check to fail on that channel.
 set -euo pipefail
 def=$1
 lef=$2

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Plants faults in a copy of a routed level (one net's wire removed, one cell's supply pin left off its net,
-# one partition moved onto its neighbour, a constraint on a port that does not exist, a clock made faster than
-# the logic) and expects the routed check to fail on each.
 set -euo pipefail
 level=$1
 database=$2

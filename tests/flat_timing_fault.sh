@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Hangs one east partition's clock pin on the leaf net of an output register in a copy of the flat inputs, so
-# that it is clocked about 200 ps late, and expects the flat check to fail on insertion, skew over the die and
-# timing.
 set -euo pipefail
 flat=$1
 work=$(mktemp -d)

@@ -1,5 +1,3 @@
-# Streams a routed DEF to GDS with the layouts of its cells as instances, by the platform's layer map.
-# Run as: klayout -zz -r stream.py -rd design=DEF -rd out=GDS -rd tech=LYT -rd lefs="..." -rd cells="..."
 import os
 import sys
 
