@@ -12,3 +12,18 @@ tmux_part,setup_slack_ns,0.038072
 tmux_part,synth_cells,49800
 tmux_part,timed_endpoints,61276
 tmux_part,wire_length_um,516267
+tmux_top,bench_drain_cycles,564
+tmux_top,cell_area_um2,1744.88
+tmux_top,core_area_um2,212162
+tmux_top,die_area_um2,213325
+tmux_top,excepted_endpoints,458
+tmux_top,exceptions,16
+tmux_top,hold_slack_ns,0.00541
+tmux_top,max_delays_ns,10.7794
+tmux_top,multicycles,23
+tmux_top,period_ns,0.7794
+tmux_top,power_mw,608.839
+tmux_top,setup_slack_ns,0.100517
+tmux_top,synth_cells,5700
+tmux_top,timed_endpoints,24058
+tmux_top,wire_length_um,228890
