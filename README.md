@@ -1,0 +1,118 @@
+# Kittentails-TMUX
+
+Kittentails-TMUX is the stub time-multiplexer of a tracker back-end aggregator
+ASIC. It takes 55-bit stubs from 72 front-end link deserializers, sorts them
+by bunch crossing into ping-pong SRAM event banks, and sends one packet per
+period slice of 18 crossings to the track-finding boards on a 1,024-bit
+valid-only output. It is built in ASAP7 at 1.283 GHz as six copies of one
+hardened partition (`tmux_part`: 12 links, 3 quads, 12 SRAMs of 256 x 64)
+under a top level (`tmux_top`).
+
+![Routed top level](doc/figures/tmux_top_route.png)
+
+_Routed top level: six partitions, the clock trunk and the top's control logic
+in the centre channel, the packer and output registers in the east strip
+(the layout of run top-signoff-3 in runs/runs.csv, drawn at commit 48a101e)._
+
+## Status
+
+The partition `tmux_part` is signed off: its whole sign-off run gives
+**SIGNOFF PASS** (run part-signoff-3, commit 21e1693). The top level
+`tmux_top` is signed off too: **SIGNOFF PASS** (run top-signoff-3,
+commit 399684b), with the partition's passing run under its `levels` check.
+Both levels therefore give SIGNOFF PASS, and the project's own checks pass
+on the same layouts. This is the base revision; the ECO revision is not
+signed off (see below). The RTL is frozen at commit a12a2b1; every bench run
+of the frozen RTL matches the first synthesized RTL (commit eda8899) at
+every clock edge (runs/cycle_match.rst).
+
+Open, and listed in `signoff/pending`:
+
+- The crossing cap needs at least 150 ps of slow-corner slack behind the
+  truncate decision. The routed base keeps 63.2 ps there, and the ECO trial
+  on it, although equivalent to the patched RTL and without a cell added or
+  moved, misses setup by 381.5 ps (runs/eco_trial.rst). The base RTL must
+  decide the cap per FIFO head, in parallel with arbitration, before the
+  ECO revision can be signed off. The ECO revision is therefore not signed
+  off.
+- The DRC deck samples a fifth of each level's windows. A sampled top run
+  found a partition fault that the partition's own sample missed
+  (runs/part_sram_strap_clearance.rst); its fix was checked on every SRAM
+  pin edge, but no run covers every window.
+
+Weaknesses that the checks pass over: the bench leaves the order among the
+links of one quad within one crossing unchecked (the interface leaves it
+free); the overrun cut, the `LOST` counters and the saturation of the
+truncation and drop counters cannot be reached at `FIFO_DEPTH` 8; mutant
+survivors sit in the APB reset handshake, one synchronizer stage and the
+walker's clears on a falling walk level. Paths through the SRAMs rest on the
+kit's typical-only SRAM view, derated by 10%, so every figure that includes
+them is an estimate.
+
+## Targets and results
+
+Figures from the sign-off command's runs (part-signoff-3 and top-signoff-3), and
+from the project's own checks where the command does not measure the
+target. The whole-block rows come from flat timing of both routed levels
+(`make top-flat`, commit f554f21).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +38.1 ps, top +100.5 ps, flat +37.6 ps | sign-off `slack`; flat timing |
+| Hold at SS and FF | 0 ps | partition +11.3 ps (FF), top +5.4 ps (FF), flat +3.1 ps (FF) | sign-off `slack`; flat timing |
+| Modes | `func`, `shift` | both timed at SS, TT and FF | sign-off `corners`, `slack` |
+| APB clock | 100 MHz, asynchronous | 10 ns, crossings bounded | sign-off `crossings`, `constrained` |
+| Uncertainty, derates | 20/300 ps setup, 10 ps hold, 5% OCV | as limited | sign-off `sdc` |
+| Link input, output, APB delays | 340 ps, 310 ps, 4 ns | as limited, from the mean clock arrival at the port registers (472 ps at SS, 328 ps at FF) | sign-off `sdc`, `clocks` |
+| Clock insertion | at most 646 ps | 514 ps at SS, 364 ps at FF | flat timing |
+| Clock skew | 60 ps in a partition, 120 ps overall | 25.9 / 29.4 ps at SS, 20.2 / 44.1 ps at FF | flat timing; `scripts/check_clock_tree.tcl` |
+| SLVT share | at most 28% | partition 8.1%, top 4.4%, die 8.0% | `scripts/check_slvt_share.tcl` (`make part-checks top-slvt`) |
+| Partition utilization | 63% | 62.5% | sign-off `placement` |
+| Channels | at most 12 um | 11.664 and 11.88 um | `scripts/check_floorplan.tcl` |
+| Layers | M1 to M6 partition, M1 to M7 top | as limited | sign-off `routing` |
+| Static IR drop | 3% (1.5% a level), 3.5 mW a SRAM | partition 0.44%, top 1.12%, with each partition loaded at its own 100.3 mW | sign-off `ir` |
+| Drain of a slice | at most 576 cycles | 564 (workload), 525 to 576 over all runs | bench `FIGURE drain_cycles` |
+| Size | about 52,000 a partition, 30,000 top, 340,000 placed | 64,054 a partition placed (49,800 synthesized), 15,430 top, 399,754 placed in all | sign-off `size`, `placement` |
+| Crossing-cap reserve | at least 150 ps | 63.2 ps | `scripts/check_cap_slack.tcl`, open |
+| ECO | at most 300 cells a partition, signed off | 0 cells added or moved, equivalent, setup -381.5 ps | runs/eco_trial.rst, open |
+
+`FIFO_DEPTH` is 8. Trial synthesis gave 41,826 cells at depth 2, 49,915 at
+8 and 52,637 at 10, and the routed partition holds 64,054 cells with its
+tree and 3,850 hold buffers. Depth 8 keeps a full bank within one slice
+(`STREAM_BUDGET` 512) and meets timing, where depth 10 missed by about 90 ps
+in synthesis; the mean of its synthesized and placed counts is the nearest
+to 52,000.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | what CI runs (`.ci/run`): the function checks of the sign-off command with mutants, both levels from synthesis through detailed routing with their CI checks and equivalence, the early sign-off and the floorplan check |
+| `make bench` | every testbench run in the simulator |
+| `make flow` | synthesis and placement of both levels, with their pictures |
+| `make part-gds top-gds` | both levels through clock tree, routing and fill to GDS |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, netlists, SPEF and SDC of both levels, the partition's LEF and Liberty at SS, TT and FF |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both levels and the project's own checks |
+| `make cycle-match` | every bench run on the current and the reference RTL, compared at every clock edge |
+
+The tools are listed, with their versions and the step each one runs, in
+[tools/README.rst](tools/README.rst). The sign-off command `signoff` judges
+the result; the project configures it in `signoff/` and writes no check of
+its own in its place. The layout scripts use OpenROAD's commands, the
+pictures come from OpenROAD, and KLayout streams the GDS.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `sim/` | simulation models of the SRAM macro and the clock gate cell |
+| `model/` | reference model, the bench's scoreboard |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | SDC of both levels, modes `func` and `shift` |
+| `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts by level |
+| `tools/` | synthesis scripts and the tools' command lines |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `scripts/`, `tests/` | the project's own checks and their fault tests |
+| `doc/` | specification, interface, integration notes, design review, flow notes |
+| `runs/` | run table and run records |
