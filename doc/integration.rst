@@ -60,8 +60,28 @@ Clocks
 
 The block contains its clock trees. The insertion delay of ``core_clk`` is
 at most 646 ps to every sink, and the link input and output registers sit
-about 600 ps after the ``core_clk`` port. The exact figure for each corner
-comes with the hand-off views.
+about 600 ps after the ``core_clk`` port in the plan. The signed-off layout
+(run top-signoff-3) gives these mean arrivals at the port registers, from
+the ``core_clk`` port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean clock arrival at the port registers
+     - Furthest port register from the mean
+   * - SS, 0.63 V, 100 C
+     - 472 ps
+     - 17 ps
+   * - TT
+     - 378 ps
+     -
+   * - FF
+     - 328 ps
+     - 24 ps
+
+The deserializers' and the receivers' clocks must follow these figures at
+each corner, within the tolerance given below.
 
 Port timing
 -----------
