@@ -61,8 +61,8 @@ Clocks
 The block contains its clock trees. The insertion delay of ``core_clk`` is
 at most 646 ps to every sink, and the link input and output registers sit
 about 600 ps after the ``core_clk`` port in the plan. The signed-off layout
-(run top-signoff-3) gives these mean arrivals at the port registers, from
-the ``core_clk`` port:
+(run top-signoff-3, and flat timing for the spread) gives these mean
+arrivals at the port registers, from the ``core_clk`` port:
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ the ``core_clk`` port:
      - Furthest port register from the mean
    * - SS, 0.63 V, 100 C
      - 472 ps
-     - 17 ps
+     - 10 ps
    * - TT
      - 378 ps
      -
