@@ -13,3 +13,9 @@ layout = FLOW_TOOL_SETTINGS=tools/layout_settings.tcl $(LAYOUT) -exit $(1)
 
 # picture SCRIPT
 picture = QT_QPA_PLATFORM=offscreen $(PICTURE) -gui -exit $(1)
+
+# Equivalence: the final netlist of a level against its RTL, and the planted-fault test of the ECO's proof
+EQUIV_PART = tools/eqcheck_part.sh
+EQUIV_PART_JOB = tools/eqcheck_tmux_part.yaml
+EQUIV_TOP = tools/eqcheck_top.sh
+EQUIV_ECO_FAULT = tools/eqcheck_eco_fault.sh
