@@ -75,8 +75,8 @@ top-slvt: $(TOP)/final.def
 
 signoff:
 	status=0; \
-	for target in part-signoff top-signoff top-flat top-checks top-slvt part-eqcheck top-eqcheck scan-check xcheck \
-	    xcheck-netlist part-cap-slack cycle-match eco-part eco-gds eco-cells eco-eqcheck eco-timing; do \
+	for target in part-signoff top-signoff top-flat top-checks top-slvt part-equiv top-equiv scan-check xcheck \
+	    xcheck-netlist part-cap-slack cycle-match eco-part eco-gds eco-cells eco-equiv eco-timing; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || { status=1; echo "== $$target FAILED"; }; \
 	done; \

@@ -45,8 +45,8 @@ stage before it, from which it is run again.
    * - ``part-views``
      - ``views/tmux_part.lef``, ``views/tmux_part_{SS,TT,FF}.lib``
      - the block's abstract and one timing view per corner, from the routed database
-   * - ``part-checks``, ``part-eqcheck``
-     - ``logs/check_*.log``, ``eqcheck/``
+   * - ``part-checks``, ``part-equiv``
+     - ``logs/check_*.log``, ``equiv/``
      - the partition's own checks of its targets, and its equivalence with the RTL
    * - ``top-synth`` to ``top-place``
      - ``build/tmux_top/...``
@@ -248,7 +248,7 @@ see the partitions' registers. Our own scripts cover what that leaves out.
        matches nothing, a macro is loose, outside the die or on another, a
        supply pin is on no net, a net is not routed, the router finds a
        violation, or slack is negative, unless the open items list it
-   * - ``top-eqcheck``
+   * - ``top-equiv``
      - equivalence run in ``tools/``
      - the final netlist differs from the RTL, with the partitions as black
        boxes and scan held off
@@ -483,7 +483,7 @@ again. No cell is added or moved.
      - ``build/eco/tmux_part/final.{odb,def,v,spef,gds}``
    * - ``eco-cells``
      - cells added or moved against the base, at most 300
-   * - ``eco-eqcheck``
+   * - ``eco-equiv``
      - the changed netlist against the patched RTL
    * - ``eco-timing``
      - both modes at SS and FF, and the slack behind each truncate decision

@@ -139,7 +139,7 @@ $(FIGURES)/tmux_part_place.png: $(PART)/place.odb flow/picture.tcl
 # Own checks of the routed partition against the specification's targets that sign-off does not measure: clock
 # insertion and skew at both corners (the plan gives the partition 280 ps of the 646), the SLVT share and
 # the utilization, each followed by its planted-fault test.
-.PHONY: part-checks part-eqcheck part-signoff ci-part
+.PHONY: part-checks part-equiv part-signoff ci-part
 part-checks: $(PART)/final.def
 	for corner in SS FF; do \
 	    CHECK_DEF=$(PART)/final.def CHECK_SPEF=$(PART)/final.spef CHECK_SDC=constraints/tmux_part.sdc \
@@ -159,8 +159,8 @@ part-checks: $(PART)/final.def
 	tests/check_utilization_fault.sh $(PART)/final.def
 
 # Equivalence of the final netlist with the RTL, scan held off
-part-eqcheck: $(PART)/final.def tools/eqcheck_part.sh tools/eqcheck_tmux_part.yaml
-	tools/eqcheck_part.sh $(PART)/eqcheck $(PART)/final.v $(PART)/synth/stages
+part-equiv: $(PART)/final.def $(EQUIV_PART) $(EQUIV_PART_JOB)
+	$(EQUIV_PART) $(PART)/equiv $(PART)/final.v $(PART)/synth/stages
 
 # The whole sign-off of the partition, then its own checks
 part-signoff: $(PART)/final.gds $(PART_VIEWS)
@@ -182,7 +182,7 @@ ci-part: $(PART)/final.def
 	    grep "^check_routed" $(PART)/logs/check_routed.$$mode.$$corner.log; \
 	done; done
 	LAYOUT="$(LAYOUT)" tests/check_routed_fault.sh tmux_part $(PART)/final.odb
-	tools/eqcheck_part.sh $(PART)/eqcheck $(PART)/final.v $(PART)/synth/stages
+	$(EQUIV_PART) $(PART)/equiv $(PART)/final.v $(PART)/synth/stages
 
 # ECO REVISION OF THE PARTITION
 # The crossing cap, taken after netlist freeze. The RTL change is a patch applied to a copy of rtl/, which is
@@ -194,7 +194,7 @@ ECO_PATCH = eco/crossing_cap.patch
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO)/rtl/%,$(PART_RTL_FILES))
 ECO_CELL_LIMIT = 300
 
-.PHONY: eco-rtl eco-synth eco-part eco-gds eco-design eco-cells eco-eqcheck eco-timing part-cap-slack
+.PHONY: eco-rtl eco-synth eco-part eco-gds eco-design eco-cells eco-equiv eco-timing part-cap-slack
 
 eco-rtl: $(ECO)/rtl/patched
 eco-synth: $(ECO)/synth/tmux_part.v
@@ -255,9 +255,9 @@ eco-cells: $(ECO_PART)/final.odb
 	LAYOUT="$(LAYOUT)" tests/check_eco_cells_fault.sh $(ECO)/base.cells $(ECO_PART)/final.odb
 
 # Equivalence of the changed layout's netlist with the patched RTL, then a wrong compare that must fail
-eco-eqcheck: $(ECO_PART)/final.odb $(ECO)/synth/tmux_part.v tools/eqcheck_part.sh tools/eqcheck_tmux_part.yaml
-	tools/eqcheck_part.sh $(ECO_PART)/eqcheck $(ECO_PART)/final.v $(ECO)/synth/stages $(ECO)/rtl
-	tools/eqcheck_eco_fault.sh $(ECO_PART)/final.v $(ECO)/synth/stages $(ECO)/rtl
+eco-equiv: $(ECO_PART)/final.odb $(ECO)/synth/tmux_part.v $(EQUIV_PART) $(EQUIV_PART_JOB)
+	$(EQUIV_PART) $(ECO_PART)/equiv $(ECO_PART)/final.v $(ECO)/synth/stages $(ECO)/rtl
+	$(EQUIV_ECO_FAULT) $(ECO_PART)/final.v $(ECO)/synth/stages $(ECO)/rtl
 
 # Timing of the changed layout as CI holds a routed level, and the slack behind each truncate decision
 eco-timing: $(ECO_PART)/final.odb
@@ -400,12 +400,12 @@ ci-top: $(TOP)/final.def
 	    grep "^check_routed" $(TOP)/logs/check_routed.$$mode.$$corner.log; \
 	done; done
 	LAYOUT="$(LAYOUT)" tests/check_routed_fault.sh tmux_top $(TOP)/final.odb
-	tools/eqcheck_top.sh $(TOP)/eqcheck $(TOP)/final.v $(TOP)/synth/stages $(RTL_FILES)
+	$(EQUIV_TOP) $(TOP)/equiv $(TOP)/final.v $(TOP)/synth/stages $(RTL_FILES)
 
 # Equivalence of the final netlist with the RTL, the partitions as black boxes
-.PHONY: top-eqcheck
-top-eqcheck: $(TOP)/final.def tools/eqcheck_top.sh
-	tools/eqcheck_top.sh $(TOP)/eqcheck $(TOP)/final.v $(TOP)/synth/stages $(RTL_FILES)
+.PHONY: top-equiv
+top-equiv: $(TOP)/final.def $(EQUIV_TOP)
+	$(EQUIV_TOP) $(TOP)/equiv $(TOP)/final.v $(TOP)/synth/stages $(RTL_FILES)
 
 $(FLAT)/tmux_part.spef: $(FLAT_PART_DB) scripts/flat_parasitics.tcl
 	mkdir -p $(FLAT)

@@ -106,7 +106,7 @@ only.
 The count script is seen to fail on a base list with 301 cells moved one
 site.
 
-``make eco-eqcheck`` proves the changed netlist equal to the patched RTL in
+``make eco-equiv`` proves the changed netlist equal to the patched RTL in
 about 10 s. With the base's synthesis hints the same run found no relation
 between the registers after 11 minutes, with the 2,115 capped endpoints
 undecided. The hints of the patched RTL's own synthesis
