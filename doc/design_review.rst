@@ -1,9 +1,8 @@
 Kittentails-TMUX design review
 ==============================
 
-The plan was reviewed before design work by reviewers who took no part in it,
-working concrete cases through it. Cases R1 to R18 come from the first round
-and S1 to S3 from the second. Every fix is in the specification. Testbench
+The plan was reviewed before design work by working concrete cases through
+it. Cases R1 to R18 come from the first round and S1 to S3 from the second. Every fix is in the specification. Testbench
 runs are named by their test (``+test=NAME``).
 
 .. list-table::
