@@ -34,7 +34,7 @@ Parameters and derived numbers
      - 8
      - from the drain's end to the first header beat at the output
    * - ``STREAM_BUDGET``
-     - 576 - ``EARLY_CYCLES`` - ``DRAIN_CYCLES`` - 22 = 512
+     - 576 - ``EARLY_CYCLES`` - ``DRAIN_CYCLES`` - 21 = 513
      - stubs one quad can send for a slice
    * - ``LOCK_DELAY``
      - 2
