@@ -7,6 +7,10 @@ module tmux_alloc (
   // FIFO heads of the quad's four links
   input  logic [3:0]       head_valid,
   input  logic [3:0][60:0] head_entry,     // {parity, crossing, stub}
+  input  logic [3:0][35:0] head_row,       // 18 x parity + crossing, one-hot
+  input  logic [3:0]       head_load,      // a head register loads next_row
+  input  logic [3:0][35:0] next_row,
+  input  logic [3:0][5:0]  next_tag,       // parity and crossing of next_row
   output logic [3:0]       pop,
 
   // Timeline
@@ -64,29 +68,22 @@ module tmux_alloc (
   end
 
   // HEAD LOOKUPS
-  // Each head looks up its own row while the arbiter decides, so the loop only adds the
-  // final pick by the grant.
-  logic [3:0][ROWS-1:0] head_row;
-  logic [3:0][9:0]      head_count;
-  logic [3:0][9:0]      head_next_count;
-  logic [3:0][8:0]      head_tail;
+  // Each head holds the count of its own row in a register (HEAD COUNTS below) and makes its
+  // own truncate decision while the arbiter decides, so the loop only adds the final pick by
+  // the grant.
+  logic [3:0][9:0] head_count;
+  logic [3:0][9:0] head_next_count;
+  logic [3:0]      head_truncate;
+  logic [1:0]      bank_full;
 
-  always_comb begin
-    for (int link = 0; link < 4; link++) begin
-      for (int row = 0; row < ROWS; row++) begin
-        head_row[link][row] = head_entry[link][60:55] == {1'(row / 18), 5'(row % 18)};
-      end
-
-      for (int bit_index = 0; bit_index < 10; bit_index++) begin
-        head_count[link][bit_index] = |(count_column[bit_index] & head_row[link]);
-      end
-
-      for (int bit_index = 0; bit_index < 9; bit_index++) begin
-        head_tail[link][bit_index] = |(tail_column[bit_index] & head_row[link]);
-      end
-
-      head_next_count[link] = head_count[link] + 10'd1;
-    end
+  for (genvar link = 0; link < 4; link++) begin : g_head
+    tmux_alloc_decide u_decide (
+      .parity     (head_entry[link][60]),
+      .bank_full  (bank_full),
+      .count      (head_count[link]),
+      .next_count (head_next_count[link]),
+      .truncate   (head_truncate[link])
+    );
   end
 
   // ARBITRATION
@@ -153,7 +150,6 @@ module tmux_alloc (
     row_select = '0;
     selected_count = 10'd0;
     next_count = 10'd0;
-    selected_tail = 9'd0;
 
     for (int link = 0; link < 4; link++) begin
       selected_parity |= grant[link] & head_entry[link][60];
@@ -161,67 +157,152 @@ module tmux_alloc (
       row_select |= {ROWS{grant[link]}} & head_row[link];
       selected_count |= {10{grant[link]}} & head_count[link];
       next_count |= {10{grant[link]}} & head_next_count[link];
-      selected_tail |= {9{grant[link]}} & head_tail[link];
+    end
+
+    // The tail only feeds the SRAM write register, so it is looked up after the grant.
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      selected_tail[bit_index] = |(tail_column[bit_index] & row_select);
     end
 
     selected_pointer = selected_parity ? bank_pointer[1] : bank_pointer[0];
   end
 
   // DECISION
-  logic bank_full;
-  logic truncate;
-  logic store;
-  logic drop;
+  // The grant picks one head's decision. Row and pointer updates take it per head, ahead of
+  // the grant, so the decision never waits for arbitration.
+  logic            selected_full;
+  logic            truncate;
+  logic            store;
+  logic            drop;
+  logic [ROWS-1:0] row_store;
+  logic [1:0]      pointer_step;
 
-  assign bank_full = selected_pointer >= 10'd512;
+  assign selected_full = selected_pointer >= 10'd512;
 
-  tmux_alloc_decide u_decide (
-    .selected_count (selected_count),
-    .bank_pointer   (selected_pointer),
-    .truncate       (truncate)
-  );
+  always_comb begin
+    truncate = 1'b0;
+    row_store = '0;
+    pointer_step = 2'b00;
+
+    for (int link = 0; link < 4; link++) begin
+      truncate |= grant[link] & head_truncate[link];
+      row_store |= {ROWS{grant[link] & ~head_truncate[link]}} & head_row[link];
+      pointer_step[0] |= grant[link] & ~head_truncate[link] & ~head_entry[link][60];
+      pointer_step[1] |= grant[link] & ~head_truncate[link] & head_entry[link][60];
+    end
+  end
 
   assign store = granted & ~truncate;
   assign drop = granted & truncate;
 
+  // HEAD COUNTS
+  // A head's count follows the stores of every head into its row. Heads of one row are
+  // found from the registered parity and crossing, so only the grant is late. A head that
+  // loads looks up its new row in the table and adds a store of this cycle into that row.
+  logic [3:0][3:0] same_row;          // heads on one row
+  logic [3:0][3:0] same_next_row;     // next row of a head against the rows of this cycle
+  logic [3:0]      stored_here;
+  logic [3:0]      stored_next;
+  logic [3:0]      next_parity;
+  logic [3:0][9:0] loaded_count;
+  logic [3:0][9:0] loaded_next_count;
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      for (int other = 0; other < 4; other++) begin
+        same_row[link][other] = (link == other) || head_entry[link][60:55] == head_entry[other][60:55];
+        same_next_row[link][other] = next_tag[link] == head_entry[other][60:55];
+      end
+
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        loaded_count[link][bit_index] = |(count_column[bit_index] & next_row[link]);
+      end
+
+      loaded_next_count[link] = loaded_count[link] + 10'd1;
+      next_parity[link] = next_tag[link][5];
+    end
+
+    stored_here = 4'd0;
+    stored_next = 4'd0;
+
+    for (int link = 0; link < 4; link++) begin
+      for (int other = 0; other < 4; other++) begin
+        stored_here[link] |= grant[other] & ~head_truncate[other] & same_row[link][other];
+        stored_next[link] |= grant[other] & ~head_truncate[other] & same_next_row[link][other];
+      end
+    end
+  end
+
+  for (genvar link = 0; link < 4; link++) begin : g_head_count
+    logic [9:0] count;
+
+    always_ff @(posedge clk) begin
+      if (head_load[link]) begin
+        if (rst || clear[next_parity[link]]) begin
+          count <= 10'd0;
+        end else begin
+          count <= stored_next[link] ? loaded_next_count[link] : loaded_count[link];
+        end
+      end else if (rst || clear[head_entry[link][60]]) begin
+        count <= 10'd0;
+      end else begin
+        count <= stored_here[link] ? head_next_count[link] : count;
+      end
+    end
+
+    assign head_count[link] = count;
+  end
+
   // BANK POINTERS
+  // The full flag repeats the pointer's top bit in a register of its own, which drives only
+  // the four decisions and so reaches them early.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [9:0] pointer;
+    logic       full;
 
     always_ff @(posedge clk) begin
       if (rst || clear[bank]) begin
         pointer <= 10'd0;
-      end else if (store && selected_parity == bank[0]) begin
+        full <= 1'b0;
+      end else if (pointer_step[bank]) begin
         pointer <= pointer + 10'd1;
+        full <= pointer == 10'd511;
       end
     end
 
     assign bank_pointer[bank] = pointer;
+    assign bank_full[bank] = full;
   end
 
   // COUNT AND TAIL ROWS
+  // A row loads only when a stub is stored in it, so each row sits behind a clock gate. The
+  // store enable then ends at one gate instead of a multiplexer at each of the row's bits.
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     localparam int BANK = row / 18;
 
-    logic       row_store;
+    logic       row_clk;
     logic [9:0] count;
     logic [8:0] tail;
 
-    assign row_store = row_select[row] & ~truncate;
+    tmux_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | clear[BANK] | row_store[row]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk) begin
       if (rst || clear[BANK]) begin
         count <= 10'd0;
-      end else if (row_store) begin
+      end else begin
         count <= next_count;
       end
     end
 
     // A row is stored only by a stub of its own bank, so the bank's pointer is the new tail.
-    always_ff @(posedge clk) begin
-      if (row_store) begin
-        tail <= bank_pointer[BANK][8:0];
-      end
+    // A reset or clear loads a tail as well, which is never read while the count is zero.
+    always_ff @(posedge row_clk) begin
+      tail <= bank_pointer[BANK][8:0];
     end
 
     assign count_table[row] = count;
@@ -299,7 +380,7 @@ module tmux_alloc (
     if (rst) begin
       write_valid_q <= 1'b0;
     end else begin
-      write_valid_q <= granted & ~bank_full;
+      write_valid_q <= granted & ~selected_full;
     end
   end
 
@@ -353,6 +434,28 @@ module tmux_alloc (
     end
   end
 
+  // Each valid head's count register equals its row of the table.
+  logic [3:0][9:0] head_lookup;
+
+  always_comb begin
+    for (int link = 0; link < 4; link++) begin
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        head_lookup[link][bit_index] = |(count_column[bit_index] & head_row[link]);
+      end
+    end
+  end
+
+  a_head_count: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    (!head_valid[0] || head_count[0] == head_lookup[0]) && (!head_valid[1] || head_count[1] == head_lookup[1])
+    && (!head_valid[2] || head_count[2] == head_lookup[2]) && (!head_valid[3] || head_count[3] == head_lookup[3]))
+    else $error("a head's count register differs from its table row");
+
+  c_head_count_follows: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    stored_here != 4'd0 && (stored_here & ~grant) != 4'd0);
+
+  c_head_count_loads_stored: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    (head_load & stored_next) != 4'd0);
+
   // Back-to-back stores of one row see the previous store's table update.
   a_chain_same_crossing: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     store && $past(store) && row_select == $past(row_select) && !(selected_parity ? $past(clear[1]) : $past(clear[0]))
@@ -364,7 +467,7 @@ module tmux_alloc (
 
   // Truncation leaves the entries alone and is counted at the stub's link and crossing.
   a_full_truncates: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-    granted && bank_full |-> truncate)
+    granted && selected_full |-> truncate)
     else $error("store into a full bank");
 
   a_drop_keeps_pointer: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
@@ -393,12 +496,16 @@ module tmux_alloc (
 
   // The SRAM write follows its allocation by one cycle, gated by the bank-full test only.
   a_write_follows: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-    granted |=> write_valid_q == $past(!bank_full) && write_address == $past(selected_pointer[8:0]))
+    granted |=> write_valid_q == $past(!selected_full) && write_address == $past(selected_pointer[8:0]))
     else $error("SRAM write does not follow its allocation");
 
   a_clear_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     store |-> !clear[selected_parity])
     else $error("store into a bank in the cycle of its clear");
+
+  a_full_flag: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    bank_full[0] == (bank_pointer[0] >= 10'd512) && bank_full[1] == (bank_pointer[1] >= 10'd512))
+    else $error("bank full flag differs from its pointer");
 
   a_pointer_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     bank_pointer[0] <= 10'd512 && bank_pointer[1] <= 10'd512)

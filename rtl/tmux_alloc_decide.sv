@@ -1,11 +1,15 @@
-// Truncate decision of the write allocation.
+// Truncate decision and next count of one FIFO head of the write allocation.
 module tmux_alloc_decide (
-  input  logic [9:0] selected_count,   // entries of the head's crossing in its bank
-  input  logic [9:0] bank_pointer,     // next free entry of the head's bank
+  input  logic       parity,           // bank of the head's stub
+  input  logic [1:0] bank_full,
+  input  logic [9:0] count,            // entries of the head's crossing in its bank
+  output logic [9:0] next_count,
   output logic       truncate
 );
 
+  assign next_count = count + 10'd1;
+
   // BANK FULL
-  assign truncate = bank_pointer >= 10'd512;
+  assign truncate = parity ? bank_full[1] : bank_full[0];
 
 endmodule

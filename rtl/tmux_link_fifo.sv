@@ -12,6 +12,10 @@ module tmux_link_fifo #(
   input  logic                   pop,
   output logic                   head_valid,
   output logic [ENTRY_WIDTH-1:0] head_entry,
+  output logic [35:0]            head_row,       // 18 x parity + crossing, one-hot
+  output logic                   head_load,      // head register takes next_row this cycle
+  output logic [35:0]            next_row,
+  output logic [5:0]             next_tag,       // parity and crossing of next_row
   output logic                   full
 );
 
@@ -27,7 +31,6 @@ module tmux_link_fifo #(
   logic body_empty;
   logic body_write;
   logic body_read;
-  logic head_load;
   logic head_clk;
 
   // MOVES
@@ -109,8 +112,26 @@ module tmux_link_fifo #(
   end
 
   // A head loaded while the body holds stubs always takes the oldest of them.
+  logic [ENTRY_WIDTH-1:0] next_head;
+
+  assign next_head = body_empty ? push_entry : body_head;
+
   always_ff @(posedge head_clk) begin
-    head_entry <= body_empty ? push_entry : body_head;
+    head_entry <= next_head;
+  end
+
+  // The table row of the head is decoded as the head loads, so that the allocator's table
+  // lookups start from a register and not from a decoder.
+  always_comb begin
+    for (int row = 0; row < 36; row++) begin
+      next_row[row] = next_head[ENTRY_WIDTH-1 -: 6] == {1'(row / 18), 5'(row % 18)};
+    end
+  end
+
+  assign next_tag = next_head[ENTRY_WIDTH-1 -: 6];
+
+  always_ff @(posedge head_clk) begin
+    head_row <= next_row;
   end
 
   // ASSERTIONS
@@ -166,6 +187,10 @@ module tmux_link_fifo #(
   a_pop_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     pop |-> head_valid)
     else $error("pop of an empty FIFO");
+
+  a_head_row: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+    head_valid |-> head_row == 36'(1) << (18 * int'(head_entry[ENTRY_WIDTH-1]) + int'(head_entry[ENTRY_WIDTH-2 -: 5])))
+    else $error("one-hot row of the head differs from its entry");
 
   c_full: cover property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) full);
 

@@ -101,6 +101,10 @@ module tmux_part #(
   // LINKS
   logic [11:0]       head_valid;
   logic [11:0][60:0] head_entry;
+  logic [11:0][35:0] head_row;
+  logic [11:0]       head_load;
+  logic [11:0][35:0] next_row;
+  logic [11:0][5:0]  next_tag;
   logic [11:0]       pop;
 
   for (genvar link = 0; link < 12; link++) begin : g_link
@@ -128,16 +132,20 @@ module tmux_part #(
       .FIFO_DEPTH  (FIFO_DEPTH),
       .ENTRY_WIDTH (61)
     ) u_fifo (
-      .clk        (core_clk),
-      .rst        (reset_links[link / 4]),
-      .scan_en    (scan_en),
-      .flush      (flush),
-      .push       (push),
-      .push_entry (push_entry),
-      .pop        (pop[link]),
-      .head_valid (head_valid[link]),
-      .head_entry (head_entry[link]),
-      .full       (full)
+      .clk           (core_clk),
+      .rst           (reset_links[link / 4]),
+      .scan_en       (scan_en),
+      .flush         (flush),
+      .push          (push),
+      .push_entry    (push_entry),
+      .pop           (pop[link]),
+      .head_valid    (head_valid[link]),
+      .head_entry    (head_entry[link]),
+      .head_row      (head_row[link]),
+      .head_load     (head_load[link]),
+      .next_row      (next_row[link]),
+      .next_tag      (next_tag[link]),
+      .full          (full)
     );
   end
 
@@ -164,6 +172,10 @@ module tmux_part #(
       .scan_en            (scan_en),
       .head_valid         (head_valid[4 * quad +: 4]),
       .head_entry         (head_entry[4 * quad +: 4]),
+      .head_row           (head_row[4 * quad +: 4]),
+      .head_load          (head_load[4 * quad +: 4]),
+      .next_row           (next_row[4 * quad +: 4]),
+      .next_tag           (next_tag[4 * quad +: 4]),
       .pop                (pop[4 * quad +: 4]),
       .drain              (drain),
       .old_parity         (old_parity),
