@@ -1,12 +1,12 @@
 --- a/rtl/tmux_alloc_decide.sv
 +++ b/rtl/tmux_alloc_decide.sv
-@@ -5,7 +5,7 @@
-   output logic       truncate
- );
+@@ -9,7 +9,7 @@
+ 
+   assign next_count = count + 10'd1;
  
 -  // BANK FULL
--  assign truncate = bank_pointer >= 10'd512;
+-  assign truncate = parity ? bank_full[1] : bank_full[0];
 +  // BANK FULL OR CROSSING CAP
-+  assign truncate = bank_pointer >= 10'd512 || selected_count >= 10'd160;
++  assign truncate = (parity ? bank_full[1] : bank_full[0]) || count >= 10'd160;
  
  endmodule

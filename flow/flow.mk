@@ -233,7 +233,7 @@ $(ECO)/eco.stamp: $(PART)/final.odb $(PART)/synth/tmux_part.v FORCE
 $(ECO_PART)/final.odb: $(ECO)/eco.stamp
 	mkdir -p $(ECO_PART)/logs
 	FLOW_DIR=flow FLOW_BUILD=$(ECO) FLOW_SDC_DIR=constraints FLOW_THREADS=$(LAYOUT_THREADS) \
-	FLOW_FROM=$(PART)/final.odb FLOW_CORNERS='$(PART_CORNERS)' ECO_SYNTH=$(PART)/synth/tmux_part.v \
+	FLOW_FROM=$(PART)/final.odb FLOW_CORNERS='$(PART_CORNERS)' \
 	$(call layout,flow/tmux_part/eco.tcl) > $(ECO_PART)/logs/eco.log 2>&1 \
 	|| { tail -20 $(ECO_PART)/logs/eco.log; exit 1; }
 	grep "^eco" $(ECO_PART)/logs/eco.log

@@ -11,16 +11,16 @@ run() {
 }
 
 # The measured figure, then bounds 1 ps either side of it: the check must pass below and fail above.
-run -100000 || { echo "the slack check could not run"; tail -5 "$work/check.-100000.log"; exit 1; }
-worst=$(sed -n 's/^cap slack at SS: worst \([-0-9.]*\) ps.*/\1/p' "$work/check.-100000.log")
-[ -n "$worst" ] || { echo "no slack figure"; exit 1; }
+run -100000 || { echo "the reserve check could not run"; tail -5 "$work/check.-100000.log"; exit 1; }
+worst=$(sed -n 's/^cap reserve at SS: worst \([-0-9.]*\) ps.*/\1/p' "$work/check.-100000.log")
+[ -n "$worst" ] || { echo "no reserve figure"; exit 1; }
 below=$(python3 -c "print(round($worst - 1, 1))")
 above=$(python3 -c "print(round($worst + 1, 1))")
-run "$below" || { echo "FAULT NOT CAUGHT: the slack check failed a bound under its own figure"; exit 1; }
+run "$below" || { echo "FAULT NOT CAUGHT: the reserve check failed a bound under its own figure"; exit 1; }
 if run "$above"; then
-  echo "FAULT NOT CAUGHT: the slack check passed a bound over its own figure"
+  echo "FAULT NOT CAUGHT: the reserve check passed a bound over its own figure"
   exit 1
 fi
-grep -q "^FAIL cap slack" "$work/check.$above.log" || { echo "FAULT NOT CAUGHT: no slack failure"; exit 1; }
-echo "slack check passed $below ps and failed $above ps around its figure of $worst ps"
+grep -q "^FAIL cap reserve" "$work/check.$above.log" || { echo "FAULT NOT CAUGHT: no reserve failure"; exit 1; }
+echo "reserve check passed $below ps and failed $above ps around its figure of $worst ps"
 rm -rf "$work"

@@ -21,7 +21,9 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
+set reserved [hold_cap_reserve $cap_reserve]
 repair_timing -setup -setup_margin 0 {*}$tool_repair_options
+lift_cap_reserve $reserved
 repair_timing -hold -hold_margin 5 {*}$tool_repair_options
 detailed_placement
 check_placement -verbose

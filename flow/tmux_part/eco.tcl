@@ -1,6 +1,5 @@
 set clock_tree_built 1
 source $::env(FLOW_DIR)/tmux_part/setup.tcl
-source $flow_dir/truncate.tcl
 source $flow_dir/reports.tcl
 set db_block [ord::get_db_block]
 file mkdir $build_dir/reports
@@ -15,8 +14,11 @@ set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
 
 # NET EDITS
-proc free_spare {quad master} {
-    foreach inst [find_instances [format {^spare_alloc%d_[0-9]+$} $quad]] {
+# A free spare of a kind, the head's own first, else one of the allocator's
+proc free_spare {quad head master} {
+    set spares [concat [find_instances [format {^spare_alloc%d_head%d_[0-9]+$} $quad $head]] \
+        [find_instances [format {^spare_alloc%d_[0-9]+$} $quad]]]
+    foreach inst $spares {
         if {[[$inst getMaster] getName] ne $master} continue
         set used 0
         foreach iterm [$inst getITerms] {
@@ -49,127 +51,50 @@ proc new_net {name} {
     return $net
 }
 
-# Load pins of a net and of the buffers and inverters behind it, each with the endpoints that it leads to and
-# whether an odd number of inverters stands before it. A buffer or inverter none of whose endpoints takes the
-# cap counts as one load.
-proc decision_pins {net pattern {inverted 0}} {
-    set pins {}
-    foreach iterm [input_loads $net] {
-        set inst [$iterm getInst]
-        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-        set outputs [output_nets $inst]
-        set function {}
-        if {[llength $outputs] == 1} {
-            set output [[[lindex $outputs 0] getFirstOutput] getMTerm]
-            set function [string map {( "" ) "" " " ""} [[$cell find_liberty_port [$output getName]] function]]
-        }
-        if {$function in {A !A}} {
-            set behind [decision_pins [lindex $outputs 0] $pattern [expr {$function eq "A" ? $inverted : !$inverted}]]
-            set endpoints [lsort -unique [concat {*}[lmap entry $behind { lindex $entry 1 }]]]
-            if {[llength [lsearch -all -regexp $endpoints $pattern]] == 0} {
-                lappend pins [list $iterm $endpoints $inverted]
-            } else {
-                lappend pins {*}$behind
-            }
-        } elseif {[ends_path $inst]} {
-            lappend pins [list $iterm [list "[plain_name $inst]/[[$iterm getMTerm] getName]"] $inverted]
-        } else {
-            set endpoints {}
-            foreach output $outputs {
-                lappend endpoints {*}[fanout_endpoints $output]
-            }
-            lappend pins [list $iterm [lsort -unique $endpoints] $inverted]
-        }
-    }
-    return $pins
-}
-
 # CROSSING CAP
-# truncate = bank full or count >= 160, where count >= 160 is c9 | c8 | c7 & (c6 | c5). The layout keeps the
-# decision as its complement, the store enable, which the cap ANDs with count < 160: an OA21 for c7 & (c6 | c5),
-# a NOR4 for count < 160 and an OA21 with one input tied low for the AND. All three are spares beside the
-# allocator. The decision's driver moves to a net of its own, the bank's room, and the AND drives the
-# decision's net, so that its loads keep their pins.
-#
-# Synthesis shares the decision with the bank-full test of the SRAM write, which the cap must leave alone. Every
-# load whose cone reaches only the write register moves to the bank's room, or behind an inverter of the tree to
-# its complement from a spare inverter. A load that reaches both fails the stage.
+# Each head's truncate decision becomes full | count >= 160, where count >= 160 is c9 | c8 | c7 & (c6 | c5).
+# The count registers give only their complements (QN), so the compare is NAND3(n9, n8, n6 & n5 | n7): an
+# AO21 and a NAND3, joined to the decision by an OR2. All three are spares placed beside the decision. The
+# decision's driver moves to a net of its own, and the OR2 drives the decision's net, so that every load keeps
+# its pin. The SRAM write reads the bank pointer, not the decision, so it keeps the bank-full test alone.
 global_route -start_incremental
 set touched {}
-set netlist $::env(ECO_SYNTH)
+set spares_used {}
 for {set quad 0} {$quad < 3} {incr quad} {
-    set decision [lindex [truncate_decisions $quad] 0 0]
-    if {[truncate_polarity $quad $decision] != 0} {
-        error "eco: quad $quad keeps the truncate decision in true form, which this change does not expect"
+    for {set head 0} {$head < 4} {incr head} {
+        set registers [decision_registers $quad $head]
+        set decision [decision_net $quad $head $registers]
+        set prefix [format {g_quad[%d].u_alloc.g_head[%d].cap_} $quad $head]
+
+        set either [free_spare $quad $head AO21x1_ASAP7_75t_R]
+        set either_net [new_net ${prefix}count_low]
+        move_pin $either A1 [dict get $registers count6]
+        move_pin $either A2 [dict get $registers count5]
+        move_pin $either B [dict get $registers count7]
+        [$either findITerm Y] connect $either_net
+
+        set compare [free_spare $quad $head NAND3x1_ASAP7_75t_R]
+        set compare_net [new_net ${prefix}reached]
+        move_pin $compare A [dict get $registers count9]
+        move_pin $compare B [dict get $registers count8]
+        move_pin $compare C $either_net
+        [$compare findITerm Y] connect $compare_net
+
+        set driver [$decision getFirstOutput]
+        set full_net [new_net ${prefix}bank_full]
+        move_pin [$driver getInst] [[$driver getMTerm] getName] $full_net
+        set join [free_spare $quad $head OR2x2_ASAP7_75t_R]
+        move_pin $join A $full_net
+        move_pin $join B $compare_net
+        [$join findITerm Y] connect $decision
+        lappend touched $decision
+
+        lappend spares_used $either $compare $join
+        puts [format "eco: %s decision %s, capped through %s" [decision_name $quad $head] [$decision getName] \
+            [join [lmap inst [list $either $compare $join] { plain_name $inst }] ", "]]
     }
-    set count [lmap name [decide_port_nets $netlist $quad selected_count] {
-        set net [$db_block findNet $name]
-        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-            error "eco: selected count net $name of quad $quad has no driver in the layout"
-        }
-        set net
-    }]
-    lassign $count c9 c8 c7 c6 c5
-
-    set gated 0
-    set kept {}
-    foreach entry [decision_pins $decision [truncate_load_pattern $quad]] {
-        lassign $entry iterm endpoints inverted
-        set capped [llength [lsearch -all -regexp $endpoints [truncate_load_pattern $quad]]]
-        if {$capped == [llength $endpoints]} {
-            incr gated
-        } elseif {$capped == 0} {
-            lappend kept [list $iterm $inverted]
-        } else {
-            error "eco: [plain_name [$iterm getInst]] of quad $quad drives both capped loads and the SRAM write"
-        }
-    }
-
-    set prefix [format {g_quad[%d].u_alloc.cap_} $quad]
-    set high [free_spare $quad OA21x2_ASAP7_75t_R]
-    set high_net [new_net ${prefix}count_high]
-    move_pin $high A1 $c6
-    move_pin $high A2 $c5
-    move_pin $high B $c7
-    [$high findITerm Y] connect $high_net
-
-    set under [free_spare $quad NOR4xp25_ASAP7_75t_R]
-    set under_net [new_net ${prefix}count_under]
-    move_pin $under A $c9
-    move_pin $under B $c8
-    move_pin $under C $high_net
-    [$under findITerm Y] connect $under_net
-
-    set driver [$decision getFirstOutput]
-    set room_net [new_net ${prefix}bank_room]
-    move_pin [$driver getInst] [[$driver getMTerm] getName] $room_net
-    set join [free_spare $quad OA21x2_ASAP7_75t_R]
-    move_pin $join A1 $under_net
-    move_pin $join B $room_net
-    [$join findITerm Y] connect $decision
-    lappend touched $decision
-
-    set spares [list $high $under $join]
-    set full_net {}
-    foreach entry $kept {
-        lassign $entry iterm inverted
-        set net $room_net
-        if {$inverted} {
-            if {$full_net eq ""} {
-                set full [free_spare $quad INVx1_ASAP7_75t_R]
-                set full_net [new_net ${prefix}bank_full]
-                move_pin $full A $room_net
-                [$full findITerm Y] connect $full_net
-                lappend spares $full
-            }
-            set net $full_net
-        }
-        move_pin [$iterm getInst] [[$iterm getMTerm] getName] $net
-    }
-    puts [format "eco: quad %d decision %s, %d loads capped through %s, %d kept on the bank-full test (%s)" $quad \
-        [$decision getName] $gated [join [lmap inst $spares { plain_name $inst }] ", "] \
-        [llength $kept] [join [lmap entry $kept { plain_name [[lindex $entry 0] getInst] }] ", "]]
 }
+puts "eco: [llength $spares_used] spare cells rewired"
 
 # ROUTING
 # Only the nets whose pins changed lose their wires. The global router plans them around the routes in place,

@@ -27,7 +27,9 @@ puts "groute: before repair, setup WNS [sta::time_sta_ui [sta::worst_slack_cmd m
 # the detailed routes. Hold keeps 15 ps in hand, since the partition read flat at the top loses some.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+set reserved [hold_cap_reserve $cap_reserve]
 repair_timing -setup -setup_margin 0 {*}$tool_repair_options
+lift_cap_reserve $reserved
 repair_timing -hold -hold_margin 15 {*}$tool_repair_options
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

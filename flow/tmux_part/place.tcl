@@ -12,10 +12,19 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 stitch_scan_chains core_clk {0 1 2 3} scan_in scan_out
 
 # SPARES
-# Beside each allocator's truncate decision, of the kinds that the crossing cap needs.
-set spare_kinds {OA21x2_ASAP7_75t_R 4 OR4x1_ASAP7_75t_R 2 NOR4xp25_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 4}
+# Of the kinds that the crossing cap needs. Each head's truncate decision gets an AO21 and a NAND3 for the
+# compare and an OR2 that joins it to the decision, placed beside the decision's driver so that the change adds
+# no long wire to the loop. Each allocator keeps one more of each, buffers and inverters.
+set head_kinds {AO21x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1}
+set alloc_kinds {AO21x1_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 4 INVx1_ASAP7_75t_R 4}
 for {set quad 0} {$quad < 3} {incr quad} {
-    place_spares spare_alloc$quad [format $::env(FLOW_ALLOC_PATTERN) $quad] $spare_kinds
+    for {set head 0} {$head < 4} {incr head} {
+        set decision [decision_net $quad $head [decision_registers $quad $head]]
+        set driver [plain_name [[$decision getFirstOutput] getInst]]
+        set anchor [string map {[ {\[} ] {\]} . {\.} $ {\$}} $driver]
+        place_spares spare_alloc${quad}_head$head "^$anchor\$" $head_kinds
+    }
+    place_spares spare_alloc$quad [format $::env(FLOW_ALLOC_PATTERN) $quad] $alloc_kinds
 }
 
 # REPAIR
@@ -23,7 +32,9 @@ for {set quad 0} {$quad < 3} {incr quad} {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
+set reserved [hold_cap_reserve $cap_reserve]
 repair_timing -setup -setup_margin 15
+lift_cap_reserve $reserved
 detailed_placement
 check_placement -verbose
 optimize_mirroring

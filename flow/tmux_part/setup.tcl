@@ -19,6 +19,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 source $flow_dir/wires.tcl
 
+# Room kept on every path through a truncate decision for the crossing cap, in ps
+set cap_reserve 150
+source $flow_dir/truncate.tcl
+
 # Plain flops are swapped for scan flops after the floorplan and must not come back through repair.
 set_dont_use {DFFHQN* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp33_ASAP7*}
 
