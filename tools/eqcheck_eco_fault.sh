@@ -5,11 +5,11 @@ stages=$2
 rtl_dir=$3
 work=$(mktemp -d)
 
-# Quad 0's compare takes c6 where it takes c7, so it caps at a count with c6 set
+# Head 0 of quad 0 compares with bit 6 where it takes bit 7, so it caps at a count with bit 6 set
 python3 - "$netlist" "$work/bad.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-cell = re.search(r"OA21x2_ASAP7_75t_\w+ \S+ \(([^;]*)\.Y\(\\g_quad\[0\]\.u_alloc\.cap_count_high \)\);", text)
+cell = re.search(r"AO21x1_ASAP7_75t_\w+ \S+ \(([^;]*)\.Y\(\\g_quad\[0\]\.u_alloc\.g_head\[0\]\.cap_count_low \)\);", text)
 assert cell, "fault not planted"
 pins = cell.group(1)
 first = re.search(r"\.A1\(([^)]*)\)", pins).group(1)
