@@ -4,6 +4,8 @@ SHELL := bash
 .DEFAULT_GOAL := help
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from a whole run, after a change that moves its figures
+SIGNOFF_RECORD ?=
 CI_OUT ?= build/ci
 
 include tools/tools.mk
@@ -64,7 +66,7 @@ handoff: $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.gds
 # step does not stop the others; the target fails at the end if any did.
 .PHONY: signoff top-signoff top-slvt
 top-signoff: $(TOP)/final.gds
-	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/tmux_top
+	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(FLOW_BUILD)/signoff/tmux_top
 
 # Each level's own share bounds the die's, which is their weighted mean.
 top-slvt: $(TOP)/final.def

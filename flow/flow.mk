@@ -164,7 +164,7 @@ part-equiv: $(PART)/final.def $(EQUIV_PART) $(EQUIV_PART_JOB)
 
 # The whole sign-off of the partition, then its own checks
 part-signoff: $(PART)/final.gds $(PART_VIEWS)
-	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff/tmux_part
+	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(FLOW_BUILD)/signoff/tmux_part
 	$(MAKE) --no-print-directory part-checks
 
 # CI: the routed partition held to what CI demands in both modes at both corners, then its equivalence with

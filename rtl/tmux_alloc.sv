@@ -300,7 +300,8 @@ module tmux_alloc (
     end
 
     // A row is stored only by a stub of its own bank, so the bank's pointer is the new tail.
-    // A reset or clear loads a tail as well, which is never read while the count is zero.
+    // A reset or clear loads a tail as well. It becomes the back pointer of the crossing's
+    // oldest entry, which the walker never follows.
     always_ff @(posedge row_clk) begin
       tail <= bank_pointer[BANK][8:0];
     end
