@@ -2,8 +2,10 @@ Kittentails-TMUX design review
 ==============================
 
 The plan was reviewed before design work by working concrete cases through
-it. Cases R1 to R18 come from the first round and S1 to S3 from the second. Every fix is in the specification. Testbench
-runs are named by their test (``+test=NAME``).
+it. Cases R1 to R18 come from the first round and S1 to S3 from the second.
+T1 and T2 come from the review of the restructured allocation loop, which
+was read against the requirements and the plan alone. Every fix is in the
+specification. Testbench runs are named by their test (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +121,13 @@ runs are named by their test (``+test=NAME``).
      - Serious
      - Each side's reset state crosses to the other and echoes back, the receiver follows the toggle while it sees the sender in reset, and the sender clears its toggle only after the echo.
      - ``apbreset``, ``resets``
+   * - T1
+     - The first routed base kept 63.2 ps at SS behind the truncate decision, because the selected count was a 36:1 lookup after the grant and the enable fanned out to 36 rows of 19 bits. The crossing cap tried on it missed setup by 381.5 ps.
+     - Serious
+     - Each head decides in its own kept module from a registered count of its row and a registered bank-full flag, ahead of the grant. Table rows sit behind clock gates, layout repair keeps 150 ps at each decision, and the cap's spares stand beside each decision.
+     - ``make part-cap-slack``, the ECO trial (``make eco-part eco-timing eco-equiv``), ``make cycle-match``, the head-count assertion
+   * - T2
+     - A reset or clear now loads a row's tail with the bank pointer, so the first stub of a crossing after a clear writes another back pointer to the SRAM than before.
+     - Minor
+     - None. That back pointer belongs to the crossing's oldest entry, which ends the crossing, so the walker never follows it and no output changes.
+     - ``make cycle-match``, 0 mismatches in every run

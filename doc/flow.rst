@@ -101,9 +101,15 @@ when its origin lies on a multiple of 48 nm.
   back. Rows stop 1.08 um from every SRAM.
 - The grid has rails on M1 and M2 and straps every 5.4 um on M5 and M6; the
   supply pins are the M6 straps. The SRAM rails on M4 join the M5 straps.
-- Spare cells (four OA21, two OR4, two NOR4, four buffers, four inverters,
-  each with a tie cell of its own) stand at the centre of each allocator,
-  untouched by repair.
+- Spare cells, each with a tie cell of its own and untouched by repair, are
+  placed for the crossing cap. An AO21, a NAND3 and an OR2 stand beside the
+  driver of each head's truncate decision, and one more of each, four
+  buffers and four inverters at the centre of each allocator.
+- Setup repair at placement, after the clock tree and at global route times
+  every path through a truncate decision with 150 ps taken off the period,
+  and the constraint is lifted after each repair. The base thus keeps the
+  room that the crossing cap needs, and reports and sign-off time the clock
+  alone.
 - Four scan chains follow a nearest-neighbour walk over the flops from the
   scan ports.
 
@@ -467,10 +473,12 @@ Crossing-cap ECO
 The ECO revision is built beside the base, under ``build/eco/``, and never
 writes the base's files. The RTL change is a patch applied to a copy of
 ``rtl/``, and the layout change is a script on the routed base
-(``flow/tmux_part/eco.tcl``). The script finds each allocator's truncate
-decision by its function, since layout repair renames nets, rewires spare
-cells beside the allocator into the compare, and routes the touched nets
-again. No cell is added or moved.
+(``flow/tmux_part/eco.tcl``). The script finds each head's truncate
+decision by function among the outputs of its kept module, since layout
+repair renames the nets at the module's edge, and takes the count bits at the
+head's count registers. It rewires the three spares beside the decision into
+the compare and the join, and routes the touched nets again. No cell is added
+or moved.
 
 .. list-table::
    :header-rows: 1
@@ -490,8 +498,10 @@ again. No cell is added or moved.
    * - ``part-cap-slack``
      - the base's slack behind each truncate decision, at least 150 ps at SS
 
-On the signed-off base the change is correct and metal only, but setup at
-SS fails by 381.5 ps. The base keeps 63.2 ps behind the decision, not 150,
-and the selected count, which nothing reads in the base, arrives 100 to
-200 ps after the decision that it must join. The run record of the trial
-gives the paths and the base changes that the cap needs.
+On the routed base of the restructured allocation loop the change is
+equivalent to the patched RTL and metal only (48 cells rewired, 0 added or
+moved), routes with no violation and meets timing in both modes at both
+corners: setup +38.0 ps at SS, hold +6.1 ps at FF. The base keeps 199.5 ps at
+the worst decision, and 106.1 ps is left there after the change. The run
+record of the trial gives the first base's failure and the figures before
+and after the restructuring.

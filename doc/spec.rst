@@ -147,13 +147,13 @@ Partition ``tmux_part``, placed six times:
      - link input register, tag check, enable, late test, drop events
    * - ``tmux_link_fifo``
      - 12
-     - flop FIFO of ``FIFO_DEPTH`` entries with a registered head
+     - flop FIFO of ``FIFO_DEPTH`` entries with a registered head and the head's table row, one-hot
    * - ``tmux_alloc``
      - 3
-     - round-robin arbiter, allocation loop, tail, count and truncation tables of both banks, bank pointers, SRAM write register
+     - round-robin arbiter, allocation loop, tail, count and truncation tables of both banks, each head's count register, bank pointers and full flags, SRAM write register
    * - ``tmux_alloc_decide``
-     - 3
-     - truncate decision from the selected count and the bank pointer, kept as hierarchy for the crossing-cap ECO
+     - 12
+     - truncate decision and next count of one FIFO head, kept as hierarchy for the crossing-cap ECO
    * - ``tmux_bank``
      - 6
      - 512-entry bank of two ``tmux_sram``
@@ -676,11 +676,15 @@ clocks and none needs a lockup latch. The kit's scan flop has an inverting
 output only, so a chain may invert between cells. No chain ends on the first
 flop of a synchronizer. Chains are stitched by placement.
 
-Clock gates sit on the FIFO entries, one for each entry of each link (96 in a
-partition), since an entry loads once per stub it holds. The allocation
-loop's endpoints have none, because a gate's enable is checked at the gate's
-clock pin, ahead of its flops in the tree, and that would take tree delay out
-of the slack kept for the crossing cap.
+Clock gates sit where registers load rarely. Each FIFO has one for each
+entry and one for its head (96 in a partition), since an entry loads once
+per stub it holds. Each row of the count and tail tables and each row of
+truncation counters has one (216 in a partition), and each link's drop
+counters have one (12). A table row loads only
+when a stub is stored in it, so the store enable ends at one gate per row
+instead of a multiplexer at each of the row's 19 bits. The gate's enable is
+checked at its clock pin, ahead of the row's flops in the tree, and the
+allocation loop's budget below counts that.
 
 Power
 -----
@@ -844,38 +848,54 @@ at the slow corner, not results.
 Allocation loop
 ~~~~~~~~~~~~~~~
 
-The loop runs from the FIFO heads, the arbiter state and the table rows,
-through the arbitration, the row select and the full test, back to the row,
-pointer and counter enables. The next stub of the same crossing reads the
-row that the previous one wrote in the cycle before, with no bypass.
+The loop runs from the FIFO heads, the arbiter state and the heads' count
+registers, through the arbitration, back to the row clock gates, the bank
+pointers and the heads' count registers. The next stub of the same crossing
+must see the count and tail that the previous one wrote in the cycle before.
+
+Every head prepares its part while the arbiter decides, so the grant only
+picks. Each FIFO registers its head's table row one-hot as the head loads.
+Each head keeps the count of its row in a register, which adds every store
+of the cycle into that row (heads on one row are found from their registered
+parity and crossing) and, when the head loads, takes the new row's count from
+the table plus a store of the same cycle into it. Each head's truncate
+decision is made in its own kept module from the bank-full flag of its
+parity, a register of its own. The grant then joins each head's row and
+decision into the row, pointer and head-count enables. The tail is read
+after the grant, because it only feeds the SRAM write register.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Budget (ps)
-   * - Clock to output of the head, arbiter and table registers
+   * - Clock to output of the head, arbiter and count registers
      - 60
-   * - Round-robin pick with the old parity first, head select
+   * - Round-robin pick with the old parity first
      - 120
-   * - Bank select and 18:1 row select of count and tail
-     - 120
-   * - Bank-full test and truncate decision
-     - 40
-   * - Enable fanout to 36 rows, the pointer and 144 truncation counters
+   * - Grant joined with each head's row and decision, OR over the heads
+     - 60
+   * - Enable fanout to 36 row gates, the pointers and four head counts
      - 100
-   * - Setup
-     - 30
+   * - Row gate setup, with the gate's clock ahead of its flops
+     - 80
    * - Uncertainty (20) and 5% derate
      - 45
    * - Total
-     - 515
+     - 465
    * - Left of 779.4 ps
-     - 264
+     - 314
 
-At least 150 ps must stay free on every path that ends at a load of the
-truncate decision (table and pointer enables, truncation counters). The
-crossing cap needs that slack (see `Crossing-cap ECO`_).
+The count path is shorter. It runs from a head's count register through the
+increment and the grant's pick to the row's flops (about 375 ps with the same
+clock terms).
+
+At least 150 ps must stay free at each head's truncate decision, both on
+every path through it to its loads (row gates, pointers and full flags, head
+counts, the register that feeds the truncation counters) and between the
+arrival of count bits 5 to 9 and the decision's required time. The crossing
+cap needs that room (see `Crossing-cap ECO`_). Layout repair keeps it by
+timing every path through a decision with 150 ps taken off the period.
 
 Walker loop
 ~~~~~~~~~~~
@@ -921,7 +941,9 @@ The RTL may be restructured freely, but every output must stay cycle for
 cycle the same as the first synthesized RTL over the full testbench. Both
 loops carry assertions, and covers reach each antecedent. These are
 same-crossing back-to-back writes, truncation, the bank swap and the walker's
-change of crossing.
+change of crossing. An assertion also holds each valid head's count register
+equal to its row of the table, with covers of a store by another head into
+the row and of a head that loads a row stored in the same cycle.
 
 Crossing-cap ECO
 ----------------
@@ -932,14 +954,16 @@ counted like bank-full truncations. The base revision ships without the cap
 until the track-finder firmware group approves it, and both revisions are
 delivered.
 
-The cap is a compare on the count that the allocation loop already selects,
-joined to the full test.
+The cap is a compare on each head's count register, joined to that head's
+full test in its decision module.
 
     truncate = full or count >= 160
 
 Because 160 = 128 + 32, ``count >= 160`` is ``count[9] | count[8] |
-(count[7] & (count[6] | count[5]))``. That is one OA21 and one OR4 for each
-allocator, with buffers where the fanout needs them.
+(count[7] & (count[6] | count[5]))``. The kit's scan flops give only the
+complement of each bit, so the compare is a NAND3 of the complements of bits
+9 and 8 with an AO21 of the others, and an OR2 joins it to the decision.
+That is three cells for each of the 12 heads of a partition.
 
 In the base revision we prepare for it as follows.
 
@@ -949,14 +973,14 @@ In the base revision we prepare for it as follows.
   the entry at the pointer, but the pointer does not advance and no table
   points at it, so the next stored stub overwrites it. The ECO leaves the
   SRAM write path alone.
-- Each path to a load of the truncate decision keeps at least 150 ps of
-  slack at the slow corner, against the 120 to 150 ps that the compare, the
-  join and the extra fanout add in series.
-- The selected count and the truncate decision are ports of the small kept
-  module ``tmux_alloc_decide``, so the ECO finds them by name.
-- Spare cells of the needed kinds (OA21, OR4, NOR4, buffers, inverters) sit
-  beside each allocator.
-- The ECO is tried on the first placed base before the netlist is frozen.
+- Each head's decision keeps at least 150 ps at the slow corner (see
+  `Allocation loop`_). The compare reads a register and runs beside the
+  decision's own path, so the cap adds only the OR2 in series.
+- Each head's count and decision are ports of its kept module
+  ``tmux_alloc_decide``, whose cells keep the module's name in the layout.
+- An AO21, a NAND3 and an OR2 sit beside each decision's driver, and each
+  allocator has one more of each, four buffers and four inverters.
+- The ECO is tried on the routed base before the netlist is frozen.
 
 The ECO itself is a script on the routed base database. The RTL and test
 changes are a patch that the build applies to a copy, and the frozen

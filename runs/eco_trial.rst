@@ -208,3 +208,11 @@ What was not run
   a test that crosses it, and the saturation of the 8-bit truncation count
   that the cap makes reachable (review finding R14).
 - No view, GDS merge at the top or flat timing with the changed partition.
+
+Second trial
+------------
+
+The base was then restructured as proposed above, with each head's count
+taken from a register instead of a lookup, which no tie change needed. On
+the new routed base the reserve is 199.5 ps and the cap meets timing with
+no cell added or moved (``alloc_restructure.rst``).

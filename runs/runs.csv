@@ -31,3 +31,12 @@ top-flat-3,whole block,flat func SS and FF,37.6,0,3.1,,,,top_signoff.rst
 top-signoff-1,tmux_top,sign-off,40.5,0,6.0,0,16,213325,top_signoff.rst
 top-signoff-2,tmux_top,sign-off,64.4,0,12.7,0,16,213325,top_signoff.rst
 top-signoff-3,tmux_top,sign-off,100.5,0,5.4,0,0,213325,top_signoff.rst
+part-groute-r2,tmux_part,groute (registered head counts),13.4,0,,0,,,alloc_restructure.rst
+part-capslack-2,tmux_part,reserve at the decisions (groute SS),126.2,,,,,,alloc_restructure.rst
+part-capslack-3,tmux_part,reserve at the decisions (routed SS),199.3,,,,,,alloc_restructure.rst
+eco-trial-2,tmux_part,crossing-cap ECO (spares at the allocator),-7.7,-8,,,0,,alloc_restructure.rst
+eco-trial-3,tmux_part,crossing-cap ECO (spares beside each decision),26.8,0,5.6,,0,,alloc_restructure.rst
+part-route-r6,tmux_part,route (tags compared between heads),38.2,0,6.0,0,0,18065,alloc_restructure.rst
+part-capslack-4,tmux_part,reserve at the decisions (routed SS),199.5,,,,,,alloc_restructure.rst
+eco-trial-4,tmux_part,crossing-cap ECO on the restructured base,38.0,0,6.1,,0,,alloc_restructure.rst
+top-flat-4,whole block,flat func SS and FF,38.2,0,4.5,,,,alloc_restructure.rst
