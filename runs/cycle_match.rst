@@ -66,8 +66,8 @@ The run took 4 min 49 s. The comparison was seen to fail once: with
 ``uneven`` run stopped at core edge 1,359 with ``CYCLE MISMATCH`` and the
 script ended with ``CYCLE MATCH FAIL``.
 
-Run at RTL freeze
------------------
+Run at the first RTL freeze
+---------------------------
 
 The RTL changed twice after the reference: the assertions start only after
 a reset held for eight cycles (``21802d2``), and the raw resets of the scan
@@ -122,3 +122,24 @@ bench holds the later tests, matched in every run with no mismatch:
      - 33,038
      - 2,577
      - 0
+
+Run at the second RTL freeze
+----------------------------
+
+The allocation loop was then restructured for the crossing cap (commit
+``85a689c``, with a comment corrected in ``f91eff1``): one truncate decision
+and one count register per FIFO head, the head's table row registered in its
+FIFO, and each table row behind a clock gate (``alloc_restructure.rst``).
+The run at commit ``ad3d195``, whose RTL is the frozen ``f91eff1``, matched
+in every run, with the same edge counts as at the first freeze and no
+mismatch. A row's tail that a reset or clear now loads reaches the SRAM as
+the back pointer of a crossing's oldest entry, which the walker never
+follows, so no output differs.
+
+::
+
+    +test=workload: CYCLE MATCH core edges 9850 apb edges 768 misses 0
+    +test=burst: CYCLE MATCH core edges 18286 apb edges 1426 misses 0
+    +test=regs: CYCLE MATCH core edges 33038 apb edges 2577 misses 0
+    reference eda8899c5a29995d1a7740cabf713f79402263e1, current ad3d195
+    CYCLE MATCH PASS
