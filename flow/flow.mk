@@ -193,8 +193,10 @@ ECO_PART = $(ECO)/tmux_part
 ECO_PATCH = eco/crossing_cap.patch
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO)/rtl/%,$(PART_RTL_FILES))
 ECO_CELL_LIMIT = 300
+ECO_BENCH = $(ECO)/bench
+ECO_BENCH_PATCH = eco/crossing_cap_bench.patch
 
-.PHONY: eco-rtl eco-synth eco-part eco-gds eco-design eco-cells eco-equiv eco-timing part-cap-slack
+.PHONY: eco-rtl eco-synth eco-part eco-gds eco-design eco-cells eco-equiv eco-timing part-cap-slack eco-bench
 
 eco-rtl: $(ECO)/rtl/patched
 eco-synth: $(ECO)/synth/tmux_part.v
@@ -219,12 +221,60 @@ $(ECO)/synth/tmux_part.v: $(ECO)/synth.stamp
 	|| { tail -20 $(ECO)/logs/synth.log; exit 1; }
 	grep -E "^(cells|registers|area|worst slack) " $(ECO)/logs/synth.log
 
-# Design description of the patched revision for its own sign-off configuration. The bench is still the base's.
-$(ECO)/tmux_part_eco.json: designs/tmux_part.json $(ECO)/rtl/patched
+# Design description of the patched revision for its own sign-off configuration, with the patched bench and its
+# cap run
+$(ECO)/tmux_part_eco.json: designs/tmux_part.json $(ECO)/rtl/patched $(ECO_BENCH)/patched
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	    move = lambda files: [sys.argv[2] + f[3:] if f.startswith("rtl/") else f for f in files]; \
-	    d["files"] = move(d["files"]); d["bench"]["files"] = move(d["bench"]["files"]); print(json.dumps(d, indent=2))' \
-	    designs/tmux_part.json $(ECO)/rtl > $@
+	    bench = lambda files: [sys.argv[3] + "/" + f if f.startswith(("tb/", "model/")) else f for f in files]; \
+	    d["files"] = move(d["files"]); d["bench"]["files"] = bench(move(d["bench"]["files"])); \
+	    d["bench"]["plusargs"].append("+test=cap"); print(json.dumps(d, indent=2))' \
+	    designs/tmux_part.json $(ECO)/rtl $(ECO_BENCH) > $@
+
+# Testbench of the patched revision. The model and the cap run are a patch applied to a copy of tb/ and model/,
+# built on the patched RTL as the base bench is built and judged by the same rule. The cap run must then fail on
+# the base RTL, which has no cap.
+ECO_BENCH_RUNS = $(BENCH_RUNS) cap
+ECO_BENCH_SOURCES = $(ECO_BENCH)/model/tmux_model_pkg.sv $(ECO_BENCH)/tb/tmux_tb.sv
+ECO_BENCH_OPTIONS = --binary --timing --top-module tmux_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-TIMESCALEMOD -Wno-UNOPTFLAT --x-initial unique --x-assign unique -I$(ECO_BENCH)/tb -j $(BENCH_THREADS) -CFLAGS -O1
+
+$(ECO_BENCH)/copy.stamp: FORCE
+	@$(STAMP) $@ $(ECO_BENCH_PATCH) $(wildcard tb/* model/*)
+$(ECO_BENCH)/patched: $(ECO_BENCH)/copy.stamp
+	rm -rf $(ECO_BENCH)/tb $(ECO_BENCH)/model
+	mkdir -p $(ECO_BENCH)
+	cp -r tb model $(ECO_BENCH)/
+	patch --fuzz=0 -p1 -d $(ECO_BENCH) < $(ECO_BENCH_PATCH)
+	touch $@
+
+$(ECO_BENCH)/obj/Vtmux_tb: $(ECO_BENCH)/patched $(ECO)/rtl/patched $(wildcard sim/*.sv)
+	verilator $(ECO_BENCH_OPTIONS) --Mdir $(ECO_BENCH)/obj $(wildcard sim/*.sv) $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES)) \
+	    $(ECO_BENCH_SOURCES) > $(ECO_BENCH)/build.log 2>&1 || { tail -20 $(ECO_BENCH)/build.log; exit 1; }
+
+$(ECO_BENCH)/base/Vtmux_tb: $(ECO_BENCH)/patched $(RTL_FILES) $(wildcard sim/*.sv)
+	verilator $(ECO_BENCH_OPTIONS) --Mdir $(ECO_BENCH)/base $(wildcard sim/*.sv) $(RTL_FILES) $(ECO_BENCH_SOURCES) \
+	    > $(ECO_BENCH)/build_base.log 2>&1 || { tail -20 $(ECO_BENCH)/build_base.log; exit 1; }
+
+eco-bench: $(ECO_BENCH)/obj/Vtmux_tb $(ECO_BENCH)/base/Vtmux_tb
+	@failed=0; \
+	for run in $(ECO_BENCH_RUNS); do \
+	  log=$(ECO_BENCH)/run.$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(ECO_BENCH)/obj/Vtmux_tb +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^FIGURE\|^- ' $$log | grep -v '^\s*$$' | tail -1); \
+	  printf '%-10s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error' $$log; then failed=1; fi; \
+	done; \
+	log=$(ECO_BENCH)/run.cap.base.log; \
+	start=$$(date +%s.%N); \
+	$(ECO_BENCH)/base/Vtmux_tb +verilator+seed+1 +test=cap +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	end=$$(date +%s.%N); \
+	last=$$(grep -v '^FIGURE\|^- ' $$log | grep -v '^\s*$$' | tail -1); \
+	printf '%-10s %6.1f s  %s, as it must on the base RTL\n' cap $$(echo "$$end - $$start" | bc) "$$last"; \
+	case "$$last" in "BENCH FAIL"*) ;; *) failed=1;; esac; \
+	exit $$failed
 
 # The change itself, made on the routed base by rewiring spares and routing the touched nets again
 $(ECO)/eco.stamp: $(PART)/final.odb $(PART)/synth/tmux_part.v FORCE
