@@ -27,6 +27,25 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 {*}$tool_repair_options
 repair_timing -hold -hold_margin 15 {*}$tool_repair_options
+
+# PORT BUFFERS
+# Setup repair can take a port's buffer out again, which leaves the port on logic. Each input that switches
+# gets its buffer back in front of those loads.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk apb_clk}} continue
+    set bare {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+        lappend bare [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {[llength $bare]} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $bare -buffer_name port_[$bterm getName]
+        puts "groute: [$bterm getName] buffered again in front of [llength $bare] loads"
+    }
+}
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt
