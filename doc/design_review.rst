@@ -85,7 +85,7 @@ specification. Testbench runs are named by their test (``+test=NAME``).
      - A bank takes at most about 620 allocations a slice, so a truncation count never passes about 110 and the saturation at 255 is never reached.
      - Minor
      - Saturation excluded from the base revision's coverage with that reason, tested in the ECO revision.
-     - ``full`` in the ECO revision
+     - ``cap`` run of the ECO revision's bench (``make eco-bench``), one link taking a crossing to 453 stubs and its count to 255
    * - R15
      - Mirrored lane pins need y0 + H = 24 mod 48 nm on M4 and 32 mod 64 nm on M6, which no y0 meets.
      - Minor

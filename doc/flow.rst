@@ -333,13 +333,13 @@ and the SRAM has a typical view only, so the figures are estimates.
      - TNS (ps)
      - Hold at FF (ps)
    * - ``tmux_part``
-     - 54,747
-     - 14,496
-     - 9.8%
+     - 53,390
+     - 15,054
+     - 8.8%
      - 60%
-     - +46.9
+     - +39.0
      - 0
-     - +0.8
+     - +1.0
    * - ``tmux_top``
      - 13,641
      - 2,425
@@ -366,37 +366,39 @@ uncertainty, and the project's own checks (``make part-checks``):
      - SS
      - FF
    * - Setup WNS, ``func`` (ps)
-     - +29.0
-     - +168.4
+     - +44.6
+     - +177.1
    * - Setup TNS, ``func`` (ps)
      - 0
      - 0
    * - Hold WNS, ``func`` and ``shift`` (ps)
-     - +30.5
-     - +5.8
+     - +21.4
+     - +4.2
    * - Clock insertion to every register and SRAM (ps, limit 280)
-     - 237.5
-     - 159.5
+     - 232.6
+     - 154.6
    * - Clock skew over the same sinks (ps, limit 60)
-     - 27.6
-     - 21.6
+     - 34.9
+     - 27.0
    * - Router violations, DRC beyond stock blocks
      - 0, 0
      -
    * - Cells (without fill and taps)
-     - 64,053
+     - 63,254
      -
    * - SLVT share (limit 28%)
-     - 5.6%
+     - 8.2%
      -
    * - Utilization, cells, taps and SRAMs over the core (target 63%)
-     - 62.5%
+     - 62.7%
      -
 
-Global routing ends with no overflow, and timing after its repair was +14 ps
-at SS, which detailed routing brought to +22 ps on the flow's own extraction.
-Static IR drop is 0.56% (limit 1.5% for a partition) and power 100.2 mW, of
-which 85.0 mW is the SRAMs with their added 3.5 mW each.
+Global routing ends with no overflow, and timing after its repair was +21 ps
+at SS, which detailed routing brought to +38 ps on the flow's own extraction.
+Static IR drop is 0.47% (limit 1.5% for a partition) and power 97.1 mW, of
+which 85.0 mW is the SRAMs with their added 3.5 mW each. These are the
+figures of run part-signoff-4 (commit ``f91eff1``), on the restructured
+allocation loop.
 ``doc/figures/tmux_part_route.png`` shows the routed partition: every cell,
 the SRAM pairs and the routed clock tree, with signal wires hidden.
 

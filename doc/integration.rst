@@ -61,7 +61,7 @@ Clocks
 The block contains its clock trees. The insertion delay of ``core_clk`` is
 at most 646 ps to every sink, and the link input and output registers sit
 about 600 ps after the ``core_clk`` port in the plan. The signed-off layout
-(run top-signoff-3, and flat timing for the spread) gives these mean
+(run top-signoff-5, and flat timing for the spread) gives these mean
 arrivals at the port registers, from the ``core_clk`` port:
 
 .. list-table::
@@ -71,14 +71,14 @@ arrivals at the port registers, from the ``core_clk`` port:
      - Mean clock arrival at the port registers
      - Furthest port register from the mean
    * - SS, 0.63 V, 100 C
-     - 472 ps
+     - 476 ps
      - 10 ps
    * - TT
-     - 378 ps
+     - 380 ps
      -
    * - FF
-     - 328 ps
-     - 24 ps
+     - 330 ps
+     - 16 ps
 
 The deserializers' and the receivers' clocks must follow these figures at
 each corner, within the tolerance given below.

@@ -40,3 +40,7 @@ part-route-r6,tmux_part,route (tags compared between heads),38.2,0,6.0,0,0,18065
 part-capslack-4,tmux_part,reserve at the decisions (routed SS),199.5,,,,,,alloc_restructure.rst
 eco-trial-4,tmux_part,crossing-cap ECO on the restructured base,38.0,0,6.1,,0,,alloc_restructure.rst
 top-flat-4,whole block,flat func SS and FF,38.2,0,4.5,,,,alloc_restructure.rst
+part-signoff-4,tmux_part,sign-off,44.6,0,4.2,0,0,17958,alloc_restructure.rst
+top-signoff-4,tmux_top,sign-off (port_buffers failed on core_rst_n),,,,0,0,,top_signoff.rst
+top-flat-5,whole block,flat func SS and FF,38.2,0,4.5,,,,top_signoff.rst
+top-signoff-5,tmux_top,sign-off,92.5,0,14.0,0,0,213325,top_signoff.rst

@@ -1,29 +1,29 @@
 name,figure,value
 tmux_part,bench_drain_cycles,564
-tmux_part,cell_area_um2,9460.28
+tmux_part,cell_area_um2,9530.71
 tmux_part,core_area_um2,28812.4
 tmux_part,die_area_um2,29183.3
 tmux_part,excepted_endpoints,0
 tmux_part,exceptions,2
-tmux_part,hold_slack_ns,0.011326
+tmux_part,hold_slack_ns,0.004203
 tmux_part,period_ns,0.7794
-tmux_part,power_mw,100.302
-tmux_part,setup_slack_ns,0.038072
-tmux_part,synth_cells,49800
-tmux_part,timed_endpoints,61276
-tmux_part,wire_length_um,516267
+tmux_part,power_mw,97.1367
+tmux_part,setup_slack_ns,0.044648
+tmux_part,synth_cells,48591
+tmux_part,timed_endpoints,63724
+tmux_part,wire_length_um,491466
 tmux_top,bench_drain_cycles,564
-tmux_top,cell_area_um2,1744.88
+tmux_top,cell_area_um2,1723.79
 tmux_top,core_area_um2,212162
 tmux_top,die_area_um2,213325
 tmux_top,excepted_endpoints,458
 tmux_top,exceptions,16
-tmux_top,hold_slack_ns,0.00541
+tmux_top,hold_slack_ns,0.014026
 tmux_top,max_delays_ns,10.7794
 tmux_top,multicycles,23
 tmux_top,period_ns,0.7794
-tmux_top,power_mw,608.839
-tmux_top,setup_slack_ns,0.100517
-tmux_top,synth_cells,5700
+tmux_top,power_mw,589.812
+tmux_top,setup_slack_ns,0.092525
+tmux_top,synth_cells,5702
 tmux_top,timed_endpoints,24058
-tmux_top,wire_length_um,228890
+tmux_top,wire_length_um,228828

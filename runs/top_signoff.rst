@@ -88,3 +88,49 @@ In the third run the top's registers arrive at 472 ps on average at SS, within
 26.3 ps of one another, with 23.7 ps of slew at their clock pins at TT. The
 block draws 608.8 mW on the workload, of which 601.8 mW in the six
 partitions. The whole block holds 304,217 cells.
+
+Runs on the restructured partition
+----------------------------------
+
+The partition's allocation loop was restructured for the crossing cap
+(``alloc_restructure.rst``), so its views changed and the top was laid out
+again. Run top-signoff-4 failed one item:
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 346 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+At placement ``core_rst_n`` drove a buffer, which setup repair later
+replaced and then took out, so the port reached the reset synchronizer and
+the scan bypass gate directly. The top's global route stage now gives every
+input but the clocks its buffer back after the repairs, in front of any load
+that is not a buffer (one buffer, on ``core_rst_n``). Run top-signoff-5 on
+that layout gave SIGNOFF PASS, with the partition's run part-signoff-4 under
+its ``levels`` check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-3
+     - top-signoff-5
+   * - setup WNS at SS (ps)
+     - +100.5
+     - +92.5
+   * - hold WNS at FF (ps)
+     - +5.4
+     - +14.0
+   * - IR drop, worst rail
+     - 1.12%
+     - 1.09%
+   * - power on the workload (mW)
+     - 608.8
+     - 589.8
+   * - mean clock arrival at the port registers, SS / TT / FF (ps)
+     - 472 / 378 / 328
+     - 476 / 380 / 330
+
+Flat timing of both levels (``make top-flat``) gives +38.2 ps of setup at SS
+and +4.5 ps of hold at FF, insertion up to 519 ps at SS and 43.8 ps of skew
+over the die.
