@@ -18,7 +18,7 @@ include tests/tests.mk
 help:
 	@echo "make ci           function checks with coverage and mutants, both levels routed and checked, equivalence, early sign-off, floorplan check"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
-	@echo "make signoff      every level to GDS, the sign-off command on both levels, the own checks and the crossing-cap ECO trial"
+	@echo "make signoff      every level to GDS, the sign-off command on both levels and both revisions, and the own checks"
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make flow         synthesis and layout of both levels"
 	@echo "make cycle-match  every bench run on the current and the reference RTL, compared cycle by cycle"
@@ -78,7 +78,8 @@ top-slvt: $(TOP)/final.def
 signoff:
 	status=0; \
 	for target in part-signoff top-signoff top-flat top-checks top-slvt part-equiv top-equiv scan-check xcheck \
-	    xcheck-netlist part-cap-slack cycle-match eco-part eco-gds eco-cells eco-equiv eco-timing; do \
+	    xcheck-netlist part-cap-slack cycle-match eco-part eco-gds eco-cells eco-equiv eco-timing eco-bench \
+	    eco-part-signoff eco-top-signoff; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || { status=1; echo "== $$target FAILED"; }; \
 	done; \

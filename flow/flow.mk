@@ -479,5 +479,53 @@ $(FIGURES)/tmux_top_place.png: $(TOP)/place.odb flow/picture.tcl
 	PICTURE_DEF=$(TOP)/place.def PICTURE_LEFS=$(PART)/views/tmux_part.lef PICTURE_OUT=$@ \
 	$(call picture,flow/picture.tcl) > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
+# ECO REVISION AT THE TOP
+# The top is frozen. Its routed layout takes the changed partition's GDS, and its sign-off the changed
+# partition's views, written from the changed database one corner a session as the base's are.
+ECO_TOP = $(ECO)/tmux_top
+ECO_PART_VIEWS = $(ECO_PART)/views/tmux_part.lef $(ECO_PART)/views/tmux_part_SS.lib \
+    $(ECO_PART)/views/tmux_part_TT.lib $(ECO_PART)/views/tmux_part_FF.lib
+
+.PHONY: eco-views eco-top-gds eco-top-design eco-part-signoff eco-top-signoff eco-signoff
+
+eco-views: $(ECO_PART_VIEWS)
+eco-top-gds: $(ECO_TOP)/final.gds
+eco-top-design: $(ECO)/design_eco.json
+
+$(ECO_PART)/views/tmux_part.lef: $(ECO_PART)/final.odb flow/tmux_part/abstract.tcl
+	for corner in SS TT FF; do \
+	    FLOW_DIR=flow FLOW_BUILD=$(ECO) FLOW_SDC_DIR=constraints FLOW_THREADS=$(LAYOUT_THREADS) \
+	    FLOW_FROM=$(ECO_PART)/final.odb FLOW_CORNERS=$$corner TIMING_VIEW=1 \
+	    $(call layout,flow/tmux_part/abstract.tcl) > $(ECO_PART)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_PART)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+$(ECO_PART)/views/tmux_part_SS.lib $(ECO_PART)/views/tmux_part_TT.lib $(ECO_PART)/views/tmux_part_FF.lib: \
+    $(ECO_PART)/views/tmux_part.lef
+
+$(ECO_TOP)/final.gds: $(TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/tmux_part.lef flow/tmux_top/stream.py
+	mkdir -p $(ECO_TOP)/logs
+	klayout -zz -r flow/tmux_top/stream.py -rd design=$(TOP)/final.def -rd out=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ECO_PART)/views/tmux_part.lef" \
+	    -rd cells="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ECO_PART)/final.gds" \
+	    > $(ECO_TOP)/logs/stream.log 2>&1 || { tail -20 $(ECO_TOP)/logs/stream.log; exit 1; }
+	tail -1 $(ECO_TOP)/logs/stream.log
+
+# Design description of the whole block in the ECO revision: the patched RTL and bench
+$(ECO)/design_eco.json: design.json $(ECO)/rtl/patched $(ECO_BENCH)/patched
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    move = lambda files: [sys.argv[2] + f[3:] if f.startswith("rtl/") else f for f in files]; \
+	    bench = lambda files: [sys.argv[3] + "/" + f if f.startswith(("tb/", "model/")) else f for f in files]; \
+	    d["files"] = move(d["files"]); d["bench"]["files"] = bench(move(d["bench"]["files"])); \
+	    d["bench"]["plusargs"].append("+test=cap"); print(json.dumps(d, indent=2))' \
+	    design.json $(ECO)/rtl $(ECO_BENCH) > $@
+
+# Sign-off of the ECO revision, the partition first, since the top's levels check needs its passing run
+eco-part-signoff: $(ECO_PART)/final.gds $(ECO)/tmux_part_eco.json $(ECO)/synth/tmux_part.v
+	$(SIGNOFF) run signoff/tmux_part_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO)/signoff/tmux_part
+eco-top-signoff: $(ECO_TOP)/final.gds $(ECO_PART_VIEWS) $(ECO)/design_eco.json
+	$(SIGNOFF) run signoff/tmux_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO)/signoff/tmux_top
+eco-signoff: eco-part-signoff eco-top-signoff
+
 .PHONY: FORCE
 FORCE:
