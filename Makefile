@@ -17,7 +17,7 @@ include tests/tests.mk
 
 help:
 	@echo "make ci           function checks with coverage and mutants, both levels routed and checked, equivalence, early sign-off, floorplan check"
-	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff      GDS, databases, LEF, Liberty, netlists, SPEF and SDC of both levels and both revisions in build/handoff"
 	@echo "make signoff      every level to GDS, the sign-off command on both levels and both revisions, and the own checks"
 	@echo "make bench        every testbench run in the simulator"
 	@echo "make flow         synthesis and layout of both levels"
@@ -52,14 +52,18 @@ ci-floorplan: flow
 # Both levels' GDS, netlists and parasitics, the partition's abstract and timing views, and the constraints.
 HANDOFF = $(FLOW_BUILD)/handoff
 .PHONY: handoff
-handoff: $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.gds
-	mkdir -p $(HANDOFF)
+handoff: $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.gds $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_TOP)/final.gds
+	mkdir -p $(HANDOFF)/eco
 	for level in tmux_part tmux_top; do \
-	    for view in gds v spef def; do cp $(FLOW_BUILD)/$$level/final.$$view $(HANDOFF)/$$level.$$view; done; \
+	    for view in gds v spef def odb; do cp $(FLOW_BUILD)/$$level/final.$$view $(HANDOFF)/$$level.$$view; done; \
 	    cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc; \
 	done
 	cp $(PART)/views/tmux_part.lef $(PART)/views/tmux_part_*.lib $(HANDOFF)/
-	ls $(HANDOFF)
+	for view in gds v spef def odb; do cp $(ECO_PART)/final.$$view $(HANDOFF)/eco/tmux_part.$$view; done
+	cp $(ECO_PART)/views/tmux_part.lef $(ECO_PART)/views/tmux_part_*.lib $(ECO_TOP)/final.gds $(HANDOFF)/eco/
+	mv $(HANDOFF)/eco/final.gds $(HANDOFF)/eco/tmux_top.gds
+	$(MAKE) --no-print-directory eco-cells | grep "^eco cells" | head -3 > $(HANDOFF)/eco/tmux_part_eco_cells.txt
+	ls $(HANDOFF) $(HANDOFF)/eco
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then the project's own checks. A failing

@@ -496,9 +496,15 @@ or moved.
    * - ``eco-equiv``
      - the changed netlist against the patched RTL
    * - ``eco-timing``
-     - both modes at SS and FF, and the slack behind each truncate decision
+     - both modes at SS and FF, and the reserve left at each truncate decision
    * - ``part-cap-slack``
-     - the base's slack behind each truncate decision, at least 150 ps at SS
+     - the base's reserve at each truncate decision, at least 150 ps at SS
+   * - ``eco-bench``
+     - the patched bench (the model with the cap and the ``cap`` run) on the patched RTL, and the ``cap`` run failing on the base RTL
+   * - ``eco-views``, ``eco-top-gds``
+     - the changed partition's LEF and Liberty views, and the frozen top streamed with the changed partition
+   * - ``eco-part-signoff``, ``eco-top-signoff``
+     - the sign-off command on both levels of the ECO revision, each with a ``[frozen]`` table against the base
 
 On the routed base of the restructured allocation loop the change is
 equivalent to the patched RTL and metal only (48 cells rewired, 0 added or
