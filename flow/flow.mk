@@ -502,7 +502,12 @@ $(ECO_PART)/views/tmux_part.lef: $(ECO_PART)/final.odb flow/tmux_part/abstract.t
 $(ECO_PART)/views/tmux_part_SS.lib $(ECO_PART)/views/tmux_part_TT.lib $(ECO_PART)/views/tmux_part_FF.lib: \
     $(ECO_PART)/views/tmux_part.lef
 
-$(ECO_TOP)/final.gds: $(TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/tmux_part.lef flow/tmux_top/stream.py
+# The revision's own copy of the top's DEF, which its frozen check compares with the base's
+$(ECO_TOP)/final.def: $(TOP)/final.def
+	mkdir -p $(ECO_TOP)
+	cp $< $@
+
+$(ECO_TOP)/final.gds: $(TOP)/final.def $(ECO_TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/tmux_part.lef flow/tmux_top/stream.py
 	mkdir -p $(ECO_TOP)/logs
 	klayout -zz -r flow/tmux_top/stream.py -rd design=$(TOP)/final.def -rd out=$@ \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -517,13 +522,15 @@ $(ECO)/design_eco.json: design.json $(ECO)/rtl/patched $(ECO_BENCH)/patched
 	    move = lambda files: [sys.argv[2] + f[3:] if f.startswith("rtl/") else f for f in files]; \
 	    bench = lambda files: [sys.argv[3] + "/" + f if f.startswith(("tb/", "model/")) else f for f in files]; \
 	    d["files"] = move(d["files"]); d["bench"]["files"] = bench(move(d["bench"]["files"])); \
+	    d["bench"]["inc"] = [sys.argv[3] + "/" + f if f.split("/")[0] in ("tb", "model") else f \
+	        for f in d["bench"].get("inc") or []]; \
 	    d["bench"]["plusargs"].append("+test=cap"); print(json.dumps(d, indent=2))' \
 	    design.json $(ECO)/rtl $(ECO_BENCH) > $@
 
 # Sign-off of the ECO revision, the partition first, since the top's levels check needs its passing run
 eco-part-signoff: $(ECO_PART)/final.gds $(ECO)/tmux_part_eco.json $(ECO)/synth/tmux_part.v
 	$(SIGNOFF) run signoff/tmux_part_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO)/signoff/tmux_part
-eco-top-signoff: $(ECO_TOP)/final.gds $(ECO_PART_VIEWS) $(ECO)/design_eco.json
+eco-top-signoff: $(ECO_TOP)/final.gds $(ECO_TOP)/final.def $(ECO_PART_VIEWS) $(ECO)/design_eco.json
 	$(SIGNOFF) run signoff/tmux_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO)/signoff/tmux_top
 eco-signoff: eco-part-signoff eco-top-signoff
 

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/tmux_top/synth/tmux_top.v"
-def = "build/tmux_top/final.def"
+def = "build/eco/tmux_top/final.def"
 gds = "build/eco/tmux_top/final.gds"
 
 # The top is frozen in the ECO revision. Only the partition inside it changes, by metal, and the top's own
