@@ -44,3 +44,6 @@ part-signoff-4,tmux_part,sign-off,44.6,0,4.2,0,0,17958,alloc_restructure.rst
 top-signoff-4,tmux_top,sign-off (port_buffers failed on core_rst_n),,,,0,0,,top_signoff.rst
 top-flat-5,whole block,flat func SS and FF,38.2,0,4.5,,,,top_signoff.rst
 top-signoff-5,tmux_top,sign-off,92.5,0,14.0,0,0,213325,top_signoff.rst
+eco-part-signoff-1,tmux_part (ECO),sign-off,43.1,0,4.3,0,0,17958,eco_signoff.rst
+eco-top-signoff-1,tmux_top (ECO),sign-off (bench and frozen configuration errors),,,,0,,,eco_signoff.rst
+eco-top-signoff-2,tmux_top (ECO),sign-off (frozen refused: tool row),92.5,0,14.0,0,0,213325,eco_signoff.rst

@@ -12,6 +12,19 @@ tmux_part,setup_slack_ns,0.044648
 tmux_part,synth_cells,48591
 tmux_part,timed_endpoints,63724
 tmux_part,wire_length_um,491466
+tmux_part_eco,bench_drain_cycles,564
+tmux_part_eco,cell_area_um2,9530.71
+tmux_part_eco,core_area_um2,28812.4
+tmux_part_eco,die_area_um2,29183.3
+tmux_part_eco,excepted_endpoints,0
+tmux_part_eco,exceptions,2
+tmux_part_eco,hold_slack_ns,0.004313
+tmux_part_eco,period_ns,0.7794
+tmux_part_eco,power_mw,97.1382
+tmux_part_eco,setup_slack_ns,0.043127
+tmux_part_eco,synth_cells,48362
+tmux_part_eco,timed_endpoints,63724
+tmux_part_eco,wire_length_um,492291
 tmux_top,bench_drain_cycles,564
 tmux_top,cell_area_um2,1723.79
 tmux_top,core_area_um2,212162
@@ -27,3 +40,18 @@ tmux_top,setup_slack_ns,0.092525
 tmux_top,synth_cells,5702
 tmux_top,timed_endpoints,24058
 tmux_top,wire_length_um,228828
+tmux_top_eco,bench_drain_cycles,564
+tmux_top_eco,cell_area_um2,1723.79
+tmux_top_eco,core_area_um2,212162
+tmux_top_eco,die_area_um2,213325
+tmux_top_eco,excepted_endpoints,458
+tmux_top_eco,exceptions,16
+tmux_top_eco,hold_slack_ns,0.014026
+tmux_top_eco,max_delays_ns,10.7794
+tmux_top_eco,multicycles,23
+tmux_top_eco,period_ns,0.7794
+tmux_top_eco,power_mw,589.821
+tmux_top_eco,setup_slack_ns,0.092535
+tmux_top_eco,synth_cells,5702
+tmux_top_eco,timed_endpoints,24058
+tmux_top_eco,wire_length_um,228828
