@@ -100,8 +100,13 @@ an identical start, which is what a frozen level that the ECO leaves alone
 gives. The item stands in ``signoff/pending`` as a ``tool:`` row, and
 ``make eco-top-signoff`` compares the revision's top DEF with the base's byte
 for byte in its place. That comparison was seen to fail on a copy with one
-cell's x moved. The run was not repeated with the row in place, so no run
-of the top gives SIGNOFF OPEN or PASS for this revision.
+cell's x moved. Run eco-top-signoff-3 (commit ``cf738ba``), with the row in
+place and no other change, ends:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN tmux_top_eco (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

@@ -47,3 +47,4 @@ top-signoff-5,tmux_top,sign-off,92.5,0,14.0,0,0,213325,top_signoff.rst
 eco-part-signoff-1,tmux_part (ECO),sign-off,43.1,0,4.3,0,0,17958,eco_signoff.rst
 eco-top-signoff-1,tmux_top (ECO),sign-off (bench and frozen configuration errors),,,,0,,,eco_signoff.rst
 eco-top-signoff-2,tmux_top (ECO),sign-off (frozen refused: tool row),92.5,0,14.0,0,0,213325,eco_signoff.rst
+eco-top-signoff-3,tmux_top (ECO),sign-off (open: frozen tool row),92.5,0,14.0,0,0,213325,eco_signoff.rst

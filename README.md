@@ -44,7 +44,9 @@ pass, `levels` on the partition's ECO run included, but the command's
 `frozen` check refuses a start equal to the final layout, and the top's
 layout is unchanged. That item stands in `signoff/pending` as a `tool:` row,
 and `make eco-top-signoff` compares the revision's top DEF with the base's
-byte for byte in its place (runs/eco_signoff.rst). `make handoff` writes
+byte for byte in its place. Run again with that row (eco-top-signoff-3,
+commit cf738ba) the top gives SIGNOFF OPEN: 30 checks pass and `frozen` is
+open (runs/eco_signoff.rst). `make handoff` writes
 both revisions' GDS and databases and the ECO cell count.
 
 Open:
