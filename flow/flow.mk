@@ -532,7 +532,7 @@ eco-part-signoff: $(ECO_PART)/final.gds $(ECO)/tmux_part_eco.json $(ECO)/synth/t
 	$(SIGNOFF) run signoff/tmux_part_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO)/signoff/tmux_part
 eco-top-signoff: $(ECO_TOP)/final.gds $(ECO_TOP)/final.def $(ECO_PART_VIEWS) $(ECO)/design_eco.json
 	$(SIGNOFF) run signoff/tmux_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO)/signoff/tmux_top
-	cmp $(ECO_TOP)/final.def $(TOP)/final.def && echo "eco top: DEF unchanged from the base"
+	cmp $(ECO_TOP)/final.def $(TOP)/final.def && echo "eco top: DEF unchanged from the base (placement, pins, pin order, outline, base layers)"
 eco-signoff: eco-part-signoff eco-top-signoff
 
 .PHONY: FORCE

@@ -7,11 +7,13 @@ synth = "build/tmux_top/synth/tmux_top.v"
 def = "build/eco/tmux_top/final.def"
 gds = "build/eco/tmux_top/final.gds"
 
-# The top is frozen in the ECO revision. Only the partition inside it changes, by metal, and the top's own
-# layout is the base's.
+# The top is frozen in the ECO revision. Only the partition inside it changes, by metal. The command judges
+# the top's ports, netlist, clock tree and logic against the base's routed netlist. Its layout kinds need a start
+# that differs from the final layout, and the top's DEF is the base's unchanged, so make eco-top-signoff compares
+# the two DEFs byte for byte for placement, pins, pin order, outline and base layers.
 [frozen]
-start = "build/tmux_top/final.def"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+start = "build/tmux_top/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 
 [[mode]]
 name = "func"
