@@ -101,12 +101,12 @@ target. The whole-block rows come from flat timing of both routed levels
 | Crossing-cap reserve | at least 150 ps | 199.5 ps | `scripts/check_cap_slack.tcl` (`make part-cap-slack`) |
 | ECO | at most 300 cells a partition, signed off | 0 cells added or moved (48 rewired), equivalent, setup +38.0 ps, hold +6.1 ps | runs/alloc_restructure.rst; sign-off `frozen` (eco-part-signoff-1); top not signed off |
 
-`FIFO_DEPTH` is 8. Trial synthesis gave 41,826 cells at depth 2, 49,915 at
-8 and 52,637 at 10, and the routed partition now holds 63,254 cells with
-its tree and hold buffers. Depth 8 keeps a full bank within one slice
-(`STREAM_BUDGET` 512) and meets timing, where depth 10 missed by about 90 ps
-in synthesis; the mean of its synthesized and placed counts is the nearest
-to 52,000.
+`FIFO_DEPTH` is 8. Trial synthesis at depth 8 gave 49,915 cells, 4% under
+the estimate of 52,000 a partition. Depths 9 and 10 come nearer in count,
+but their longer drain window leaves a stream budget under 512 entries (509
+at depth 9), so the walker would cut a full bank (the throughput table in
+the specification's section on the sizing parameter). Depth 10 also missed
+timing in synthesis by about 90 ps.
 
 ## Using the repository
 
