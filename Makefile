@@ -25,6 +25,7 @@ help:
 	@echo "make scan-check   every scan chain of both levels traced and shifted in the final netlists"
 	@echo "make xcheck       the top RTL in four states: no output unknown once the resets have acted"
 	@echo "make xcheck-netlist  the same on the final netlists of both levels"
+	@echo "make drc-draws    further draws of the sign-off DRC windows on both base levels, then drc-coverage"
 
 # FUNCTION
 ci-function:
@@ -83,8 +84,40 @@ signoff:
 	status=0; \
 	for target in part-signoff top-signoff top-flat top-checks top-slvt part-equiv top-equiv scan-check xcheck \
 	    xcheck-netlist part-cap-slack cycle-match eco-part eco-gds eco-cells eco-equiv eco-timing eco-bench \
-	    eco-part-signoff eco-top-signoff; do \
+	    eco-part-signoff eco-top-signoff eco-checks; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || { status=1; echo "== $$target FAILED"; }; \
 	done; \
 	exit $$status
+
+# DRC BEYOND THE SAMPLE
+# The sign-off DRC checks a fifth of a level's 10 um windows, drawn by seed. Further draws on both base levels, each
+# in its own folder, and the share of the partition that all draws have checked, its six copies in the top's draws
+# included. Seed 0 is the whole sign-off run's own draw.
+DRC_PART_SEEDS ?= 1 2 3 4
+DRC_TOP_SEEDS ?= 1 2
+DRC_CORES ?= 8
+DRC_DRAWS = $(FLOW_BUILD)/drc
+DRC_MIN_PCT ?= 95
+PYTHON_EXE ?= python3
+.PHONY: drc-draws drc-coverage
+drc-draws: $(PART)/final.gds $(TOP)/final.gds
+	for seed in $(DRC_PART_SEEDS); do \
+	    $(SIGNOFF) run signoff/tmux_part.toml -j $(DRC_CORES) --only drc --seed $$seed --out $(DRC_DRAWS)/part-seed$$seed \
+	    | tail -3; \
+	done
+	for seed in $(DRC_TOP_SEEDS); do \
+	    $(SIGNOFF) run signoff/tmux_top.toml -j $(DRC_CORES) --only drc --seed $$seed --out $(DRC_DRAWS)/top-seed$$seed \
+	    | tail -3; \
+	done
+	$(MAKE) --no-print-directory drc-coverage
+
+drc-coverage:
+	! $(PYTHON_EXE) scripts/drc_coverage.py --part-gds $(PART)/final.gds --part-draw $(FLOW_BUILD)/signoff/tmux_part \
+	    --min-pct $(DRC_MIN_PCT) > $(DRC_DRAWS)/coverage_fault.log 2>&1
+	grep -q "^FAIL partition area checked" $(DRC_DRAWS)/coverage_fault.log
+	$(PYTHON_EXE) scripts/drc_coverage.py --part-gds $(PART)/final.gds --top-gds $(TOP)/final.gds --top-def $(TOP)/final.def \
+	    --part-draw $(FLOW_BUILD)/signoff/tmux_part $(foreach seed,$(DRC_PART_SEEDS),--part-draw $(DRC_DRAWS)/part-seed$(seed)) \
+	    --top-draw $(FLOW_BUILD)/signoff/tmux_top $(foreach seed,$(DRC_TOP_SEEDS),--top-draw $(DRC_DRAWS)/top-seed$(seed)) \
+	    --min-pct $(DRC_MIN_PCT) > $(DRC_DRAWS)/coverage.log 2>&1; \
+	status=$$?; cat $(DRC_DRAWS)/coverage.log; exit $$status

@@ -136,24 +136,30 @@ $(FIGURES)/tmux_part_place.png: $(PART)/place.odb flow/picture.tcl
 	PICTURE_DEF=$(PART)/place.def PICTURE_OUT=$@ PICTURE_CELLS=$(PART)/reports/place_cells.png \
 	$(call picture,flow/picture.tcl) > $(PART)/logs/picture.log 2>&1 || { tail -20 $(PART)/logs/picture.log; exit 1; }
 
-# Own checks of the routed partition against the specification's targets that sign-off does not measure: clock
-# insertion and skew at both corners (the plan gives the partition 280 ps of the 646), the SLVT share and
-# the utilization, each followed by its planted-fault test.
-.PHONY: part-checks part-equiv part-signoff ci-part
-part-checks: $(PART)/final.def
+# Own checks of a routed partition against the specification's targets that sign-off does not measure: clock
+# insertion and skew at both corners (the plan gives the partition 280 ps of the 646), the SLVT share and the
+# utilization. part-checks runs them on the base and then their planted-fault tests.
+.PHONY: part-checks part-own-checks part-equiv part-signoff ci-part
+CHECKED_PART ?= $(PART)
+part-own-checks:
 	for corner in SS FF; do \
-	    CHECK_DEF=$(PART)/final.def CHECK_SPEF=$(PART)/final.spef CHECK_SDC=constraints/tmux_part.sdc \
+	    CHECK_DEF=$(CHECKED_PART)/final.def CHECK_SPEF=$(CHECKED_PART)/final.spef CHECK_SDC=constraints/tmux_part.sdc \
 	    CHECK_CLOCK=core_clk CHECK_CORNER=$$corner CHECK_INSERTION_PS=280 CHECK_SKEW_PS=60 \
-	    openroad -exit scripts/check_clock_tree.tcl > $(PART)/logs/check_clock_tree.$$corner.log 2>&1 \
-	    || { grep -A2 -E "^clock|^FAIL|Error" $(PART)/logs/check_clock_tree.$$corner.log; exit 1; }; \
-	    grep -A2 "^clock" $(PART)/logs/check_clock_tree.$$corner.log; \
+	    openroad -exit scripts/check_clock_tree.tcl > $(CHECKED_PART)/logs/check_clock_tree.$$corner.log 2>&1 \
+	    || { grep -A2 -E "^clock|^FAIL|Error" $(CHECKED_PART)/logs/check_clock_tree.$$corner.log; exit 1; }; \
+	    grep -A2 "^clock" $(CHECKED_PART)/logs/check_clock_tree.$$corner.log; \
 	done
-	CHECK_DEF=$(PART)/final.def CHECK_LIMIT_PCT=28 openroad -exit scripts/check_slvt_share.tcl \
-	    > $(PART)/logs/check_slvt_share.log 2>&1 || { grep -E "^SLVT|^FAIL|Error" $(PART)/logs/check_slvt_share.log; exit 1; }
-	grep "^SLVT" $(PART)/logs/check_slvt_share.log
-	CHECK_DEF=$(PART)/final.def CHECK_LIMIT_PCT=63 openroad -exit scripts/check_utilization.tcl \
-	    > $(PART)/logs/check_utilization.log 2>&1 || { grep -E "^utilization|^FAIL|Error" $(PART)/logs/check_utilization.log; exit 1; }
-	grep "^utilization" $(PART)/logs/check_utilization.log
+	CHECK_DEF=$(CHECKED_PART)/final.def CHECK_LIMIT_PCT=28 openroad -exit scripts/check_slvt_share.tcl \
+	    > $(CHECKED_PART)/logs/check_slvt_share.log 2>&1 \
+	    || { grep -E "^SLVT|^FAIL|Error" $(CHECKED_PART)/logs/check_slvt_share.log; exit 1; }
+	grep "^SLVT" $(CHECKED_PART)/logs/check_slvt_share.log
+	CHECK_DEF=$(CHECKED_PART)/final.def CHECK_LIMIT_PCT=63 openroad -exit scripts/check_utilization.tcl \
+	    > $(CHECKED_PART)/logs/check_utilization.log 2>&1 \
+	    || { grep -E "^utilization|^FAIL|Error" $(CHECKED_PART)/logs/check_utilization.log; exit 1; }
+	grep "^utilization" $(CHECKED_PART)/logs/check_utilization.log
+
+part-checks: $(PART)/final.def
+	$(MAKE) --no-print-directory part-own-checks CHECKED_PART=$(PART)
 	tests/check_clock_tree_fault.sh $(PART)/final.def $(PART)/final.spef
 	tests/check_slvt_share_fault.sh $(PART)/final.def
 	tests/check_utilization_fault.sh $(PART)/final.def
@@ -534,6 +540,29 @@ eco-top-signoff: $(ECO_TOP)/final.gds $(ECO_TOP)/final.def $(ECO_PART_VIEWS) $(E
 	$(SIGNOFF) run signoff/tmux_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO)/signoff/tmux_top
 	cmp $(ECO_TOP)/final.def $(TOP)/final.def && echo "eco top: DEF unchanged from the base (placement, pins, pin order, outline, base layers)"
 eco-signoff: eco-part-signoff eco-top-signoff
+
+# The own checks of the base, run again on the ECO revision: the changed partition's clock tree, SLVT share and
+# utilization, the top's SLVT share over the changed partition's abstract, flat timing of both levels in both modes
+# at SS and FF with the changed partition (clock insertion, skew and port registers included), the scan shift
+# through every chain and the four-state reset check on the revision's netlists. Their planted-fault tests ran
+# with the base.
+ECO_FLAT = $(ECO_TOP)/flat
+.PHONY: eco-checks
+eco-checks: $(ECO_PART)/final.def $(ECO_PART_VIEWS) $(TOP)/final.def
+	mkdir -p $(ECO_TOP)/logs
+	status=0; \
+	$(MAKE) --no-print-directory part-own-checks CHECKED_PART=$(ECO_PART) || status=1; \
+	CHECK_DEF=$(TOP)/final.def CHECK_PART_LEF=$(ECO_PART)/views/tmux_part.lef CHECK_LIMIT_PCT=28 \
+	    openroad -exit scripts/check_slvt_share.tcl > $(ECO_TOP)/logs/check_slvt_share.log 2>&1 || status=1; \
+	grep -E "^SLVT|^FAIL|Error" $(ECO_TOP)/logs/check_slvt_share.log; \
+	$(MAKE) --no-print-directory top-flat FLAT=$(ECO_FLAT) FLAT_PART_DB=$(ECO_PART)/final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-trace scan-shift SCAN_TOP=tmux_part SCAN_NETLISTS="$(ECO_PART)/final.v" \
+	    SCAN_OUT=$(SCAN_DIR)/eco/tmux_part || status=1; \
+	$(MAKE) --no-print-directory scan-trace scan-shift SCAN_TOP=tmux_top SCAN_NETLISTS="$(ECO_PART)/final.v $(TOP)/final.v" \
+	    SCAN_OUT=$(SCAN_DIR)/eco/tmux_top || status=1; \
+	$(MAKE) --no-print-directory xcheck-run XCHECK_OUT=$(XCHECK_DIR)/eco-netlist \
+	    XCHECK_NETLISTS="$(ECO_PART)/final.v $(TOP)/final.v" || status=1; \
+	exit $$status
 
 .PHONY: FORCE
 FORCE:
