@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include tb/tb.mk
 include tests/tests.mk
+include flow/handoff.mk
 
 .PHONY: help ci ci-function ci-early ci-floorplan cycle-match
 
@@ -48,23 +49,6 @@ ci-floorplan: flow
 	CHECK_LEVEL=tmux_part CHECK_DEF=$(PART)/place.def openroad -exit scripts/check_floorplan.tcl
 	tests/check_floorplan_fault.sh $(PART)/place.def
 	CHECK_LEVEL=tmux_top CHECK_DEF=$(TOP)/place.def CHECK_PART_LEF=$(PART_LEF) openroad -exit scripts/check_floorplan.tcl
-
-# HAND-OFF VIEWS
-# Both levels' GDS, netlists and parasitics, the partition's abstract and timing views, and the constraints.
-HANDOFF = $(FLOW_BUILD)/handoff
-.PHONY: handoff
-handoff: $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.gds $(ECO_PART)/final.gds $(ECO_PART_VIEWS) $(ECO_TOP)/final.gds
-	mkdir -p $(HANDOFF)/eco
-	for level in tmux_part tmux_top; do \
-	    for view in gds v spef def odb; do cp $(FLOW_BUILD)/$$level/final.$$view $(HANDOFF)/$$level.$$view; done; \
-	    cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc; \
-	done
-	cp $(PART)/views/tmux_part.lef $(PART)/views/tmux_part_*.lib $(HANDOFF)/
-	for view in gds v spef def odb; do cp $(ECO_PART)/final.$$view $(HANDOFF)/eco/tmux_part.$$view; done
-	cp $(ECO_PART)/views/tmux_part.lef $(ECO_PART)/views/tmux_part_*.lib $(ECO_TOP)/final.gds $(HANDOFF)/eco/
-	mv $(HANDOFF)/eco/final.gds $(HANDOFF)/eco/tmux_top.gds
-	$(MAKE) --no-print-directory eco-cells | grep "^eco cells" | head -3 > $(HANDOFF)/eco/tmux_part_eco_cells.txt
-	ls $(HANDOFF) $(HANDOFF)/eco
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then the project's own checks. A failing
