@@ -5,12 +5,42 @@ Kittentails-TMUX (``tmux_top``) is one hard block of the tracker back-end
 aggregator ASIC. It takes stubs from the 72 front-end link deserializers and
 sends one packet per period slice to the links to the track-finding boards.
 It contains six copies of the hardened partition ``tmux_part``. The block is
-658 x 329 um in ASAP7, with its supply pins on M7 and its signals on the die
-edges given below.
+653.2 x 326.6 um in ASAP7, with its supply pins on M7 and its signals on the
+die edges given below.
 
 These notes say what the chip must provide around the block. The ports,
 registers and cycle rules are in the *Kittentails-TMUX interface*, and the
 design with its budgets in the *Kittentails-TMUX specification*.
+
+Revisions
+---------
+
+Two revisions are delivered, each with its full set of views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Behaviour
+     - Use
+   * - Base
+     - a bank truncates only when full (512 entries)
+     - the revision to integrate until the cap is approved
+   * - ECO
+     - also truncates a crossing beyond 160 entries of a quad bank in one period, counted like bank-full truncations
+     - once the track-finder firmware group approves the cap
+
+The cap awaits the track-finder firmware group's approval, so the base
+revision is the one to integrate now. The ECO revision is chosen by taking the
+views of its hand-off folder in place of the base's; nothing in the chip
+changes with it.
+
+The two revisions have the same ports, pins, floorplan, clock tree, SRAMs,
+power grid and top layout. The ECO rewires 48 cells inside each partition
+and adds, moves and resizes none (the limit is 300), so one replaces the
+other without any change outside the block. Each revision's views carry its
+own timing. At the block's ports the two differ by less than 0.01 ps, since
+the change lies inside the allocation loop.
 
 Placement and pins
 ------------------
@@ -20,16 +50,32 @@ Placement and pins
 
    * - Edge
      - Ports
+     - Layer
+     - Pins
    * - North
      - links 0 to 35 (``link_valid``, ``link_stub``, ``link_bx``), each over the partition that serves it
+     - M5
+     - 2,232
    * - South
      - links 36 to 71
+     - M5
+     - 2,232
    * - East
      - ``out_valid``, ``out_data``
+     - M4
+     - 1,025
    * - West
      - APB, ``apb_clk``, ``apb_rst_n``, ``mark_valid``, ``mark_bx``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-   * - Southwest corner
+     - M4
+     - 153
+   * - South edge, 4.8 um from the southwest corner
      - ``core_clk``
+     - M5
+     - 1
+   * - Over the die
+     - ``VDD``, ``VSS``
+     - M7 straps
+     - 2
 
 The block should sit with its west edge towards the PLL, the APB master and
 the timing system, so that ``core_clk`` enters at the southwest corner. The
@@ -81,7 +127,10 @@ arrivals at the port registers, from the ``core_clk`` port:
      - 16 ps
 
 The deserializers' and the receivers' clocks must follow these figures at
-each corner, within the tolerance given below.
+each corner. A deserializer's clock may be at most 20 ps late and 10 ps early
+against them, and a receiver's at most 20 ps early and 10 ps late, jitter
+included, because the port budgets already hold those margins as the setup
+and hold uncertainty.
 
 Port timing
 -----------
@@ -97,7 +146,7 @@ timing. The integration must provide the following.
 - The receivers of ``out_valid`` and ``out_data`` capture with a clock at the
   same latency, and their path from the block's pins fits the output budget.
 - The difference between those clocks and the stated latency, jitter
-  included, stays within the tolerance given there, at each corner.
+  included, stays within the tolerance given under `Clocks`_, at each corner.
 - APB signals meet the APB budgets against ``apb_clk``.
 
 Timing at the slow corner is SS, 0.63 V, 100 C for setup and hold, and at the
@@ -109,9 +158,22 @@ Resets
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous, active low and
 synchronized inside. They need no order between them and may be asserted
-alone or together, at any time. Each must be held for its minimum length,
-given in the *Kittentails-TMUX interface*, section Resets. In functional use
+alone or together, at any time, with both clocks running. In functional use
 ``scan_mode`` and ``scan_en`` are held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - 128 ``core_clk`` cycles and 8 ``apb_clk`` cycles, whichever is longer
+   * - ``apb_rst_n``
+     - 8 ``apb_clk`` cycles and 16 ``core_clk`` cycles, whichever is longer
+
+The core reset's length covers the round trip of its indication to the APB
+side and back, and the APB reset's covers the same for the core side. The
+*Kittentails-TMUX interface*, section Resets, gives what each reset clears.
 
 A typical start is as follows.
 
@@ -144,11 +206,15 @@ Scan
    * - 0 to 23
      - partition p holds chains 4p to 4p + 3
      - ``core_clk``
-     - about 3,550 flops
-   * - 24 to 29
-     - top, with the APB domain's flops on a separate chain
-     - ``core_clk``, and ``apb_clk`` for the APB chain
-     - a few hundred flops
+     - 3,763 or 3,764 flops
+   * - 24 to 28
+     - top, core domain
+     - ``core_clk``
+     - 469 or 470 flops
+   * - 29
+     - top, APB domain
+     - ``apb_clk``
+     - 76 flops
 
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` bypasses the reset synchronizers and must stay 1 through a
@@ -167,61 +233,239 @@ and 1.5% inside the partitions. The drop of the chip's grid above M7 comes on
 top of that and belongs to the chip's budget. The block's IR analysis counts
 each SRAM at 3.5 mW above its Liberty power.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power, bench workload at TT
+     - Static IR drop, worst rail
+     - Share of the 3%
+   * - ``tmux_part``, each of six
+     - 97.1 mW, of which 85.0 mW in its 12 SRAMs
+     - 0.47%
+     - 1.5%
+   * - ``tmux_top``, the whole block
+     - 589.8 mW, of which 582.8 mW in the partitions
+     - 1.09%, with each partition loaded at its own power
+     - 1.5%
+
+The figures come from the sign-off runs part-signoff-4 and top-signoff-5.
+The SRAM power rests on the kit's typical-only SRAM view, so it is an
+estimate.
+
 Views
 -----
 
-The hand-off holds, for ``tmux_top`` and for the hardened partition
-``tmux_part``, these views.
+``make handoff`` writes one folder for each revision, ``build/handoff/base`` and
+``build/handoff/eco``, from the routed databases. Each folder holds the same set
+of views for ``tmux_top`` and for the hardened partition ``tmux_part``, and
+``build/handoff/manifest.txt`` lists every file with its size, SHA-256, the make
+target that built it and the run (the stage log that wrote it and that log's
+date, or the commit of a committed file). No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - Files
+     - Make target
+     - Written from
    * - GDS
-     - full layout, the partitions and SRAMs merged in
-   * - LEF
-     - abstract with pins and obstructions, ``tmux_top`` up to M7, ``tmux_part`` up to M6
-   * - Liberty
-     - one file for each corner (slow, fast, typical), each written separately
-   * - Netlist
-     - routed Verilog with scan stitched
+     - ``tmux_top.gds``, ``tmux_part.gds``
+     - ``top-gds``, ``part-gds`` (ECO: ``eco-top-gds``, ``eco-gds``)
+     - the final DEF, with the cells' and the partition's layouts merged in; the SRAM cell is empty, since the kit ships the SRAM as LEF and Liberty only
+   * - DEF, database, netlist
+     - ``LEVEL.def``, ``LEVEL.odb``, ``LEVEL.v``
+     - ``top-final``, ``part-final`` (ECO partition: ``eco-part``)
+     - the final stage; the netlist has scan stitched and no fill or tap cells
    * - SPEF
-     - parasitics for each corner
+     - ``LEVEL.SS.spef``, ``LEVEL.FF.spef``
+     - as the database
+     - the final stage's extraction
+   * - LEF
+     - ``tmux_top.lef``, ``tmux_part.lef``
+     - ``top-views``, ``part-views`` (ECO: ``eco-top-views``, ``eco-views``)
+     - the routed database; pins by edge and layer as placed, every layer in use
+       closed (``tmux_top`` M1 to M7, ``tmux_part`` M1 to M6)
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - as the LEF
+     - the routed database on its extracted wires, one corner a session
    * - SDC
-     - the constraints by mode, ``func`` and ``shift``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``handoff-sdc``
+     - the signed-off constraints, resolved by the timer on the routed level
+   * - Checks
+     - ``boundary.txt``, ``sdc_readback.txt``
+     - ``top-boundary`` (ECO: ``eco-top-boundary``), ``handoff-sdc``
+     - see below
+
+The base folder also holds the cycle-match record (``cycle_match.rst`` and
+``cycle_match.txt``, the summary that ``make cycle-match`` writes), and the ECO
+folder the ECO cell count of the partition (``eco_cells.txt``, from ``make
+eco-cells``): 48 cells rewired, none added, moved or resized.
+
+The ECO revision's top is the base's frozen layout. Its DEF, database, netlist,
+parasitics and LEF are the base's. Its GDS holds the changed partition, and its
+Liberty views are written with the changed partition's views, since the timing
+inside the partition changed.
+
+Timing views
+~~~~~~~~~~~~
 
 Each Liberty view is written with one corner loaded, because a view written
-with several corners loaded gets the slow corner's clock-to-output at the
-fast corner and hides hold failures. The partition's timing views are written
-without a driving cell on the clock port, so that the top does not count the
-port's driver into each arc.
+with several corners loaded gets the slow corner's clock-to-output at the fast
+corner and hides hold failures. The top's views time the partitions by the
+partition's view of the same corner. Both levels' views are written without a
+driving cell on any port, so that the clock port's driver is not counted into
+every arc, and without the 5% derate, which the chip puts on the block as a
+whole. Inside the partition's views the SRAM keeps the further 5% that
+covers its typical-only model, so it takes 10% in all once the chip adds its
+own.
+
+A view carries the clock insertion of its level as clock tree paths on
+``core_clk`` (426 to 485 ps at SS for ``tmux_top``, for a sharp edge at the
+pin). The view must be read with propagated clocks. With an ideal clock the
+layout tool took the insertion off every arc, which moved the clock to output
+of ``out_data`` from 692 to 198 ps.
+
+The layout tool leaves out exceptions with ``-to`` when it writes a view, so
+the views are tighter than the constraints at ``scan_out`` and on the paths
+between ``apb_clk`` and ``core_clk``.
+
+Boundary check
+~~~~~~~~~~~~~~
+
+Each top view is read back alone in a small wrapper with the block's own
+constraints in ``func``, and compared with flat timing of both levels'
+netlists and parasitics, with each partition's parasitics read at its
+instance. Flat timing uses the kit's cell libraries of the same corner (SS, TT
+and FF are all at hand) and the SRAM's one view. On both sides the compared
+ports are timed from the ``core_clk`` pin with no budget, uncertainty or
+derate, so the figures are the block's own:
+
+- setup and hold of every link input (``link_valid``, ``link_stub``,
+  ``link_bx``), from the clock edge at the pin;
+- clock to output of ``out_valid`` and every ``out_data`` bit, latest and
+  earliest.
+
+A setup figure is negative because the clock reaches the link registers about
+450 ps after the pin, later than the data. The check fails when any port
+differs by more than 5 ps, half the hold uncertainty. Worst ports of the base,
+view against flat (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Link setup
+     - Link hold
+     - Clock to output, latest
+     - Clock to output, earliest
+     - Largest difference at any port
+   * - SS
+     - -189.04 / -188.89
+     - 321.82 / 321.62
+     - 792.44 / 792.14
+     - 602.50 / 603.21
+     - 0.83 (``out_data[1022]``)
+   * - TT
+     - -192.22 / -192.12
+     - 279.42 / 279.27
+     - 586.46 / 585.90
+     - 459.55 / 459.72
+     - 0.65 (``out_data[1018]``)
+   * - FF
+     - -193.53 / -193.46
+     - 262.69 / 262.59
+     - 475.90 / 475.46
+     - 381.45 / 381.70
+     - 0.53 (``out_data[1016]``)
+
+The ECO revision gives the same figures within 0.01 ps and the same largest
+differences, because the change lies inside the allocation loop and touches
+no port path. A view whose ``out_data[5]`` arc is scaled by 2% fails the check
+(14.0 ps at SS), and ``make boundary-fault`` shows it.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is written by the timer from the routed level with its parasitics,
+one for each level and mode. It needs no variable or procedure of the project.
+Every port delay is a number that counts from the clock pin of one register
+(``-reference_pin``), the register nearest the mean clock arrival at SS, TT and
+FF together. That register lies within 0.6 ps of the mean at each corner for
+``tmux_top`` and within 0.1 ps for ``tmux_part``. The driving cell is named
+without its library, so that a session at any corner finds it.
+
+``make handoff-sdc`` reads each file back alone at FF in a fresh OpenSTA
+session with its level's netlist and parasitics. Reading gives no message,
+every input has an input delay and every output an output delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Unconstrained endpoints
+   * - ``tmux_part.func.sdc``
+     - 175.4
+     - 5.6
+     - 0
+   * - ``tmux_part.shift.sdc``
+     - 9396.0
+     - 5.6
+     - 12,372
+   * - ``tmux_top.func.sdc``
+     - 258.3
+     - 14.5
+     - 0
+   * - ``tmux_top.shift.sdc``
+     - 5408.8
+     - 14.5
+     - 0
+
+In ``shift`` OpenSTA passes no clock through a clock gate whose test enable is
+held at 1, so the registers behind the partition's clock gates are untimed
+there. The layout tool and sign-off time them. A copy with one link input's
+delays removed and a constraint on a missing port fails the read-back
+(``make sdc-readback-fault``).
+
+Parasitics
+~~~~~~~~~~
+
+The kit has a single set of extraction rules, so the flow extracts once and
+times both corners with that extraction. Sign-off does the same: its slow,
+typical and fast SPEF files are one extraction, byte for byte. The hand-off
+therefore gives ``LEVEL.SS.spef`` and ``LEVEL.FF.spef`` as two copies of the
+final stage's extraction. Sign-off extracts afresh with the kit's via
+resistances and gives 4.5% less total capacitance on the top and 7.1% less on
+the partition than the flow's extraction.
 
 The top was built and timed with the partition's views. For flat timing,
 read the top's and the partition's netlists, link the six instances
 ``u_part0`` to ``u_part5``, and read the partition's SPEF once for each
 instance.
 
-Revisions
----------
+Open items
+----------
 
-Two revisions are delivered, each with its full set of views.
+These stand at hand-off. None of them is a row in the sign-off's open list.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Revision
-     - Behaviour
-     - Use
-   * - Base
-     - a bank truncates only when full (512 entries)
-     - the revision to integrate until the cap is approved
-   * - ECO
-     - also truncates a crossing beyond 160 entries of a quad bank in one period, counted like bank-full truncations
-     - once the track-finder firmware group approves the cap
-
-The two revisions have the same ports, pins, floorplan, clock tree, SRAMs,
-power grid and top. The ECO changes at most 300 cells inside each partition,
-so one can replace the other without any change outside the block. Port
-timing differs only by what the routed change moves, and each revision's
-views carry its own figures.
+- Every figure that includes a path through an SRAM, the power of the SRAMs
+  and the SRAM's timing inside both levels' views rests on the kit's
+  typical-only SRAM view, derated by 10% at every corner. These figures are
+  estimates.
+- The sign-off DRC checks a fifth of a level's 10 um windows in one run.
+  Further draws on both base levels are recorded in the run notes, with the
+  share of the partition that all draws together have checked. No single run
+  covers every window.
+- Logic that the bench does not reach: the overrun cut, the ``LOST``
+  counters and the saturation of the drop counters cannot be reached at
+  ``FIFO_DEPTH`` 8. The truncation counters saturate only in the ECO
+  revision's bench. Mutant survivors without a test are listed, with the
+  reason why no port shows them, in the repository's README.
+- The views leave out exceptions that end at a port, so they are tighter
+  than the constraints at ``scan_out`` and between ``apb_clk`` and
+  ``core_clk``.
