@@ -70,7 +70,8 @@
       "+test=lockreset",
       "+test=apbreset",
       "+test=resets",
-      "+test=regs"
+      "+test=regs",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

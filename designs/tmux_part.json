@@ -55,7 +55,8 @@
       "+test=lockreset",
       "+test=apbreset",
       "+test=resets",
-      "+test=regs"
+      "+test=regs",
+      "+test=counters"
     ],
     "instance": "dut.u_part5"
   },

@@ -1,7 +1,7 @@
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 0.7794
-BENCH_RUNS ?= workload uneven edges full burst markers lockreset apbreset resets regs
+BENCH_RUNS ?= workload uneven edges full burst markers lockreset apbreset resets regs counters
 BENCH_RANDOM_RUN ?= resets
 BENCH_RANDOM_SEED ?= 7
 BENCH_SOURCES := $(wildcard sim/*.sv) $(wildcard rtl/*.sv) model/tmux_model_pkg.sv tb/tmux_tb.sv
