@@ -189,32 +189,34 @@
          end
 --- a/tb/tmux_tb.sv
 +++ b/tb/tmux_tb.sv
-@@ -732,6 +732,7 @@
-       "apbreset": test_apbreset();
+@@ -749,6 +749,7 @@
        "resets": test_resets();
        "regs": test_regs();
+       "counters": test_counters();
 +      "cap": test_cap();
        default: model.bench_fail($sformatf("no test named %s", test_name));
      endcase
  
 --- a/tb/tmux_tests.svh
 +++ b/tb/tmux_tests.svh
-@@ -790,3 +790,172 @@
-   wait_output();
-   expect_at_least("packets", model.packets_checked, 3);
+@@ -842,3 +842,193 @@
+   for (int link = 0; link < LINKS; link += 7)
+     read_link_counters(link);
  endtask
 +
 +// CAP
 +// The crossing cap of the ECO revision, in slice 1 on quads 0 to 5 and in
-+// slice 2 on quads 6 to 10. A crossing goes past 160 stubs from one link in
-+// back-to-back cycles, from two links in consecutive cycles and from two
-+// links in one cycle. One quad also fills its bank, one takes crossings to
-+// exactly 160 and 159, and one link sends about 450 stubs into one crossing,
-+// so that its truncation count saturates. In slice 3 quads 0 to 4 take the
-+// crossings capped in slice 1 again, below the cap. Quads 11 to 17 carry
-+// light random traffic throughout.
++// slice 2 on quads 6 to 17, so in both banks and in every partition. A
++// crossing goes past 160 stubs from one link in back-to-back cycles, from two
++// links in consecutive cycles and from two links in one cycle. In each bank
++// one quad also fills its bank, one takes crossings to exactly 160 and 159,
++// and one link sends about 450 stubs into one crossing, so that its
++// truncation count saturates. In slice 3 quads 0 to 4 take the crossings
++// capped in slice 1 again, below the cap. Quads 11 to 17 carry light random
++// traffic until the middle of slice 1.
 +task automatic test_cap();
 +  longint first;
++  longint finish;
 +  bit parity;
 +  int number;
 +  int offered[QUADS];
@@ -225,7 +227,8 @@
 +  background = '0;
 +  background[71:44] = '1;
 +  tag_error_permille = 5;
-+  traffic(background, 8, 50, model.edge_at(4, 0));
++  finish = model.edge_at(4, 0);
++  traffic(background, 8, 50, model.edge_at(1, 300));
 +
 +  // slice 1
 +  first = model.edge_at(1, 0) - EARLY_CYCLES;
@@ -247,6 +250,14 @@
 +  full_bank_stubs(first, 9, 0, !parity);
 +  void'(pattern_stubs(first, 320, "a-b-", 40, 43, 17, !parity));
 +  void'(pattern_stubs(first + 1, 318, "a-b-", 41, 42, 8, !parity));
++  offered[11] = pattern_stubs(first, 296, "aba-", 44, 47, 2, !parity);
++  offered[12] = saturating_stubs(first, 49, 13, !parity);
++  offered[13] = pattern_stubs(first, 296, "baa-", 53, 54, 10, !parity);
++  offered[14] = pattern_stubs(first, 1, "a", 56, 59, 6, !parity) + pattern_stubs(first + 2, 330, "2--", 56, 59, 6, !parity);
++  full_bank_stubs(first, 15, 14, !parity);
++  void'(pattern_stubs(first, 320, "a-b-", 64, 65, 1, !parity));
++  void'(pattern_stubs(first + 1, 318, "a-b-", 66, 67, 15, !parity));
++  offered[17] = pattern_stubs(first, 296, "aba-", 68, 69, 12, !parity);
 +
 +  // slice 3, the crossings of slice 1 below the cap
 +  first = model.edge_at(3, 0) - EARLY_CYCLES;
@@ -274,12 +285,22 @@
 +  expect_header(9, 0, 160, 50, 50);
 +  expect_header(10, 17, 160, 0, 0);
 +  expect_header(10, 8, 159, 0, 0);
++  expect_header(11, 2, 160, offered[11] - 160, offered[11] - 160);
++  expect_header(12, 13, 160, offered[12] - 160, 255);
++  expect_header(13, 10, 160, offered[13] - 160, offered[13] - 160);
++  expect_header(14, 6, 160, offered[14] - 160, offered[14] - 160);
++  expect_header(15, 14, 160, 50, 50);
++  expect_header(16, 1, 160, 0, 0);
++  expect_header(16, 15, 159, 0, 0);
++  expect_header(17, 12, 160, offered[17] - 160, offered[17] - 160);
 +  read(overflow_address(27));
++  read(overflow_address(49));
 +  read(lost_address(9));
++  read(lost_address(15));
 +
-+  wait_until(traffic_until);
++  wait_until(finish);
 +  wait_output();
-+  truncations = 2 * 60;
++  truncations = 3 * 60;
 +  foreach (offered[quad])
 +    if (offered[quad] > 0)
 +      truncations += offered[quad] - 160;
