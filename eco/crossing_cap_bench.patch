@@ -189,7 +189,7 @@
          end
 --- a/tb/tmux_tb.sv
 +++ b/tb/tmux_tb.sv
-@@ -749,6 +749,7 @@
+@@ -746,6 +746,7 @@
        "resets": test_resets();
        "regs": test_regs();
        "counters": test_counters();
@@ -199,7 +199,7 @@
  
 --- a/tb/tmux_tests.svh
 +++ b/tb/tmux_tests.svh
-@@ -842,3 +842,193 @@
+@@ -839,3 +839,193 @@
    for (int link = 0; link < LINKS; link += 7)
      read_link_counters(link);
  endtask
