@@ -78,7 +78,7 @@ signoff:
 # The sign-off DRC checks a fifth of a level's 10 um windows, drawn by seed. Further draws on both base levels, each
 # in its own folder, and the share of the partition that all draws have checked, its six copies in the top's draws
 # included. Seed 0 is the whole sign-off run's own draw.
-DRC_PART_SEEDS ?= 1 2 3 4
+DRC_PART_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 DRC_TOP_SEEDS ?= 1 2
 DRC_CORES ?= 8
 DRC_DRAWS = $(FLOW_BUILD)/drc

@@ -173,15 +173,20 @@ def main():
 
     # COVERAGE OF THE PARTITION'S WINDOWS
     covered = 0
+    left_out = []
     for column in range(len(part_xs) - 1):
         for line in range(len(part_ys) - 1):
             columns = slice(round((part_xs[column] - part_box.left) / RASTER_UM), round((part_xs[column + 1] - part_box.left) / RASTER_UM))
             lines = slice(round((part_ys[line] - part_box.bottom) / RASTER_UM), round((part_ys[line + 1] - part_box.bottom) / RASTER_UM))
-            covered += bool(raster[columns, lines].all())
+            if raster[columns, lines].all():
+                covered += 1
+            else:
+                left_out.append(f"({part_xs[column]:.0f} {part_ys[line]:.0f}) {100 * raster[columns, lines].mean():.0f}%")
     share = 100.0 * covered / part_squares
     area = 100.0 * raster.mean()
     print(f"partition area checked {area:.1f}% (minimum {args.min_pct:.0f}%), windows checked whole {covered} of "
           f"{part_squares} ({share:.1f}%)")
+    print("windows not checked whole (lower left corner in um, share checked): " + ", ".join(left_out))
     if area < args.min_pct:
         print(f"FAIL partition area checked {area:.1f}% below {args.min_pct:.0f}%")
         status = 1

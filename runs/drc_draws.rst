@@ -1,0 +1,114 @@
+DRC beyond the sampled windows
+==============================
+
+The sign-off DRC runs the kit's deck on a fifth of a level's 10 um windows,
+drawn by seed. One sampled top run once found a partition fault that the
+partition's own sample had missed (part_sram_strap_clearance.rst), so a
+PASS at one seed does not show every window clean. We ran further draws on
+the final GDS of both base levels, each with ``--only drc --seed N`` and its
+own output folder (``make drc-draws``), and counted what all draws together
+have checked of the partition (``make drc-coverage``,
+``scripts/drc_coverage.py``).
+
+The draws ran on the layouts of part-signoff-4 and top-signoff-5. A clean
+rebuild from commit 9b046ca gave the same partition and top DEF byte for
+byte, and GDS files that differ only in the date fields of their structures.
+
+Draws
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seed
+     - Windows checked
+     - Over partition copies
+     - Violations
+     - Stock markers
+   * - ``tmux_part``
+     - 0 (part-signoff-4)
+     - 64 of 320
+     -
+     - 0
+     - 28,944
+   * - ``tmux_part``
+     - 1 to 10
+     - 64 of 320 each
+     -
+     - 0
+     - 27,057 to 29,856
+   * - ``tmux_top``
+     - 0 (top-signoff-5)
+     - 436 of 2,178
+     - 338
+     - 0
+     - 221,361
+   * - ``tmux_top``
+     - 1
+     - 436 of 2,178
+     - 343
+     - 0
+     - 226,977
+   * - ``tmux_top``
+     - 2
+     - 436 of 2,178
+     - 344
+     - 0
+     - 222,974
+
+Every draw passed with no marker outside the rules that stock blocks break
+too. The three top draws together checked 898 of the top's 2,178 windows.
+
+Coverage of the partition
+-------------------------
+
+The script finds each window's place from the shapes in the file that the
+deck ran on, maps the top's windows into every partition copy (R0 in the
+north row, MX in the south), and marks what was checked on a 0.25 um raster
+of the partition. The top's windows do not line up with the partition's, so
+the share is taken by area, and the partition windows checked whole are
+counted beside it.
+
+::
+
+    top windows checked over all top draws: 898 of 2178
+    partition area checked 96.9% (minimum 95%), windows checked whole 277 of 320 (86.6%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draws counted
+     - Area checked
+     - Windows checked whole
+   * - partition seed 0
+     - 20.0%
+     - 64 (20.0%)
+   * - partition seed 0, top seed 0
+     - 66.0%
+     - 81 (25.3%)
+   * - partition seeds 0 to 2, top seeds 0 and 1
+     - 88.7%
+     - 193 (60.3%)
+   * - partition seeds 0 to 4, top seeds 0 to 2
+     - 95.3%
+     - 257 (80.3%)
+   * - partition seeds 0 to 10, top seeds 0 to 2
+     - 96.9%
+     - 277 (86.6%)
+
+With only the partition's own seed-0 draw the script fails, as it must
+(``FAIL partition area checked 20.0% below 95%``), and ``make drc-coverage``
+runs that case first.
+
+What is not covered
+-------------------
+
+About 3% of the partition's area and 43 of its windows were never checked
+whole, and each of those was checked over 23% to 99% of its area. The draws
+favour windows with more wires, and 37 of the 43 overlap the SRAMs' columns
+(x 1 to 19, 47 to 83, 112 to 148 and 177 to 194 um, y 28 to 113 um), where the
+partition routes little. ``build/drc/coverage.log`` lists them. Most of the top's
+area outside the partitions (channels and strips) was checked in no more than
+the three top draws, 898 of 2,178 windows. The draws take about 11 minutes
+for the partition and 30 for the top on 6 to 8 cores.
