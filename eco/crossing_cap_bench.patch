@@ -24,7 +24,7 @@
        stubs_checked = 0;
        stubs_offered = 0;
        truncations_checked = 0;
-@@ -880,6 +883,7 @@
+@@ -879,6 +882,7 @@
        if (drain > drain_most)
          drain_most = drain;
        packets_checked++;
@@ -32,7 +32,7 @@
      endfunction
  
      function void check_quad(int quad);
-@@ -888,18 +892,21 @@
+@@ -887,18 +891,21 @@
        bit [54:0] data;
        longint newest[LINKS_PER_QUAD];
        int position;
@@ -59,7 +59,7 @@
  
        // STREAM AGAINST HEADERS
        position = 0;
-@@ -942,11 +949,22 @@
+@@ -941,11 +948,22 @@
        // COMPLETENESS AND TRUNCATION
        for (int crossing = 0; crossing < CROSSINGS; crossing++) begin
          stored[crossing] = 0;
@@ -83,7 +83,7 @@
          foreach (expected[i]) begin
            entry = expected[i];
            if (entry.fate == FATE_MAYBE_OVERFLOW) begin
-@@ -963,38 +981,77 @@
+@@ -962,38 +980,77 @@
            end
          end
        end
@@ -178,7 +178,7 @@
          string text;
          text = "";
          for (int crossing = 0; crossing < CROSSINGS; crossing++)
-@@ -1029,7 +1086,7 @@
+@@ -1028,7 +1085,7 @@
          else begin
            if (header_overrun[quad][crossing])
              fail($sformatf("slice %0d quad %0d crossing %0d: OVERRUN set on a whole crossing", sending.number, quad, crossing));
@@ -199,7 +199,7 @@
  
 --- a/tb/tmux_tests.svh
 +++ b/tb/tmux_tests.svh
-@@ -839,3 +839,193 @@
+@@ -856,3 +856,193 @@
    for (int link = 0; link < LINKS; link += 7)
      read_link_counters(link);
  endtask
