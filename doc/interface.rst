@@ -212,7 +212,9 @@ expected; an expected marker with a wrong tag. Marker errors increment
 ``MARK_ERRORS`` and set ``STATUS.MARK_ERROR``. They never move the timeline.
 
 Writing 1 to ``CTRL.RELOCK`` unlocks the timeline at the next edge whose
-timeline cycle is 571, before the next window opens. A packet that has
+timeline cycle is 571, before the next window opens. Stubs and markers at
+that edge already meet an unlocked timeline, so a stub there is late and a
+marker there can lock again. A packet that has
 started is always sent in full. The bank that was filling is abandoned (no
 packet is sent for it) and stubs still in the link FIFOs are discarded
 without a count. While unlocked the timeline keeps counting, and markers are
