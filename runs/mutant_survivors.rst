@@ -143,6 +143,13 @@ A finding on the way
 
 At the edge where a relock unlocks (timeline cycle 571), the reference model
 took stubs and markers as still locked, while the RTL takes them as
-unlocked, which the interface's wording supports. The ``markers`` run kept its
-traffic quiet at that edge, so no run met the difference. By hand, a stub of
-the filling slice's parity there gave ``LATE[5] reads 76, expected 75``.
+unlocked, which the interface's convention for the edge of a change supports.
+The ``markers`` run kept its traffic quiet at that edge, so no run met the
+difference. The model now unlocks before it takes that edge's inputs
+(commit ba9581f), and the interface says so in as many words. The
+``markers`` run puts a stub of the filling slice's parity at the unlock edge
+of its first relock, expected late, and a crossing-0 marker at the unlock
+edge of its second, which must lock. With the old model the run fails
+(``LATE[5] reads 66, expected 65``, ``MARK_ERRORS reads 35, expected 36``);
+with the new one it passes. A lock at that edge on the other parity, and a
+marker of another crossing there, are not tested.
