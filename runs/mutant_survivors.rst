@@ -6,7 +6,9 @@ in control logic, and the benches must catch 26 and 14 of them. Seed 0 is
 the draw of every whole sign-off run. We ran a second draw (``--seed 1``) at
 both levels, wrote a test for every survivor that shows at the ports, and
 ran both draws again on the changed bench (commit 31dbc55, bench of
-``make bench``; ECO bench of 79f4617). The partition's mutants sit in
+``make bench``; ECO bench of 79f4617). The partition's two draws and the
+top's seed 1 were run once more on the bench of commit 50c2fd9, and CI ran
+the top's seed 0 there, with the same counts and survivors. The partition's mutants sit in
 ``dut.u_part5`` of the top-level bench.
 
 .. list-table::

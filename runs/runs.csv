@@ -48,3 +48,11 @@ eco-part-signoff-1,tmux_part (ECO),sign-off,43.1,0,4.3,0,0,17958,eco_signoff.rst
 eco-top-signoff-1,tmux_top (ECO),sign-off (bench and frozen configuration errors),,,,0,,,eco_signoff.rst
 eco-top-signoff-2,tmux_top (ECO),sign-off (frozen refused: tool row),92.5,0,14.0,0,0,213325,eco_signoff.rst
 eco-top-signoff-3,tmux_top (ECO),sign-off (open: frozen tool row),92.5,0,14.0,0,0,213325,eco_signoff.rst
+signoff-clean-1,tmux_part,sign-off (clean make signoff),44.6,0,4.2,0,0,17958,clean_signoff.rst
+signoff-clean-1,tmux_top,sign-off (clean make signoff),92.5,0,14.0,0,0,213325,clean_signoff.rst
+signoff-clean-1,whole block,flat func SS and FF,38.2,0,4.5,,,,clean_signoff.rst
+signoff-clean-1,tmux_part (ECO),sign-off (clean make signoff),43.1,0,4.3,0,0,17958,clean_signoff.rst
+signoff-clean-1,tmux_top (ECO),sign-off (clean make signoff),92.5,0,14.0,0,0,213325,clean_signoff.rst
+signoff-clean-1,whole block (ECO),flat func SS and FF,38.0,0,5.2,,,,clean_signoff.rst
+drc-draws-1,tmux_part,DRC seeds 1 to 10,,,,,0,,drc_draws.rst
+drc-draws-1,tmux_top,DRC seeds 1 and 2,,,,,0,,drc_draws.rst

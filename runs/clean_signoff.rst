@@ -1,0 +1,157 @@
+Clean sign-off of both revisions
+================================
+
+Run signoff-clean-1 is one ``make signoff`` from a fresh clone of commit
+38561b2, with ``build/`` empty, on eight threads for the layout and the
+sign-off command (``LAYOUT_THREADS=8 SIGNOFF_CORES=8
+SIGNOFF_RECORD=--record``). It rebuilt every level of both revisions from
+the sources to GDS, ran the sign-off command on all four configurations one
+after the other, and ran every own check. It started at 23:19 and ended at
+01:58 UTC, 2 hours 39 minutes (9,515 s) in all, with exit status 0.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS tmux_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tmux_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tmux_part_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tmux_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The clone lay outside the project's working folder, so the command found no
+locked limits to compare and marked ``lock`` not applicable. The limits had
+been compared with ``signoff lock`` at commit 26bb13b (``LOCK PASS``), and
+CI compares them on every landing. ``record`` wrote each level's figures to
+``runs/signoff.csv``, and they equal those already recorded, so the file is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC
+     - Minutes
+   * - partition, synthesis to GDS and views
+     - 23:20 to 23:22
+     - 2
+   * - ``tmux_part`` sign-off
+     - 23:22 to 23:52
+     - 30
+   * - top, synthesis to GDS
+     - 23:52 to 23:55
+     - 3
+   * - ``tmux_top`` sign-off
+     - 23:55 to 00:30
+     - 35
+   * - own checks of the base, cycle match, ECO build, its equivalence, timing and bench
+     - 00:30 to 00:49
+     - 19
+   * - ``tmux_part_eco`` sign-off
+     - 00:49 to 01:18
+     - 29
+   * - ``tmux_top_eco`` sign-off, top DEF compared with the base's
+     - 01:18 to 01:55
+     - 36
+   * - own checks of the ECO revision
+     - 01:55 to 01:58
+     - 4
+
+Figures against the earlier runs
+--------------------------------
+
+The layouts are those of the earlier runs: the partition's and the top's
+DEF are equal byte for byte to those of part-signoff-4 and top-signoff-5, so
+every layout figure repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Earlier run
+     - signoff-clean-1
+   * - ``tmux_part`` setup at SS, hold at FF
+     - +44.6, +4.2 ps (part-signoff-4)
+     - +44.6, +4.2 ps
+   * - ``tmux_top`` setup at SS, hold at FF
+     - +92.5, +14.0 ps (top-signoff-5)
+     - +92.5, +14.0 ps
+   * - ``tmux_part_eco`` setup at SS, hold at FF
+     - +43.1, +4.3 ps (eco-part-signoff-1)
+     - +43.1, +4.3 ps
+   * - ``tmux_part_eco`` frozen
+     - 0 added, moved or resized, 150 nets rerouted
+     - the same
+   * - IR drop, partition and top
+     - 0.47%, 1.09%
+     - 0.47%, 1.09%
+   * - Mutants caught, top (seed 0)
+     - 28/30, 18/20
+     - 28/30, 18/20
+   * - Mutants caught, partition (seed 0)
+     - 28/30, 15/20 (part-signoff-4)
+     - 29/30, 16/20
+   * - Mutants caught, ECO partition (seed 0)
+     - 28/30, 15/20 (eco-part-signoff-1)
+     - 29/30, 16/20
+   * - Bench runs
+     - 10
+     - 11 (``counters`` added)
+
+Own checks
+----------
+
+::
+
+    clock core_clk at SS: 15066 sinks, insertion 232.6 ps (limit 280), skew 34.9 ps (limit 60)
+    clock core_clk at FF: 15066 sinks, insertion 154.6 ps (limit 280), skew 27.0 ps (limit 60)
+    SLVT: 5160 of 63254 cells, 8.2% (limit 28%)
+    utilization: 18065 of 28812 um2 of core, 62.7% (limit 63%)
+    SLVT: 665 of 15149 cells, 4.4% (limit 28%)
+    flat func SS: setup WNS 38.2 ps TNS 0.0 ps, hold WNS 23.3 ps TNS 0.0 ps, PASS
+    flat func FF: setup WNS 246.8 ps TNS 0.0 ps, hold WNS 4.5 ps TNS 0.0 ps, PASS
+    flat shift SS: setup WNS 4927.2 ps TNS 0.0 ps, hold WNS 23.3 ps TNS 0.0 ps, PASS
+    flat shift FF: setup WNS 5408.2 ps TNS 0.0 ps, hold WNS 4.5 ps TNS 0.0 ps, PASS
+    SCAN SHIFT PASS (both levels, 30 chains)
+    XCHECK PASS (RTL and both final netlists)
+    cap reserve at SS: worst 199.5 ps (bound 150 ps)
+    CYCLE MATCH PASS (11 runs, 0 misses against eda8899)
+    eco cells, logic: added 0, removed 0, moved 0, resized 0, rewired 48
+    eco top: DEF unchanged from the base (placement, pins, pin order, outline, base layers)
+
+The ECO revision's own checks (``make eco-checks``) gave the same clock tree,
+SLVT and utilization lines for the changed partition, the top's SLVT share
+over its abstract, the scan shift through all 30 chains and XCHECK PASS on
+its netlists, and flat timing with the changed partition::
+
+    flat func SS: setup WNS 38.0 ps TNS 0.0 ps, hold WNS 22.2 ps TNS 0.0 ps, PASS
+    flat func FF: setup WNS 247.5 ps TNS 0.0 ps, hold WNS 5.2 ps TNS 0.0 ps, PASS
+    flat shift SS: setup WNS 4924.3 ps TNS 0.0 ps, hold WNS 22.2 ps TNS 0.0 ps, PASS
+    flat shift FF: setup WNS 5408.2 ps TNS 0.0 ps, hold WNS 5.2 ps TNS 0.0 ps, PASS
+    die: 92745 sinks, 475.5 to 519.2 ps, skew 43.7 ps (SS)
+    die: 92745 sinks, 319.8 to 364.3 ps, skew 44.5 ps (FF)
+
+The ECO top's ``frozen`` check judged its ports, netlist, clock tree and
+logic against the base's routed netlist and passed (4 of 4 items). This run
+is the first in which the ECO revision's top signs off.
+
+Both equivalence runs of the base's final netlists and the ECO's against the
+patched RTL gave EQUIVALENT, and every planted-fault test failed as it must
+(clock tree, SLVT share, utilization, channel width, flat timing, scan
+chains, four-state check, ECO cell count, equivalence of a wrong compare).
+
+After the run
+-------------
+
+Commits after 38561b2 changed the bench and its model only: two links of
+each truncation row stay at 0 and the ``counters`` run is shorter (31dbc55),
+the model unlocks at the unlock edge of a relock, tested in the ``markers``
+run (ba9581f), and the ECO bench patch follows both. The RTL, constraints
+and flow are unchanged, and so is every layout. On the latest bench, CI
+passes (``.ci/run`` in a fresh clone of 50c2fd9, 18.5 minutes, with the top's
+mutants at 28/30 and 18/20), and the other draws on the latest bench, run at commit 50c2fd9 in the
+project's folder with ``--only lock,design,bench,coverage,mutants``, give
+the partition 29/30 and 16/20 (seed 0) and 28/30 and 19/20 (seed 1), and the
+top 28/30 and 18/20 (seed 1), with the survivors of runs/mutant_survivors.rst
+and ``lock`` passing. A whole ``make signoff`` at the
+latest commit has not been run.
