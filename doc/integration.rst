@@ -107,7 +107,7 @@ Clocks
 The block contains its clock trees. The insertion delay of ``core_clk`` is
 at most 646 ps to every sink, and the link input and output registers sit
 about 600 ps after the ``core_clk`` port in the plan. The signed-off layout
-(run top-signoff-5, and flat timing for the spread) gives these mean
+(run signoff-clean-1, with flat timing for the spread) gives these mean
 arrivals at the port registers, from the ``core_clk`` port:
 
 .. list-table::
@@ -249,9 +249,10 @@ each SRAM at 3.5 mW above its Liberty power.
      - 1.09%, with each partition loaded at its own power
      - 1.5%
 
-The figures come from the sign-off runs part-signoff-4 and top-signoff-5.
-The SRAM power rests on the kit's typical-only SRAM view, so it is an
-estimate.
+The figures come from the sign-off runs of signoff-clean-1, the clean run
+of both revisions. The ECO revision differs by less than 0.01 mW a
+partition. The SRAM power rests on the kit's typical-only SRAM view, so it
+is an estimate.
 
 Views
 -----

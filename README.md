@@ -6,100 +6,96 @@ by bunch crossing into ping-pong SRAM event banks, and sends one packet per
 period slice of 18 crossings to the track-finding boards on a 1,024-bit
 valid-only output. It is built in ASAP7 at 1.283 GHz as six copies of one
 hardened partition (`tmux_part`: 12 links, 3 quads, 12 SRAMs of 256 x 64)
-under a top level (`tmux_top`).
+under a top level (`tmux_top`). Two revisions are delivered: the base, and
+the ECO revision with the crossing cap of 160 entries per crossing and quad
+bank, which awaits the track-finder firmware group's approval.
 
 ![Routed top level](doc/figures/tmux_top_route.png)
 
 _Routed top level: six partitions, the clock trunk and the top's control logic
 in the centre channel, the packer and output registers in the east strip
-(the layout of run top-signoff-5 in runs/runs.csv, drawn at commit 855c2ba)._
+(run signoff-clean-1, commit 38561b2)._
 
 ## Status
 
-The partition `tmux_part` is signed off: its whole sign-off run gives
-**SIGNOFF PASS** (run part-signoff-4, commit f91eff1). The top level
-`tmux_top` is signed off too: **SIGNOFF PASS** (run top-signoff-5, commit
-855c2ba), with the partition's passing run under its `levels` check.
-Both levels therefore give SIGNOFF PASS, and the project's own checks pass
-on the same layouts. This is the base revision. The RTL is frozen at commit
-f91eff1; every bench run of the frozen RTL matches the first synthesized RTL
-(commit eda8899) at every clock edge (runs/cycle_match.rst).
+One `make signoff` from a fresh clone, with `build/` empty, at commit
+38561b2 (run signoff-clean-1, runs/clean_signoff.rst) gave **SIGNOFF PASS**
+at all four configurations: `tmux_part`, `tmux_top`, `tmux_part_eco` and
+`tmux_top_eco`. Every own check passed on both revisions. Both revisions are
+therefore signed off at both levels at that commit.
 
-The allocation loop was restructured before this freeze, so that the
-crossing cap fits: each FIFO head decides truncation in its own kept module
-from a registered count of its row, ahead of the grant
-(runs/alloc_restructure.rst, review cases T1 and T2). The routed base keeps
-199.5 ps at SS at every truncate decision (at least 150 ps required). The
-crossing-cap ECO, run on the routed base, is equivalent to the patched RTL,
-adds or moves no cell (36 spares and 12 decision drivers rewired) and meets
-timing: setup +38.0 ps at SS, hold +6.1 ps at FF.
+Commits after 38561b2 change the bench and its reference model only
+(stronger tests for mutant survivors, and the model at the unlock edge of a
+relock), not the RTL, the constraints or the flow, so every layout stands.
+On the latest bench CI passes and the mutant draws give the counts of
+runs/mutant_survivors.rst, but no whole `make signoff` has been run at the
+latest commit. Release 1.0 has not been made.
 
-The ECO revision (the cap of 160 entries per crossing and quad bank) is
-signed off at the partition: run eco-part-signoff-1 (commit 90e586e) gives
-**SIGNOFF PASS** with the patched RTL and bench, whose `cap` run takes
-crossings past the cap and a truncation count to saturation, and its frozen
-check finds no cell added, moved or resized. The ECO revision's top is **not
-signed off**: in run eco-top-signoff-2 (commit 1987b73) all 29 other checks
-pass, `levels` on the partition's ECO run included, but the command's
-`frozen` check refuses a start equal to the final layout, and the top's
-layout is unchanged. That item stands in `signoff/pending` as a `tool:` row,
-and `make eco-top-signoff` compares the revision's top DEF with the base's
-byte for byte in its place. Run again with that row (eco-top-signoff-3,
-commit cf738ba) the top gives SIGNOFF OPEN: 30 checks pass and `frozen` is
-open (runs/eco_signoff.rst). `make handoff` writes
-both revisions' GDS and databases and the ECO cell count.
+The ECO revision's top signs off with its `frozen` check judging the top's
+ports, netlist, clock tree and logic against the base's routed netlist, and
+`make eco-top-signoff` comparing the top's DEF with the base's byte for byte
+for the layout. Every mutant survivor of two draws at both levels has a test
+or a written reason (runs/mutant_survivors.rst). Beyond the sampled DRC
+windows, 15 draws in all, every one clean, checked 96.9% of the partition's
+area (runs/drc_draws.rst).
 
 Open:
 
-- The ECO revision's top, as above (`tmux_top_eco:frozen`, a `tool:` row).
-- The DRC deck samples a fifth of each level's windows. A sampled top run
-  once found a partition fault that the partition's own sample missed
-  (runs/part_sram_strap_clearance.rst); its fix was checked on every SRAM
-  pin edge, but no run covers every window.
-- `make signoff` as one whole run from a clean checkout was not made; its
-  parts were run here on the same sources.
-- In the ECO revision a mutant of a truncation counter bit survives in the
-  partition instance that sign-off names (`dut.u_part5`), because the `cap`
-  run takes only partitions 0 to 3 past the cap. The run needs a capped
-  crossing in that partition too.
+- A whole `make signoff` at the latest commit, and the release runs
+  (`signoff run --release` on each configuration).
+- The DRC deck samples a fifth of each level's windows a run. Over all draws,
+  43 of the partition's 320 windows were checked in part only, most of them
+  over the SRAMs, and 898 of the top's 2,178 windows were checked.
+- `signoff/pending` is empty.
 
-Weaknesses that the checks pass over: the bench leaves the order among the
-links of one quad within one crossing unchecked (the interface leaves it
-free); the overrun cut, the `LOST` counters and the saturation of the drop
-counters cannot be reached at `FIFO_DEPTH` 8, and the truncation counter
-saturates only in the ECO revision's `cap` run; mutant survivors sit in the
-APB reset handshake, one synchronizer stage, the walker's clears and the
-truncation rows' reset; the per-head count registers are checked by
-assertion and simulation, with no formal proof. Paths through the SRAMs rest
-on the kit's typical-only SRAM view, derated by 10%, so every figure that
-includes them is an estimate.
+Weaknesses that the checks pass over:
+
+- The bench leaves the order among the links of one quad within one
+  crossing unchecked (the interface leaves it free).
+- The overrun cut and the `LOST` counters cannot be reached at `FIFO_DEPTH`
+  8. The drop counters' saturation needs about 66,000 cycles of drops on one
+  link, more than the bench's time budget holds, so `OVERFLOW` above about 80
+  and the saturation compare are not tested. The truncation counters
+  saturate only in the ECO revision's `cap` run.
+- Sixteen mutant survivors change nothing that the interface makes
+  observable at the ports: redundant clears of the walker, reset values that
+  a clear or a load overwrites before any read, logic that only the
+  overrun cut reads, the first of two synchronizer stages as seen through
+  its own compare, and the APB reset handshake's leave state, which shortens
+  the first access after an APB reset within the interface's bound. Each has
+  its cycle-level argument in runs/mutant_survivors.rst.
+- The per-head count registers are checked by assertion and simulation, with
+  no formal proof.
+- Paths through the SRAMs rest on the kit's typical-only SRAM view, derated
+  by 10%, so every figure that includes them is an estimate.
 
 ## Targets and results
 
-Figures from the sign-off command's runs (part-signoff-4 and top-signoff-5), and
-from the project's own checks where the command does not measure the
-target. The whole-block rows come from flat timing of both routed levels
-(`make top-flat`, commit 855c2ba).
+Figures from the sign-off command's runs in signoff-clean-1 (commit 38561b2),
+and from the project's own checks in the same run where the command does
+not measure the target. The whole-block rows come from flat timing of both
+routed levels.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +44.6 ps, top +92.5 ps, flat +38.2 ps | sign-off `slack`; flat timing |
-| Hold at SS and FF | 0 ps | partition +4.2 ps (FF), top +14.0 ps (FF), flat +4.5 ps (FF) | sign-off `slack`; flat timing |
-| Modes | `func`, `shift` | both timed at SS, TT and FF | sign-off `corners`, `slack` |
-| APB clock | 100 MHz, asynchronous | 10 ns, crossings bounded | sign-off `crossings`, `constrained` |
-| Uncertainty, derates | 20/300 ps setup, 10 ps hold, 5% OCV | as limited | sign-off `sdc` |
-| Link input, output, APB delays | 340 ps, 310 ps, 4 ns | as limited, from the mean clock arrival at the port registers (476 ps at SS, 330 ps at FF) | sign-off `sdc`, `clocks` |
-| Clock insertion | at most 646 ps | 519 ps at SS, 364 ps at FF | flat timing |
-| Clock skew | 60 ps in a partition, 120 ps overall | 36.7 / 43.8 ps at SS, 28.4 / 44.5 ps at FF | flat timing; `scripts/check_clock_tree.tcl` |
-| SLVT share | at most 28% | partition 8.2%, top 4.4% | `scripts/check_slvt_share.tcl` (`make part-checks top-slvt`) |
-| Partition utilization | 63% | 62.7% | sign-off `placement` |
-| Channels | at most 12 um | 11.664 and 11.88 um | `scripts/check_floorplan.tcl` |
-| Layers | M1 to M6 partition, M1 to M7 top | as limited | sign-off `routing` |
-| Static IR drop | 3% (1.5% a level), 3.5 mW a SRAM | partition 0.47%, top 1.09%, with each partition loaded at its own 97.1 mW | sign-off `ir` |
-| Drain of a slice | at most 576 cycles | 564 (workload), 525 to 576 over all runs | bench `FIGURE drain_cycles` |
-| Size | about 52,000 a partition, 30,000 top, 340,000 placed | 63,254 a partition placed (48,591 synthesized), 15,149 top, 394,673 placed in all | sign-off `size`, `placement` |
-| Crossing-cap reserve | at least 150 ps | 199.5 ps | `scripts/check_cap_slack.tcl` (`make part-cap-slack`) |
-| ECO | at most 300 cells a partition, signed off | 0 cells added or moved (48 rewired), equivalent, setup +38.0 ps, hold +6.1 ps | runs/alloc_restructure.rst; sign-off `frozen` (eco-part-signoff-1); top not signed off |
+| Target | Limit | Base | ECO revision | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +44.6 ps, top +92.5 ps, flat +38.2 ps | partition +43.1 ps, top +92.5 ps, flat +38.0 ps | sign-off `slack`; `make top-flat`, `make eco-checks` |
+| Hold at SS and FF | 0 ps | partition +4.2 ps, top +14.0 ps, flat +4.5 ps (all FF) | partition +4.3 ps, top +14.0 ps, flat +5.2 ps (all FF) | sign-off `slack`; flat timing |
+| Modes | `func`, `shift` | both timed at SS, TT and FF | same | sign-off `corners`, `slack` |
+| APB clock | 100 MHz, asynchronous | 10 ns, crossings bounded | same | sign-off `crossings`, `constrained` |
+| Uncertainty, derates | 20/300 ps setup, 10 ps hold, 5% OCV | as limited | same | sign-off `sdc` |
+| Link input, output, APB delays | 340 ps, 310 ps, 4 ns | as limited, from the mean clock arrival at the port registers (476 ps at SS, 380 at TT, 330 at FF) | same | sign-off `sdc`, `clocks` |
+| Clock insertion | at most 646 ps | 519 ps at SS, 364 ps at FF | same | flat timing |
+| Clock skew | 60 ps in a partition, 120 ps overall | 34.9 / 43.8 ps at SS, 27.0 / 44.5 ps at FF | same | `scripts/check_clock_tree.tcl`; flat timing |
+| SLVT share | at most 28% | partition 8.2%, top 4.4% | same | `scripts/check_slvt_share.tcl` |
+| Partition utilization | 63% | 62.7% | 62.7% | sign-off `placement`; `scripts/check_utilization.tcl` |
+| Outline | 29,200 um2 partition, 213,400 um2 top | 29,183 and 213,325 um2 | same | sign-off `goals` |
+| Channels | at most 12 um | 11.664 and 11.88 um | same | `scripts/check_floorplan.tcl` |
+| Layers | M1 to M6 partition, M1 to M7 top | as limited | same | sign-off `routing` |
+| Static IR drop | 3% (1.5% a level), 3.5 mW a SRAM | partition 0.47%, top 1.09% | partition 0.47%, top 1.09% | sign-off `ir` |
+| Drain of a slice | at most 576 cycles | 564 (workload), 525 to 576 over all runs | same | bench `FIGURE drain_cycles` |
+| Size | about 52,000 a partition, 30,000 top | 63,254 a partition placed (48,591 synthesized), 15,149 top | same cells | sign-off `size`, `placement` |
+| Crossing-cap reserve | at least 150 ps | 199.5 ps | 106.1 ps left after the cap | `scripts/check_cap_slack.tcl` |
+| ECO | at most 300 cells a partition | | 0 added or moved, 48 rewired, equivalent | `scripts/check_eco_cells.tcl`; sign-off `frozen`, `equiv` |
 
 `FIFO_DEPTH` is 8. Trial synthesis at depth 8 gave 49,915 cells, 4% under
 the estimate of 52,000 a partition. Depths 9 and 10 come nearer in count,
@@ -112,19 +108,20 @@ timing in synthesis by about 90 ps.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): the function checks of the sign-off command with mutants, both levels from synthesis through detailed routing with their CI checks and equivalence, the early sign-off and the floorplan check |
+| `make ci` | what CI runs (`.ci/run`): the sign-off command's function checks with mutants, both levels through detailed routing with their CI checks and equivalence, the early sign-off and the floorplan check |
 | `make bench` | every testbench run in the simulator |
-| `make flow` | synthesis and placement of both levels, with their pictures |
-| `make part-gds top-gds` | both levels through clock tree, routing and fill to GDS |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, databases, netlists, SPEF and SDC of both levels, the partition's LEF and Liberty at SS, TT and FF, and the same of the ECO revision with its cell count in `build/handoff/eco` |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both levels and the project's own checks |
+| `make part-gds top-gds` | both levels from synthesis to GDS |
+| `make handoff` | both revisions' hand-off views in `build/handoff`, with a manifest (doc/integration.rst) |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command on all four configurations and the project's own checks |
+| `make drc-draws` | further DRC draws on both base levels and the share of the partition checked |
 | `make cycle-match` | every bench run on the current and the reference RTL, compared at every clock edge |
 
-The tools are listed, with their versions and the step each one runs, in
-[tools/README.rst](tools/README.rst). The sign-off command `signoff` judges
-the result; the project configures it in `signoff/` and writes no check of
-its own in its place. The layout scripts use OpenROAD's commands, the
-pictures come from OpenROAD, and KLayout streams the GDS.
+The project needs the sign-off command `signoff`, which judges every result
+and is configured in `signoff/`; the project writes no check of its own in
+its place. Synthesis, layout, simulation and equivalence tools are listed
+with their versions and the step each runs in
+[tools/README.rst](tools/README.rst). The layout scripts use OpenROAD's
+commands, the pictures come from OpenROAD, and KLayout streams the GDS.
 
 ## Contents
 
@@ -135,7 +132,8 @@ pictures come from OpenROAD, and KLayout streams the GDS.
 | `model/` | reference model, the bench's scoreboard |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
-| `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts by level |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and hand-off scripts by level |
+| `eco/` | the crossing cap as patches to the RTL and the bench |
 | `tools/` | synthesis scripts and the tools' command lines |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `scripts/`, `tests/` | the project's own checks and their fault tests |
