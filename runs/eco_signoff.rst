@@ -141,3 +141,22 @@ What was not run
   there too, which means both ECO runs again.
 - Coverage and mutants of the ECO bench were run by the sign-off command
   only, not separately.
+
+The frozen top signed off
+-------------------------
+
+The command also takes a netlist as ``frozen.start`` for the kinds ports,
+netlist, clock_tree and logic. The ECO top's configuration now starts from
+the base's routed netlist with those four kinds, and make compares the top's
+DEF with the base's byte for byte for the layout kinds (placement, pins,
+pin order, outline, base layers). Alone, the check gave::
+
+    PASS  frozen       4 of 4 items passed, 31 s
+            note: nothing fails under the pending row tmux_top_eco:frozen in signoff 1.6d: remove the row if its fault is mended
+
+so the ``tool:`` row was removed and ``signoff/pending`` is empty. The
+``cap`` run now takes a crossing past the cap in every partition, and the
+truncation counter bit of ``dut.u_part5`` is caught. In the clean run
+signoff-clean-1 (clean_signoff.rst) both ECO configurations give SIGNOFF
+PASS, the top with 29 checks passed, ``frozen`` among them, and mutants at
+28/30 and 18/20.
