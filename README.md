@@ -41,8 +41,10 @@ area (runs/drc_draws.rst).
 
 Open:
 
-- A whole `make signoff` at the latest commit, and the release runs
-  (`signoff run --release` on each configuration).
+- A whole `make signoff` at the latest commit. The release bars pass on
+  both base levels at commit 9389a8b (`tmux_part` 29 checks, `tmux_top` 30,
+  runs/release.rst); the ECO revision's release runs, a new user's trial of
+  the commands above and release 1.0 itself remain.
 - The DRC deck samples a fifth of each level's windows a run. Over all draws,
   43 of the partition's 320 windows were checked in part only, most of them
   over the SRAMs, and 898 of the top's 2,178 windows were checked.
