@@ -1,16 +1,138 @@
 Clean sign-off of both revisions
 ================================
 
-Run signoff-clean-1 is one ``make signoff`` from a fresh clone of commit
-38561b2, with ``build/`` empty, on eight threads for the layout and the
-sign-off command (``LAYOUT_THREADS=8 SIGNOFF_CORES=8
-SIGNOFF_RECORD=--record``). It rebuilt every level of both revisions from
-the sources to GDS, ran the sign-off command on all four configurations one
-after the other, and ran every own check. It started at 23:19 and ended at
-01:58 UTC, 2 hours 39 minutes (9,515 s) in all, with exit status 0.
+Run signoff-clean-2 is the run of record. It is one ``make signoff`` from a
+fresh clone of commit 02c1983 inside the project's working folder, with
+``build/`` empty, on eight threads for the layout and the sign-off command
+(``LAYOUT_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_RECORD=--record``), held to eight
+cores. It rebuilt every level of both revisions from the sources to GDS, ran
+the sign-off command on all four configurations one after the other, and ran
+every own check. It started at 03:35 and ended at 06:23 UTC on 2026-12-26,
+2 hours 48 minutes (10,095 s) in all, with exit status 0.
+
+Verdicts of signoff-clean-2
+---------------------------
+
+::
+
+    SIGNOFF PASS tmux_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tmux_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tmux_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tmux_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+This time the command found the locked limits and compared them, so
+``lock`` passed at every level, one check more than in signoff-clean-1.
+``record`` wrote each level's figures to ``runs/signoff.csv``; they equal
+those already recorded, so the file is unchanged. The make target's last
+lines::
+
+    eco top: DEF unchanged from the base (placement, pins, pin order, outline, base layers)
+    EXIT 0 after 10095 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC
+     - Minutes
+   * - partition, synthesis to GDS and views
+     - 03:35 to 03:37
+     - 2
+   * - ``tmux_part`` sign-off
+     - 03:37 to 04:07
+     - 30
+   * - partition checks, top synthesis to GDS
+     - 04:07 to 04:10
+     - 3
+   * - ``tmux_top`` sign-off
+     - 04:10 to 04:48
+     - 37
+   * - own checks of the base, cycle match, ECO build, its equivalence, timing and bench
+     - 04:48 to 05:09
+     - 21
+   * - ``tmux_part_eco`` sign-off
+     - 05:09 to 05:39
+     - 30
+   * - ``tmux_top_eco`` sign-off, top DEF compared with the base's
+     - 05:40 to 06:19
+     - 39
+   * - own checks of the ECO revision
+     - 06:19 to 06:23
+     - 4
+
+The run took 9 minutes longer than signoff-clean-1. A new user's trial of
+the README's commands ran beside it on the other cores of the machine
+(runs/release.rst).
+
+Figures of signoff-clean-2
+--------------------------
+
+The partition's, the top's and the ECO partition's DEF are equal byte for
+byte to those of signoff-clean-1 and of the working build, so every layout
+figure repeats. The GDS files differ only in the date that the stream
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-clean-1 (38561b2)
+     - signoff-clean-2 (02c1983)
+   * - ``tmux_part`` setup at SS, hold at FF
+     - +44.6, +4.2 ps
+     - +44.6, +4.2 ps
+   * - ``tmux_top`` setup at SS, hold at FF
+     - +92.5, +14.0 ps
+     - +92.5, +14.0 ps
+   * - ``tmux_part_eco`` setup at SS, hold at FF
+     - +43.1, +4.3 ps
+     - +43.1, +4.3 ps
+   * - Flat setup at SS, hold at FF, base and ECO
+     - +38.2, +4.5 ps; +38.0, +5.2 ps
+     - the same
+   * - IR drop, partition and top
+     - 0.47%, 1.09%
+     - 0.47%, 1.09%
+   * - Cap reserve at SS (base), left after the cap (ECO)
+     - 199.5 ps, 106.1 ps
+     - 199.5 ps, 106.1 ps
+   * - Mutants caught, partition and ECO partition (seed 0)
+     - 29/30, 16/20
+     - 29/30, 16/20
+   * - Mutants caught, top and ECO top (seed 0)
+     - 28/30, 18/20
+     - 28/30, 18/20
+   * - Bench runs, cycle match
+     - 11 runs, 0 misses
+     - 11 runs, 0 misses
+   * - ``lock``
+     - not applicable (clone outside the working folder)
+     - passed at all four configurations
+
+The survivors are those of runs/mutant_survivors.rst. The bench changes
+after 38561b2 (the ``counters`` run shortened, the model's unlock edge) move
+no figure that the sign-off command records.
+
+Own checks of signoff-clean-2
+-----------------------------
+
+Every own check printed the same result lines as in signoff-clean-1, given
+below, and every planted-fault test failed as it must. The one difference is
+in the cycle match's edge counts, which follow the bench changes after
+38561b2: the ``markers`` run now takes 5,735 core edges (was 5,748) and the
+``counters`` run 42,440 (was 82,081), with 0 misses in each.
+
+Earlier run signoff-clean-1
+---------------------------
+
+Run signoff-clean-1 was the first whole ``make signoff`` from a fresh clone,
+at commit 38561b2, with the same settings. The clone lay outside the
+project's working folder, so the command marked ``lock`` not applicable. It
+ran from 23:19 to 01:58 UTC, 2 hours 39 minutes (9,515 s), with exit
+status 0.
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -58,7 +180,7 @@ unchanged.
      - 4
 
 Figures against the earlier runs
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layouts are those of the earlier runs: the partition's and the top's
 DEF are equal byte for byte to those of part-signoff-4 and top-signoff-5, so
@@ -99,7 +221,7 @@ every layout figure repeats.
      - 11 (``counters`` added)
 
 Own checks
-----------
+~~~~~~~~~~
 
 ::
 
@@ -141,7 +263,7 @@ patched RTL gave EQUIVALENT, and every planted-fault test failed as it must
 chains, four-state check, ECO cell count, equivalence of a wrong compare).
 
 After the run
--------------
+~~~~~~~~~~~~~
 
 Commits after 38561b2 changed the bench and its model only: two links of
 each truncation row stay at 0 and the ``counters`` run is shorter (31dbc55),
@@ -153,5 +275,6 @@ mutants at 28/30 and 18/20), and the other draws on the latest bench, run at com
 project's folder with ``--only lock,design,bench,coverage,mutants``, give
 the partition 29/30 and 16/20 (seed 0) and 28/30 and 19/20 (seed 1), and the
 top 28/30 and 18/20 (seed 1), with the survivors of runs/mutant_survivors.rst
-and ``lock`` passing. A whole ``make signoff`` at the
-latest commit has not been run.
+and ``lock`` passing. Run signoff-clean-2 is the whole ``make signoff`` at
+commit 02c1983. The commits from 50c2fd9 to 02c1983 touch documents and run
+records only.

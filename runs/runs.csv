@@ -56,3 +56,5 @@ signoff-clean-1,tmux_top (ECO),sign-off (clean make signoff),92.5,0,14.0,0,0,213
 signoff-clean-1,whole block (ECO),flat func SS and FF,38.0,0,5.2,,,,clean_signoff.rst
 drc-draws-1,tmux_part,DRC seeds 1 to 10,,,,,0,,drc_draws.rst
 drc-draws-1,tmux_top,DRC seeds 1 and 2,,,,,0,,drc_draws.rst
+signoff-clean-2,whole block (base),flat func SS and FF,38.2,0,4.5,,,,clean_signoff.rst
+signoff-clean-2,whole block (ECO),flat func SS and FF,38.0,0,5.2,,,,clean_signoff.rst
