@@ -107,7 +107,7 @@ Clocks
 The block contains its clock trees. The insertion delay of ``core_clk`` is
 at most 646 ps to every sink, and the link input and output registers sit
 about 600 ps after the ``core_clk`` port in the plan. The signed-off layout
-(run signoff-clean-1, with flat timing for the spread) gives these mean
+(run signoff-clean-2, with flat timing for the spread) gives these mean
 arrivals at the port registers, from the ``core_clk`` port:
 
 .. list-table::
@@ -249,7 +249,7 @@ each SRAM at 3.5 mW above its Liberty power.
      - 1.09%, with each partition loaded at its own power
      - 1.5%
 
-The figures come from the sign-off runs of signoff-clean-1, the clean run
+The figures come from the sign-off runs of signoff-clean-2, the clean run
 of both revisions. The ECO revision differs by less than 0.01 mW a
 partition. The SRAM power rests on the kit's typical-only SRAM view, so it
 is an estimate.
@@ -462,9 +462,10 @@ These stand at hand-off. None of them is a row in the sign-off's open list.
   Further draws on both base levels are recorded in the run notes, with the
   share of the partition that all draws together have checked. No single run
   covers every window.
-- Logic that the bench does not reach: the overrun cut, the ``LOST``
-  counters and the saturation of the drop counters cannot be reached at
-  ``FIFO_DEPTH`` 8. The truncation counters saturate only in the ECO
+- Logic that the bench does not reach: the overrun cut and the ``LOST``
+  counters cannot be reached at ``FIFO_DEPTH`` 8, and the drop counters'
+  saturation needs about 66,000 cycles of drops on one link, beyond the
+  bench's time budget. The truncation counters saturate only in the ECO
   revision's bench. Mutant survivors without a test are listed, with the
   reason why no port shows them, in the repository's README.
 - The views leave out exceptions that end at a port, so they are tighter
