@@ -84,8 +84,8 @@ DRC_CORES ?= 8
 DRC_DRAWS = $(FLOW_BUILD)/drc
 DRC_MIN_PCT ?= 95
 PYTHON_EXE ?= python3
-.PHONY: drc-draws drc-coverage
-drc-draws: $(PART)/final.gds $(TOP)/final.gds
+.PHONY: drc-draws drc-coverage drc-seed0
+drc-draws: drc-seed0 $(PART)/final.gds $(TOP)/final.gds
 	for seed in $(DRC_PART_SEEDS); do \
 	    $(SIGNOFF) run signoff/tmux_part.toml -j $(DRC_CORES) --only drc --seed $$seed --out $(DRC_DRAWS)/part-seed$$seed \
 	    | tail -3; \
@@ -96,7 +96,12 @@ drc-draws: $(PART)/final.gds $(TOP)/final.gds
 	done
 	$(MAKE) --no-print-directory drc-coverage
 
-drc-coverage:
+# Seed 0 comes from the whole sign-off runs, so make signoff must have run in this build.
+drc-seed0:
+	@test -f $(FLOW_BUILD)/signoff/tmux_part/report.json -a -f $(FLOW_BUILD)/signoff/tmux_top/report.json \
+	    || { echo "no sign-off run in $(FLOW_BUILD)/signoff for seed 0 of both levels: run make signoff first"; exit 1; }
+
+drc-coverage: drc-seed0
 	! $(PYTHON_EXE) scripts/drc_coverage.py --part-gds $(PART)/final.gds --part-draw $(FLOW_BUILD)/signoff/tmux_part \
 	    --min-pct $(DRC_MIN_PCT) > $(DRC_DRAWS)/coverage_fault.log 2>&1
 	grep -q "^FAIL partition area checked" $(DRC_DRAWS)/coverage_fault.log
