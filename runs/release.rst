@@ -33,7 +33,7 @@ Release runs
      - 07:36 to 08:07
      - 31
    * - ``tmux_top_eco``, first attempt
-     - ``ERROR`` in power, ir, sdc, exceptions, clocks, constrained and drc: ``no space left on device``
+     - ``ERROR`` in power, ir, sdc, exceptions, clocks and constrained (``no space left on device``), drc stopped; exit 1, no verdict
      - 08:07 to 08:15
      - 8
    * - ``tmux_top_eco``
@@ -42,7 +42,8 @@ Release runs
 The first attempt on ``tmux_top_eco`` stopped when the disk filled: the new
 user's trial clone (21 GB) and a CI clone stood beside the clean run's build.
 The command reported every check that could not write its files as an
-error, not as a pass. We removed both clones, which nothing else read, and
+error, not as a pass, its DRC check stopped with a traceback, and the run
+ended with exit status 1 and no verdict. We removed both clones, which nothing else read, and
 ran the configuration again from the start in an emptied folder.
 
 ``record`` compared each run's figures with ``runs/signoff.csv`` and
