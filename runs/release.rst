@@ -37,7 +37,9 @@ Release runs
      - 08:07 to 08:15
      - 8
    * - ``tmux_top_eco``
-     - RESULT_TOP_ECO
+     - ``SIGNOFF PASS tmux_top_eco: 31 passed; not applicable: antenna, rebuilt, faults``
+     - 08:33 to 09:08
+     - 35
 
 The first attempt on ``tmux_top_eco`` stopped when the disk filled: the new
 user's trial clone (21 GB) and a CI clone stood beside the clean run's build.
@@ -47,7 +49,8 @@ ended with exit status 1 and no verdict. We removed both clones, which nothing e
 ran the configuration again from the start in an emptied folder.
 
 ``record`` compared each run's figures with ``runs/signoff.csv`` and
-passed. The tops' ``levels`` check passed on the partitions' runs of
+passed. Both ECO configurations' ``frozen`` checks passed (the ECO top's
+against the base's routed netlist). The tops' ``levels`` check passed on the partitions' runs of
 signoff-clean-2. ``signoff/pending`` is empty, so no ``tool:`` row stands
 open in any release run.
 
@@ -118,4 +121,5 @@ Not run
 - A ``make signoff`` inside the trial's own clone. The clean run in its own
   fresh clone of the same commit stood for it.
 - A release run on the commits after 02c1983, which change run records,
-  documents and the DRC draws' guard only.
+  documents and the DRC draws' guard only. CI passed on the guard's commit
+  284ed98 (``.ci/run`` in a fresh clone, 1,185 s, exit 0).

@@ -58,3 +58,7 @@ drc-draws-1,tmux_part,DRC seeds 1 to 10,,,,,0,,drc_draws.rst
 drc-draws-1,tmux_top,DRC seeds 1 and 2,,,,,0,,drc_draws.rst
 signoff-clean-2,whole block (base),flat func SS and FF,38.2,0,4.5,,,,clean_signoff.rst
 signoff-clean-2,whole block (ECO),flat func SS and FF,38.0,0,5.2,,,,clean_signoff.rst
+release-1.0,tmux_part,release bars,44.6,0,4.2,,0,29183,release.rst
+release-1.0,tmux_top,release bars,92.5,0,14.0,,0,213325,release.rst
+release-1.0,tmux_part_eco,release bars,43.1,0,4.3,,0,29183,release.rst
+release-1.0,tmux_top_eco,release bars,92.5,0,14.0,,0,213325,release.rst

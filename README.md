@@ -14,22 +14,23 @@ bank, which awaits the track-finder firmware group's approval.
 
 _Routed top level: six partitions, the clock trunk and the top's control logic
 in the centre channel, the packer and output registers in the east strip
-(run signoff-clean-1, commit 38561b2)._
+(drawn by `make top-route-picture` from the routed database of run
+signoff-clean-2, commit 02c1983)._
 
 ## Status
 
-One `make signoff` from a fresh clone, with `build/` empty, at commit
-38561b2 (run signoff-clean-1, runs/clean_signoff.rst) gave **SIGNOFF PASS**
-at all four configurations: `tmux_part`, `tmux_top`, `tmux_part_eco` and
-`tmux_top_eco`. Every own check passed on both revisions. Both revisions are
-therefore signed off at both levels at that commit.
-
-Commits after 38561b2 change the bench and its reference model only
-(stronger tests for mutant survivors, and the model at the unlock edge of a
-relock), not the RTL, the constraints or the flow, so every layout stands.
-On the latest bench CI passes and the mutant draws give the counts of
-runs/mutant_survivors.rst, but no whole `make signoff` has been run at the
-latest commit. Release 1.0 has not been made.
+Release 1.0 is commit 02c1983. One `make signoff` from a fresh clone of that
+commit, with `build/` empty (run signoff-clean-2, runs/clean_signoff.rst),
+gave **SIGNOFF PASS** at all four configurations: `tmux_part`, `tmux_top`,
+`tmux_part_eco` and `tmux_top_eco`, with the locked limits compared. Every
+own check passed on both revisions. The release bars (`signoff run
+--release`) then passed on all four configurations on that run's layouts,
+and a new user's trial of the commands below, in a fresh clone, printed
+what they are said to do, once `make drc-draws` had the sign-off runs that
+it counts as its first draw (runs/release.rst). Both revisions are therefore
+signed off at both levels. Commits after 02c1983 add run records and
+documents, and make `make drc-draws` stop at once where no sign-off run is
+in the build; no signed-off result depends on them.
 
 The ECO revision's top signs off with its `frozen` check judging the top's
 ports, netlist, clock tree and logic against the base's routed netlist, and
@@ -41,10 +42,6 @@ area (runs/drc_draws.rst).
 
 Open:
 
-- A whole `make signoff` at the latest commit. The release bars pass on
-  both base levels at commit 9389a8b (`tmux_part` 29 checks, `tmux_top` 30,
-  runs/release.rst); the ECO revision's release runs, a new user's trial of
-  the commands above and release 1.0 itself remain.
 - The DRC deck samples a fifth of each level's windows a run. Over all draws,
   43 of the partition's 320 windows were checked in part only, most of them
   over the SRAMs, and 898 of the top's 2,178 windows were checked.
@@ -73,7 +70,7 @@ Weaknesses that the checks pass over:
 
 ## Targets and results
 
-Figures from the sign-off command's runs in signoff-clean-1 (commit 38561b2),
+Figures from the sign-off command's runs in signoff-clean-2 (commit 02c1983),
 and from the project's own checks in the same run where the command does
 not measure the target. The whole-block rows come from flat timing of both
 routed levels.
@@ -115,7 +112,7 @@ timing in synthesis by about 90 ps.
 | `make part-gds top-gds` | both levels from synthesis to GDS |
 | `make handoff` | both revisions' hand-off views in `build/handoff`, with a manifest (doc/integration.rst) |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command on all four configurations and the project's own checks |
-| `make drc-draws` | further DRC draws on both base levels and the share of the partition checked |
+| `make drc-draws` | after `make signoff`, whose runs give seed 0: further DRC draws on both base levels and the share of the partition checked |
 | `make cycle-match` | every bench run on the current and the reference RTL, compared at every clock edge |
 
 The project needs the sign-off command `signoff`, which judges every result
