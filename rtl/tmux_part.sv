@@ -164,6 +164,7 @@ module tmux_part #(
     logic [17:0]      occupied;
     logic             read_enable;
     logic [7:0]       read_address;
+    logic             read_half;
     logic [1:0][1:0][63:0] bank_data;
 
     tmux_alloc u_alloc (
@@ -196,10 +197,12 @@ module tmux_part #(
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       tmux_bank u_bank (
         .clk           (core_clk),
+        .scan_en       (scan_en),
         .write_enable  (write_enable[bank]),
         .write_address (write_address),
         .write_data    (write_data),
         .read_enable   (read_enable & (walk_bank == bank[0])),
+        .read_half     (read_half),
         .read_address  (read_address),
         .read_data     (bank_data[bank])
       );
@@ -223,6 +226,7 @@ module tmux_part #(
       .occupied           (occupied),
       .read_enable        (read_enable),
       .read_address       (read_address),
+      .read_half          (read_half),
       .read_data          (bank_data),
       .lane               (lane_out[58 * (6 + quad) +: 58]),
       .lost_event         (lost_event[quad]),
@@ -267,6 +271,59 @@ module tmux_part #(
       a_tables_kept: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
         clear[quad][bank] |-> !(walk_bank == bank[0] && (u_walker.header_active || u_walker.pending != 18'd0)))
         else $error("bank tables cleared while its walk still reads them");
+    end
+
+    // SRAM clock gates
+    // A gate is open in a cycle exactly when its SRAM is written at the next edge or read there for
+    // data that the walker takes one cycle later.
+    for (genvar bank = 0; bank < 2; bank++) begin : g_gate_check
+      for (genvar half = 0; half < 2; half++) begin : g_half_check
+        logic gate_open;
+        logic written;
+        logic read;
+        logic read_other;
+
+        assign gate_open = g_bank[bank].u_bank.g_half[half].access;
+        assign written = write_enable[bank] && write_address[8] == half[0];
+        assign read = read_enable && walk_bank == bank[0] && read_half == half[0];
+        assign read_other = read_enable && walk_bank == bank[0] && read_half != half[0];
+
+        a_gate_write: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
+          written |-> gate_open)
+          else $error("SRAM written without a clock");
+
+        // Registered copies stand in for $past and |=>. With those, the sign-off simulator failed these checks
+        // in cycles where a mid-cycle trace showed the gate open, and the four-state simulator passed them.
+        logic gate_open_last;
+        logic read_expected;
+
+        always @(posedge core_clk) begin
+          gate_open_last <= gate_open;
+          read_expected <= gate_open && !written && walk_level;
+        end
+
+        a_gate_taken: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
+          u_walker.entry_valid && u_walker.entry_select[2 * bank + half] |-> gate_open_last)
+          else $error("walker took read data from an SRAM that was not clocked");
+
+        a_gate_used: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on || !walk_level)
+          read_expected |-> u_walker.entry_valid && u_walker.entry_select[2 * bank + half])
+          else $error("SRAM clocked for a read that the walker did not take");
+
+        c_gate_write: cover property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
+          written);
+
+        c_gate_read: cover property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
+          read);
+
+        // A chain of one crossing that steps from the other half into this one
+        c_gate_chain_moves: cover property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
+          read_other ##1 read && u_walker.chain);
+      end
+
+      // Neither half clocked while the other bank streams
+      c_gate_bank_idle: cover property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
+        !g_half_check[0].gate_open && !g_half_check[1].gate_open && u_walker.stream_active && walk_bank != bank[0]);
     end
 
     // Lane timing: a register that samples the lanes at edge W + 3 sees header 0, where W is

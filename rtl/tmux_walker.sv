@@ -23,6 +23,7 @@ module tmux_walker #(
   // SRAM reads of walk_bank
   output logic                  read_enable,
   output logic [7:0]            read_address,
+  output logic                  read_half,        // bit 8 of the read address
   input  logic [1:0][1:0][63:0] read_data,        // bank, half
 
   // Results
@@ -220,6 +221,7 @@ module tmux_walker #(
   assign read_enable = stream_active & (chain | next_sendable);
   assign read_address = chain ? entry[7:0] : next_tail[7:0];
   assign next_half = chain ? entry[8] : next_tail[8];
+  assign read_half = next_half;
 
   always_ff @(posedge clk) begin
     entry_select <= {walk_bank & next_half, walk_bank & ~next_half, ~walk_bank & next_half, ~walk_bank & ~next_half};
