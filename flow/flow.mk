@@ -77,14 +77,14 @@ $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 	$(call run_stage,tmux_part,floorplan)
 
 $(PART)/place.stamp: $(PART)/floorplan.odb FORCE
-	@$(STAMP) $@ $< $(COMMON_SCRIPTS) flow/tmux_part/setup.tcl flow/tmux_part/place.tcl constraints/tmux_part.sdc \
-	    -- $(PART_ALLOC_PATTERN)
+	@$(STAMP) $@ $< $(COMMON_SCRIPTS) flow/clock.tcl flow/tmux_part/setup.tcl flow/tmux_part/place.tcl \
+	    constraints/tmux_part.sdc -- $(PART_ALLOC_PATTERN)
 $(PART)/place.odb: $(PART)/place.stamp
 	$(call run_stage,tmux_part,place,$(PART)/floorplan.odb)
 
 $(PART)/cts.stamp: $(PART)/place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON_SCRIPTS) flow/clock.tcl flow/tmux_part/setup.tcl flow/tmux_part/cts.tcl \
-	    constraints/tmux_part.sdc tools/layout_settings.tcl -- $(PART_CORNERS)
+	@$(STAMP) $@ $< $(COMMON_SCRIPTS) flow/tmux_part/setup.tcl flow/tmux_part/cts.tcl constraints/tmux_part.sdc \
+	    tools/layout_settings.tcl -- $(PART_CORNERS)
 $(PART)/cts.odb: $(PART)/cts.stamp
 	$(call run_stage,tmux_part,cts,$(PART)/place.odb,FLOW_CORNERS='$(PART_CORNERS)')
 

@@ -29,6 +29,9 @@ foreach inst [get_cells *] {
         }
     }
 }
+set memory_sinks [lsearch -all -inline -regexp [lmap pin $sinks {
+    expr {[get_property [get_cells -of_objects $pin] is_memory] ? [get_full_name $pin] : ""}
+}] {.}]
 
 # LATENCIES
 # The rising edge's late arrival at each sink, source latency included.
@@ -55,6 +58,11 @@ puts [format "clock %s at %s: %d sinks, insertion %.1f ps (limit %s), skew %.1f 
     $::env(CHECK_CLOCK) $::env(CHECK_CORNER) [llength $sinks] $insertion $::env(CHECK_INSERTION_PS) $skew $::env(CHECK_SKEW_PS)]
 puts [format "  earliest %.1f ps at %s" {*}$earliest]
 puts [format "  latest %.1f ps at %s" {*}$latest]
+if {[llength $memory_sinks]} {
+    set memory_arrivals [lsort -real [lmap pin $memory_sinks {get_property [get_pins $pin] arrival_max_rise}]]
+    puts [format "  SRAM clock pins: %d, from %.1f to %.1f ps" [llength $memory_sinks] [lindex $memory_arrivals 0] \
+        [lindex $memory_arrivals end]]
+}
 
 set failures 0
 if {$insertion > $::env(CHECK_INSERTION_PS)} {

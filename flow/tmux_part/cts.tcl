@@ -1,17 +1,15 @@
 source $::env(FLOW_DIR)/tmux_part/setup.tcl
-source $flow_dir/clock.tcl
 source $flow_dir/reports.tcl
 
 # CLOCK TREE
 # SLVT buffers keep the insertion inside the partition's 280 ps share. Leaves drive at most 24 registers, so
-# that the clock pins stay under sign-off's 60 ps at the typical corner once routed.
+# that the clock pins stay under sign-off's 60 ps at the typical corner once routed. The tree ends at each SRAM's
+# clock gate and balances the gate's delay and its wire to the SRAM pin against the registers.
 set_routing_layers -signal M2-M6 -clock M4-M6
 estimate_parasitics -placement
-set detached [detach_macro_clocks fakeram_256x64 clk]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_buffer BUFx8_ASAP7_75t_SL \
     -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
     -sink_clustering_size 24 {*}$tool_cts_options
-attach_macro_clocks $detached clk BUFx8_ASAP7_75t_SL
 detailed_placement
 
 # Port budgets now count from the mean arrival at the registers.

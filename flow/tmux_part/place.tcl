@@ -1,12 +1,16 @@
 source $::env(FLOW_DIR)/tmux_part/setup.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/clock.tcl
 source $flow_dir/reports.tcl
 
 # GLOBAL PLACEMENT
 # Target density under the 65% band limit, so that growth from repair and the tree stays inside it.
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# SRAM CLOCK GATES
+place_macro_clock_gates fakeram_256x64 clk
 
 # SCAN CHAINS
 stitch_scan_chains core_clk {0 1 2 3} scan_in scan_out
