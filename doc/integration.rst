@@ -295,7 +295,7 @@ date, or the commit of a committed file). No view is kept in the repository.
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``handoff-sdc``
-     - the signed-off constraints, resolved by the timer on the routed level
+     - the signed-off constraints, resolved by the timer on the routed level (see `Constraints`_)
    * - Checks
      - ``boundary.txt``, ``sdc_readback.txt``
      - ``top-boundary`` (ECO: ``eco-top-boundary``), ``handoff-sdc``
@@ -399,39 +399,72 @@ FF together. That register lies within 0.6 ps of the mean at each corner for
 ``tmux_top`` and within 0.1 ps for ``tmux_part``. The driving cell is named
 without its library, so that a session at any corner finds it.
 
+In ``shift`` the partition's file holds ``scan_en`` at 1 on the scan enable
+(``SE``) of every scan flop rather than at the port, and leaves the test
+enables of the clock gates free. The reason is the kit's clock gate
+(``ICGx*_ASAP7_75t_*``). Beside its unconditional arc from ``CLK`` to
+``GCLK`` it has a conditional arc for the falling edge alone, under ``ENA |
+SE``. With ``SE`` held at 1, OpenSTA 3.1.0 and OpenROAD 26Q2 take that
+condition as true and disable the unconditional arc, which is the only one
+for the rising edge. Every register behind a gate then keeps its clock pin on
+``core_clk`` but gets no check. The sign-off timing reads a copy of the kit's
+sequential Liberty without that condition, so it is not affected, and later
+OpenSTA sources keep the unconditional arc where the conditional one lacks an
+edge.
+
+The gates' test enables are then timed from ``scan_en`` at the shift budget.
+These are the only checks that the file adds to the signed-off ``shift``
+mode. They hold the file's worst setup slack in the table below, and at least
+93 ps of hold slack at FF.
+
+A chip that times the block flat in ``shift``, with its own case analysis on
+``scan_en``, meets the same loss with the kit's Liberty as shipped. It must
+hold ``scan_en`` at 1 on the scan flops' ``SE`` pins and not at a pin that
+drives a gate's ``SE``, as the partition's file does, or read the clock gate
+from a Liberty without the condition on its falling arc.
+
 ``make handoff-sdc`` reads each file back alone at FF in a fresh OpenSTA
-session with its level's netlist and parasitics. Reading gives no message,
-every input has an input delay and every output an output delay.
+session with its level's netlist, parasitics and the kit's libraries as
+shipped. A file fails on any message while it is read, a port without a
+delay, a register without a clock, or any unconstrained endpoint, so every
+register must be timed. Results on the release 1.0 layouts, where the
+partition's 12 SRAMs and the top's six partition views count as registers:
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Registers timed
+     - Registers untimed
      - Setup WNS (ps)
      - Hold WNS (ps)
-     - Unconstrained endpoints
    * - ``tmux_part.func.sdc``
+     - 15,066
+     - 0
      - 175.4
      - 5.6
-     - 0
    * - ``tmux_part.shift.sdc``
-     - 9396.0
+     - 15,066
+     - 0
+     - 5673.2
      - 5.6
-     - 12,372
    * - ``tmux_top.func.sdc``
+     - 2,431
+     - 0
      - 258.3
      - 14.5
-     - 0
    * - ``tmux_top.shift.sdc``
+     - 2,431
+     - 0
      - 5408.8
      - 14.5
-     - 0
 
-In ``shift`` OpenSTA passes no clock through a clock gate whose test enable is
-held at 1, so the registers behind the partition's clock gates are untimed
-there. The layout tool and sign-off time them. A copy with one link input's
-delays removed and a constraint on a missing port fails the read-back
-(``make sdc-readback-fault``).
+The ECO revision's files give the same figures. With ``scan_en`` held at the
+port, the partition's ``shift`` file left 12,368 registers untimed. Two
+planted faults must fail the read-back (``make sdc-readback-fault``): a copy
+of the top's ``func`` file with one link input's delays removed and a
+constraint on a missing port, and the partition's ``shift`` file with
+``scan_en`` held at its port again.
 
 Parasitics
 ~~~~~~~~~~

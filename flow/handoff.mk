@@ -94,6 +94,9 @@ boundary-fault: $(TOP)/views/boundary.txt
 # RESOLVED CONSTRAINTS
 # One SDC per level and mode, written by the timer from the routed level. Every budget is a number against the
 # register nearest the mean clock arrival at SS, TT and FF together, which the file names as its reference pin.
+# The partition's shift file holds scan_en at 1 on the registers' scan enables instead of at the port. The
+# clock gates' test enables stay free, so that a timer which reads the kit's gate as shipped still clocks every
+# register behind a gate.
 RESOLVED_SDC = $(foreach mode,$(MODES),$(PART)/sdc/tmux_part.$(mode).sdc $(TOP)/sdc/tmux_top.$(mode).sdc)
 ECO_RESOLVED_SDC = $(foreach mode,$(MODES),$(ECO_PART)/sdc/tmux_part.$(mode).sdc $(ECO_TOP)/sdc/tmux_top.$(mode).sdc)
 
@@ -115,8 +118,9 @@ $(ECO_PART)/sdc/tmux_part.%.sdc: $(ECO_PART)/final.odb constraints/tmux_part.sdc
 $(ECO_TOP)/sdc/tmux_top.%.sdc: $(TOP)/final.def $(ECO_PART_VIEWS) constraints/tmux_top.sdc scripts/resolved_sdc.tcl
 	$(call resolved_sdc,$(ECO),tmux_top,$(TOP)/final.odb)
 
-# Each file is read alone at FF by a fresh timer session with its level's netlist and parasitics, the four of a
-# revision side by side. Any message while reading, or a port without a delay, fails it.
+# Each file is read alone at FF by a fresh timer session with its level's netlist and the kit's libraries as
+# shipped, the four of a revision side by side. Any message while reading, a port without a delay, a register
+# without a clock or an endpoint without a check fails it.
 # sdc_readback PART_DIR TOP_DIR PART_VIEWS: the results into the rule's target with .new appended
 define sdc_readback
 	for mode in $(MODES); do \
@@ -132,7 +136,7 @@ define sdc_readback
 	test $$(grep -c "^readback .* PASS$$" $@.new) -eq 4
 endef
 SDC_READBACK_FAULT_TEST = tests/sdc_readback_fault.sh $(TOP)/sdc/tmux_top.func.sdc $(TOP)/final.v $(TOP)/final.spef \
-    $(PART)/views/tmux_part_FF.lib
+    $(PART)/views/tmux_part_FF.lib $(PART)/sdc/tmux_part.shift.sdc $(PART)/final.v $(PART)/final.spef
 
 $(TOP)/sdc/readback.txt: $(RESOLVED_SDC) scripts/sdc_readback.tcl tests/sdc_readback_fault.sh
 	$(call sdc_readback,$(PART),$(TOP),$(PART)/views)
@@ -144,8 +148,9 @@ $(ECO_TOP)/sdc/readback.txt: $(ECO_RESOLVED_SDC) scripts/sdc_readback.tcl
 
 handoff-sdc: $(TOP)/sdc/readback.txt $(ECO_TOP)/sdc/readback.txt
 
-# A copy without one link input's delays and with a constraint on a missing port must fail the read-back.
-sdc-readback-fault: $(TOP)/sdc/tmux_top.func.sdc
+# A copy without one link input's delays and with a constraint on a missing port must fail the read-back, and so
+# must the partition's shift file with scan_en held at its port.
+sdc-readback-fault: $(TOP)/sdc/tmux_top.func.sdc $(PART)/sdc/tmux_part.shift.sdc
 	$(SDC_READBACK_FAULT_TEST)
 
 # CYCLE MATCH AND ECO CELL COUNT

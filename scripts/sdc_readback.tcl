@@ -2,6 +2,7 @@ set level $::env(READBACK_LEVEL)
 set corner $::env(READBACK_CORNER)
 
 # LIBRARIES AND NETLIST
+# Kit libraries as shipped
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {R L SL} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -46,17 +47,44 @@ foreach line [split [string trim $unconstrained] \n] {
 }
 
 # ENDPOINTS
-# Counted, not judged: in shift the timer passes no clock through a clock gate whose test enable is held at 1,
-# so the registers behind it stay untimed here while the layout tool and sign-off time them.
+# A register behind a gate that passes only the falling edge still has its clock, so the check on clocks does
+# not see it. Every register and output must be an endpoint with a check.
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints
-set text [sta::redirect_string_end]
+check_setup -verbose -unconstrained_endpoints
+set text [string trim [sta::redirect_string_end]]
 set untimed 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> untimed
+if {$text ne "" && ![regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> untimed]} {
+    puts "FAIL $level: unread check: [lindex [split $text \n] 0]"
+    incr failures
+}
+set endpoints [lmap line [lrange [split $text \n] 1 end] { string trim $line }]
+if {[llength $endpoints] != $untimed} {
+    puts "FAIL $level: $untimed unconstrained endpoints reported, [llength $endpoints] listed"
+    incr failures
+}
+foreach cell [all_registers] {
+    set register([get_full_name $cell]) 1
+}
+set untimed_registers {}
+foreach endpoint $endpoints {
+    set cell [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+    if {[info exists register($cell)]} {
+        dict set untimed_registers $cell 1
+    }
+}
+foreach endpoint [lrange $endpoints 0 9] {
+    puts "FAIL $level: unconstrained endpoint $endpoint"
+}
+if {$untimed} {
+    puts "FAIL $level: $untimed unconstrained endpoints, [dict size $untimed_registers] registers untimed"
+    incr failures
+}
 
 set inputs [llength [get_ports -filter "direction == input"]]
 set outputs [llength [get_ports -filter "direction == output"]]
-puts [format "readback %s %s at %s: %d inputs, %d outputs, %d unconstrained endpoints, setup WNS %.1f ps, hold WNS %.1f ps, %s" \
-    $level $::env(READBACK_SDC) $corner $inputs $outputs $untimed [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+set registers [array size register]
+puts [format "readback %s %s at %s: %d inputs, %d outputs, %d registers timed, %d untimed, %d unconstrained endpoints, setup WNS %.1f ps, hold WNS %.1f ps, %s" \
+    $level $::env(READBACK_SDC) $corner $inputs $outputs [expr {$registers - [dict size $untimed_registers]}] \
+    [dict size $untimed_registers] $untimed [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [expr {$failures ? "FAIL" : "PASS"}]]
 exit [expr {$failures ? 1 : 0}]
