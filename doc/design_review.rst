@@ -4,7 +4,11 @@ Kittentails-TMUX design review
 The plan was reviewed before design work by working concrete cases through
 it. Cases R1 to R18 come from the first round and S1 to S3 from the second.
 T1 and T2 come from the review of the restructured allocation loop, which
-was read against the requirements and the plan alone. Every fix is in the
+was read against the requirements and the plan alone. U1 and U2 come from the
+review of release 1.1's SRAM clock gating, which worked the change through the
+workload, a bank swap, a chain that changes SRAM, a change of crossing,
+truncation, resets of each clock alone and in mid-walk, a relock, scan shift
+and the overrun cut. Every fix is in the
 specification. Testbench runs are named by their test (``+test=NAME``).
 
 .. list-table::
@@ -131,3 +135,13 @@ specification. Testbench runs are named by their test (``+test=NAME``).
      - Minor
      - None. That back pointer belongs to the crossing's oldest entry, which ends the crossing, so the walker never follows it and no output changes.
      - ``make cycle-match``, 0 mismatches in every run
+   * - U1
+     - With the SRAM clock gates hung on leaf nets after the tree, the SRAM pins arrive at about 635 ps at SS against the 646 ps limit, leave 25 ps of the partition's 60 ps skew for the registers, and need 15 to 20 ps more hold padding at every SRAM input at FF.
+     - Medium
+     - The gates are placed at their SRAM clock pins before the tree is built, and the tree ends at each gate and balances the gate's delay and wire against the registers. The partition's 280 ps include the gate.
+     - ``make part-checks`` (SRAM pins among the sinks at SS and FF), ``make top-flat``, hold at FF in sign-off
+   * - U2
+     - The walker loop's gate enable budget took 30 ps for uncertainty and derate, but 20 ps of uncertainty and 5% of the 335 ps data path is about 37 ps.
+     - Minor
+     - Budget set at 437 ps of 779.4, about 340 ps left.
+     - the enable paths in the sign-off setup report at SS

@@ -508,10 +508,17 @@ walker loops tolerate skew least, get the same arrival as the west ones.
 Inside a partition the farthest sink is about 250 um from the clock pin. The
 tree uses SLVT buffers, and its wire is estimated on M5, whose resistance is
 well under the platform's default estimate. SLVT clock buffers stay within
-the SLVT limit of 28% of cells. The SRAM clock pins are taken off the tree
-before it is built and hung on the register tree's leaf nets afterwards, so
-that the SRAMs arrive with the flops around them. A separate macro tree would
-clock them far ahead of their flops and fill the columns with hold buffers.
+the SLVT limit of 28% of cells.
+
+Each SRAM is clocked through a clock gate of its own (see `SRAM clock
+gating`_). The gate is placed at the SRAM's clock pin, just outside the
+macro's pin edge, before the tree is built, and the tree ends at the gate's
+clock pin. The tree balances the gate's delay and its short wire to the SRAM
+pin against the registers, so the SRAM pins arrive with the flops around them
+and the gate's clock pin about one gate delay earlier. The partition's 280 ps
+include the gate. A gate hung on a leaf net after the tree would make the
+SRAM pins about 35 ps late, and a separate macro tree would clock them far
+ahead of their flops and fill the columns with hold buffers.
 
 Skew
 ~~~~
@@ -680,7 +687,8 @@ Clock gates sit where registers load rarely. Each FIFO has one for each
 entry and one for its head (96 in a partition), since an entry loads once
 per stub it holds. Each row of the count and tail tables and each row of
 truncation counters has one (216 in a partition), and each link's drop
-counters have one (12). A table row loads only
+counters have one (12). Each SRAM has one (12), described under `SRAM
+clock gating`_. A table row loads only
 when a stub is stored in it, so the store enable ends at one gate per row
 instead of a multiplexer at each of the row's 19 bits. The gate's enable is
 checked at its clock pin, ahead of the row's flops in the tree, and the
@@ -714,6 +722,32 @@ The top's IR run loads the supply pins of each partition with that
 partition's own signed-off total power, from the activity of that copy in
 the workload. The run fails when a partition has no such figure, because an
 unloaded M7 grid shows almost no drop.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+The power goal is 80 mW a partition and 490 mW for the block on the
+workload. Nearly all of an SRAM's Liberty power is clock-pin energy, about
+1.35 pJ on each edge, and an SRAM is written or read on about 2 cycles in 5.
+Each SRAM therefore gets its clock only in the cycles before an edge that
+writes or reads it.
+
+- Each SRAM has a ``tmux_clock_gate`` in ``tmux_bank`` beside its macro,
+  with ``scan_en`` as its test enable like every other gate.
+- The gate is open in a cycle exactly when its SRAM is accessed at the next
+  edge. For a write this is the bank's registered write enable and bit 8 of
+  the registered write address, a whole cycle ahead.
+- For a read it is the walker's read enable and bit 8 of the address that
+  the walker presents (``read_half``). Only that SRAM is clocked. The other
+  SRAM of the bank keeps its chip enable and its old read data, which the
+  walker's registered select never takes.
+- A bank that is neither written nor walked gets no clock.
+
+``ce_in``, ``we_in``, the address and the data at the macro pins are those
+of an ungated SRAM, so no output changes in any cycle. A gate held open
+changes only the power, and a gate held shut or the wrong SRAM clocked gives
+a wrong stub at the output. Assertions tie each gate to its SRAM's use in
+both directions (see `Verification`_).
 
 Drain, stream budget and throughput
 -----------------------------------
@@ -934,6 +968,34 @@ on the branches from registers (the next tail and the write address), so it
 can go ahead of the mux and stay off the loop. We keep it in the budget as
 margin.
 
+Bit 8 of the next address also ends at the enable of the clock gate of the
+SRAM that it names, so the loop has a second endpoint. The gate's clock pin
+is one gate delay ahead of the SRAM's, which the budget counts. Where the
+next address comes from a register (the headers, a change of crossing, the
+first read of a walk), the enable is early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget (ps)
+   * - SRAM clock to read data (218 typical + 10%)
+     - 240
+   * - Select by bit 8 and next-tail mux
+     - 75
+   * - Wire to the gate
+     - 20
+   * - Gate clock ahead of the SRAM clock
+     - 35
+   * - Gate enable setup
+     - 30
+   * - Uncertainty (20) and 5% derate of the data path
+     - 37
+   * - Total
+     - 437
+   * - Left of 779.4 ps
+     - 342
+
 Verification
 ~~~~~~~~~~~~
 
@@ -944,6 +1006,14 @@ same-crossing back-to-back writes, truncation, the bank swap and the walker's
 change of crossing. An assertion also holds each valid head's count register
 equal to its row of the table, with covers of a store by another head into
 the row and of a head that loads a row stored in the same cycle.
+
+Each SRAM's clock gate is held to its SRAM's use in both directions: a write
+always finds the gate open, the walker takes read data only from an SRAM
+whose gate was open in the cycle before, and a gate opened for a read is
+always followed by the walker taking that SRAM's data (unless a relock ends
+the walk). Covers reach a write and a read of each SRAM, a chain that moves
+from one SRAM of a bank to the other, and a bank with neither gate open
+while the other bank streams.
 
 Crossing-cap ECO
 ----------------
