@@ -292,6 +292,12 @@ module tmux_part #(
           written |-> gate_open)
           else $error("SRAM written without a clock");
 
+        // A read clocks both the gate and the macro, so a write enable left high would overwrite the
+        // entry just read without changing any output.
+        a_write_only_stores: assert property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
+          g_bank[bank].u_bank.g_half[half].u_sram.u_macro.we_in |-> written)
+          else $error("SRAM write enable without a store");
+
         // Registered copies stand in for $past and |=>. With those, the sign-off simulator failed these checks
         // in cycles where a mid-cycle trace showed the gate open, and the four-state simulator passed them.
         logic gate_open_last;
