@@ -108,7 +108,9 @@ $(PART)/final.odb: $(PART)/final.stamp
 $(PART)/final.def $(PART)/final.v: $(PART)/final.odb
 
 # GDS: the routed layout with the cells' own layouts as instances.
-$(PART)/final.gds: $(PART)/final.def flow/tmux_part/stream.py
+$(PART)/gds.stamp: $(PART)/final.def FORCE
+	@$(STAMP) $@ $< flow/tmux_part/stream.py
+$(PART)/final.gds: $(PART)/gds.stamp
 	$(STREAM) flow/tmux_part/stream.py $(PART)/final.def $@ > $(PART)/logs/stream.log 2>&1 \
 	|| { tail -20 $(PART)/logs/stream.log; exit 1; }
 	tail -1 $(PART)/logs/stream.log
@@ -295,7 +297,9 @@ $(ECO_PART)/final.odb: $(ECO)/eco.stamp
 	grep "^eco" $(ECO_PART)/logs/eco.log
 $(ECO_PART)/final.def $(ECO_PART)/final.v $(ECO_PART)/final.spef: $(ECO_PART)/final.odb
 
-$(ECO_PART)/final.gds: $(ECO_PART)/final.def flow/tmux_part/stream.py
+$(ECO_PART)/gds.stamp: $(ECO_PART)/final.def FORCE
+	@$(STAMP) $@ $< flow/tmux_part/stream.py
+$(ECO_PART)/final.gds: $(ECO_PART)/gds.stamp
 	$(STREAM) flow/tmux_part/stream.py $(ECO_PART)/final.def $@ > $(ECO_PART)/logs/stream.log 2>&1 \
 	|| { tail -20 $(ECO_PART)/logs/stream.log; exit 1; }
 	tail -1 $(ECO_PART)/logs/stream.log
@@ -412,7 +416,9 @@ $(TOP)/final.def: $(TOP)/final.stamp
 	$(call run_stage,tmux_top,final,$(TOP)/route.odb,FLOW_CORNERS='$(TOP_CORNERS)')
 
 # GDS: the top's DEF with the cells' and the partition's layouts as instances
-$(TOP)/final.gds: $(TOP)/final.def $(PART)/final.gds $(PART)/views/tmux_part.lef flow/tmux_top/stream.py
+$(TOP)/gds.stamp: $(TOP)/final.def $(PART)/final.gds $(PART)/views/tmux_part.lef FORCE
+	@$(STAMP) $@ $(TOP)/final.def $(PART)/final.gds $(PART)/views/tmux_part.lef flow/tmux_top/stream.py
+$(TOP)/final.gds: $(TOP)/gds.stamp
 	klayout -zz -r flow/tmux_top/stream.py -rd design=$(TOP)/final.def -rd out=$@ \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PART)/views/tmux_part.lef" \
@@ -463,11 +469,15 @@ ci-top: $(TOP)/final.def
 top-equiv: $(TOP)/final.def $(EQUIV_TOP)
 	$(EQUIV_TOP) $(TOP)/equiv $(TOP)/final.v $(TOP)/synth/stages $(RTL_FILES)
 
-$(FLAT)/tmux_part.spef: $(FLAT_PART_DB) scripts/flat_parasitics.tcl
+$(FLAT)/tmux_part.stamp: $(FLAT_PART_DB) FORCE
+	@$(STAMP) $@ $(FLAT_PART_DB) scripts/flat_parasitics.tcl
+$(FLAT)/tmux_part.spef: $(FLAT)/tmux_part.stamp
 	mkdir -p $(FLAT)
-	LEVEL_DB=$< LEVEL_OUT=$(FLAT)/tmux_part $(call layout,scripts/flat_parasitics.tcl) > $(FLAT)/tmux_part.log 2>&1 \
+	LEVEL_DB=$(FLAT_PART_DB) LEVEL_OUT=$(FLAT)/tmux_part $(call layout,scripts/flat_parasitics.tcl) > $(FLAT)/tmux_part.log 2>&1 \
 	|| { tail -20 $(FLAT)/tmux_part.log; exit 1; }
-$(FLAT)/tmux_top.spef: $(TOP)/final.def scripts/flat_parasitics.tcl
+$(FLAT)/tmux_top.stamp: $(TOP)/final.def FORCE
+	@$(STAMP) $@ $(TOP)/final.odb scripts/flat_parasitics.tcl
+$(FLAT)/tmux_top.spef: $(FLAT)/tmux_top.stamp
 	mkdir -p $(FLAT)
 	LEVEL_DB=$(TOP)/final.odb LEVEL_OUT=$(FLAT)/tmux_top $(call layout,scripts/flat_parasitics.tcl) \
 	> $(FLAT)/tmux_top.log 2>&1 || { tail -20 $(FLAT)/tmux_top.log; exit 1; }
@@ -513,7 +523,9 @@ $(ECO_TOP)/final.def: $(TOP)/final.def
 	mkdir -p $(ECO_TOP)
 	cp $< $@
 
-$(ECO_TOP)/final.gds: $(TOP)/final.def $(ECO_TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/tmux_part.lef flow/tmux_top/stream.py
+$(ECO_TOP)/gds.stamp: $(TOP)/final.def $(ECO_TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/tmux_part.lef FORCE
+	@$(STAMP) $@ $(TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/tmux_part.lef flow/tmux_top/stream.py
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.stamp
 	mkdir -p $(ECO_TOP)/logs
 	klayout -zz -r flow/tmux_top/stream.py -rd design=$(TOP)/final.def -rd out=$@ \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
