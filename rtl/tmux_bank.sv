@@ -8,7 +8,8 @@ module tmux_bank (
   input  logic            read_enable,
   input  logic            read_half,      // half that the walker takes from this read
   input  logic [7:0]      read_address,
-  output logic [1:0][63:0] read_data     // both halves at read_address
+  output logic [1:0][63:0] read_data,    // both halves at read_address
+  output logic [1:0]      clocked        // gate enables, read only by the checks
 );
 
   // MACROS
@@ -24,6 +25,7 @@ module tmux_bank (
     // keep their chip enable, so the half left unclocked holds old read data that the walker
     // never selects.
     assign access = write_here | (read_enable & (read_half == half[0]));
+    assign clocked[half] = access;
 
     tmux_clock_gate u_gate (
       .clk         (clk),

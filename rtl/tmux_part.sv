@@ -166,6 +166,7 @@ module tmux_part #(
     logic [7:0]       read_address;
     logic             read_half;
     logic [1:0][1:0][63:0] bank_data;
+    logic [1:0][1:0]  bank_clocked;
 
     tmux_alloc u_alloc (
       .clk                (core_clk),
@@ -204,7 +205,8 @@ module tmux_part #(
         .read_enable   (read_enable & (walk_bank == bank[0])),
         .read_half     (read_half),
         .read_address  (read_address),
-        .read_data     (bank_data[bank])
+        .read_data     (bank_data[bank]),
+        .clocked       (bank_clocked[bank])
       );
     end
 
@@ -283,7 +285,7 @@ module tmux_part #(
         logic read;
         logic read_other;
 
-        assign gate_open = g_bank[bank].u_bank.g_half[half].access;
+        assign gate_open = bank_clocked[bank][half];
         assign written = write_enable[bank] && write_address[8] == half[0];
         assign read = read_enable && walk_bank == bank[0] && read_half == half[0];
         assign read_other = read_enable && walk_bank == bank[0] && read_half != half[0];
@@ -329,7 +331,7 @@ module tmux_part #(
 
       // Neither half clocked while the other bank streams
       c_gate_bank_idle: cover property (@(posedge core_clk) disable iff (reset_quads[quad] !== 1'b0 || !checks_on)
-        !g_half_check[0].gate_open && !g_half_check[1].gate_open && u_walker.stream_active && walk_bank != bank[0]);
+        bank_clocked[bank] == 2'b00 && u_walker.stream_active && walk_bank != bank[0]);
     end
 
     // Lane timing: a register that samples the lanes at edge W + 3 sees header 0, where W is
