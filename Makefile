@@ -76,21 +76,28 @@ signoff:
 
 # DRC BEYOND THE SAMPLE
 # The sign-off DRC checks a fifth of a level's 10 um windows, drawn by seed. Further draws on both base levels, each
-# in its own folder, and the share of the partition that all draws have checked, its six copies in the top's draws
-# included. Seed 0 is the whole sign-off run's own draw.
+# in its own folder, and the shares that all draws have checked of the partition, its six copies in the top's draws
+# included, and of the top's own area outside the copies. Seed 0 is the whole sign-off run's own draw.
 DRC_PART_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 DRC_TOP_SEEDS ?= 1 2
-DRC_CORES ?= 8
+DRC_CORES ?= 4
 DRC_DRAWS = $(FLOW_BUILD)/drc
 DRC_MIN_PCT ?= 95
+DRC_TOP_MIN_PCT ?= 95
 PYTHON_EXE ?= python3
 .PHONY: drc-draws drc-coverage drc-seed0
+
+# A seed whose folder already holds a draw of the present GDS is skipped, so the lists can grow between runs.
 drc-draws: drc-seed0 $(PART)/final.gds $(TOP)/final.gds
+	layout=$$(sha256sum $(PART)/final.gds | cut -d' ' -f1); \
 	for seed in $(DRC_PART_SEEDS); do \
+	    grep -qs $$layout $(DRC_DRAWS)/part-seed$$seed/report.json && { echo "part seed $$seed: drawn before"; continue; }; \
 	    $(SIGNOFF) run signoff/tmux_part.toml -j $(DRC_CORES) --only drc --seed $$seed --out $(DRC_DRAWS)/part-seed$$seed \
 	    | tail -3; \
 	done
+	layout=$$(sha256sum $(TOP)/final.gds | cut -d' ' -f1); \
 	for seed in $(DRC_TOP_SEEDS); do \
+	    grep -qs $$layout $(DRC_DRAWS)/top-seed$$seed/report.json && { echo "top seed $$seed: drawn before"; continue; }; \
 	    $(SIGNOFF) run signoff/tmux_top.toml -j $(DRC_CORES) --only drc --seed $$seed --out $(DRC_DRAWS)/top-seed$$seed \
 	    | tail -3; \
 	done
@@ -101,12 +108,20 @@ drc-seed0:
 	@test -f $(FLOW_BUILD)/signoff/tmux_part/report.json -a -f $(FLOW_BUILD)/signoff/tmux_top/report.json \
 	    || { echo "no sign-off run in $(FLOW_BUILD)/signoff for seed 0 of both levels: run make signoff first"; exit 1; }
 
+# Every draw folder present counts. Each share is first seen to fail on the seed-0 draw of its level alone.
+DRC_PART_FOLDERS = $(FLOW_BUILD)/signoff/tmux_part $(patsubst %/,%,$(sort $(wildcard $(DRC_DRAWS)/part-seed*/)))
+DRC_TOP_FOLDERS = $(FLOW_BUILD)/signoff/tmux_top $(patsubst %/,%,$(sort $(wildcard $(DRC_DRAWS)/top-seed*/)))
+DRC_TOP_LAYOUT = --top-gds $(TOP)/final.gds --top-def $(TOP)/final.def --top-min-pct $(DRC_TOP_MIN_PCT)
 drc-coverage: drc-seed0
+	mkdir -p $(DRC_DRAWS)
 	! $(PYTHON_EXE) scripts/drc_coverage.py --part-gds $(PART)/final.gds --part-draw $(FLOW_BUILD)/signoff/tmux_part \
-	    --min-pct $(DRC_MIN_PCT) > $(DRC_DRAWS)/coverage_fault.log 2>&1
+	    --min-pct $(DRC_MIN_PCT) --jobs $(DRC_CORES) > $(DRC_DRAWS)/coverage_fault.log 2>&1
 	grep -q "^FAIL partition area checked" $(DRC_DRAWS)/coverage_fault.log
-	$(PYTHON_EXE) scripts/drc_coverage.py --part-gds $(PART)/final.gds --top-gds $(TOP)/final.gds --top-def $(TOP)/final.def \
-	    --part-draw $(FLOW_BUILD)/signoff/tmux_part $(foreach seed,$(DRC_PART_SEEDS),--part-draw $(DRC_DRAWS)/part-seed$(seed)) \
-	    --top-draw $(FLOW_BUILD)/signoff/tmux_top $(foreach seed,$(DRC_TOP_SEEDS),--top-draw $(DRC_DRAWS)/top-seed$(seed)) \
-	    --min-pct $(DRC_MIN_PCT) > $(DRC_DRAWS)/coverage.log 2>&1; \
-	status=$$?; cat $(DRC_DRAWS)/coverage.log; exit $$status
+	! $(PYTHON_EXE) scripts/drc_coverage.py --part-gds $(PART)/final.gds $(DRC_TOP_LAYOUT) \
+	    --top-draw $(FLOW_BUILD)/signoff/tmux_top --min-pct $(DRC_MIN_PCT) --jobs $(DRC_CORES) \
+	    > $(DRC_DRAWS)/coverage_top_fault.log 2>&1
+	grep -q "^FAIL top own area checked" $(DRC_DRAWS)/coverage_top_fault.log
+	$(PYTHON_EXE) scripts/drc_coverage.py --part-gds $(PART)/final.gds $(DRC_TOP_LAYOUT) \
+	    $(foreach folder,$(DRC_PART_FOLDERS),--part-draw $(folder)) $(foreach folder,$(DRC_TOP_FOLDERS),--top-draw $(folder)) \
+	    --min-pct $(DRC_MIN_PCT) --jobs $(DRC_CORES) > $(DRC_DRAWS)/coverage.log 2>&1; \
+	status=$$?; grep -v "^own windows never checked\|^windows not checked whole" $(DRC_DRAWS)/coverage.log; exit $$status

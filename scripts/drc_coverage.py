@@ -1,8 +1,12 @@
 """Share of the partition that the sign-off DRC draws have checked, in the partition's own runs and in its copies inside
-the top's runs, against a minimum. The top's windows do not align with the partition's, so the share is taken by
-area, and the partition's windows checked whole are counted beside it."""
+the top's runs, and share of the top's own area outside the partition copies, each against a minimum. The top's
+windows do not align with the partition's, so the shares are taken by area, and the windows checked whole are counted
+beside them."""
 
 import argparse
+import concurrent.futures
+import functools
+import hashlib
 import json
 import math
 import pathlib
@@ -84,8 +88,22 @@ def placements(def_path, master):
     return [(name, int(x) / units, int(y) / units, orient) for name, x, y, orient in found]
 
 
-def draw(folder):
-    report = json.loads((pathlib.Path(folder) / "report.json").read_text())
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 24), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def draw(folder, layouts):
+    """Verdict, figures and window files of one draw, or None where its report names another GDS."""
+    path = pathlib.Path(folder) / "report.json"
+    if not path.is_file():
+        sys.exit(f"FAIL {folder}: no report.json")
+    report = json.loads(path.read_text())
+    if not set(layouts) <= set(report.get("inputs", {}).values()):
+        return None
     drc = report["checks"].get("drc")
     if not drc or drc["status"] not in ("pass", "fail"):
         sys.exit(f"FAIL {folder}: no DRC result in its report")
@@ -96,6 +114,10 @@ def draw(folder):
     return drc["status"], figures, files
 
 
+def box_nm(left, bottom, right, top):
+    return db.Box(round(left * 1000), round(bottom * 1000), round(right * 1000), round(top * 1000))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--part-gds", required=True)
@@ -104,7 +126,13 @@ def main():
     parser.add_argument("--part-draw", action="append", default=[])
     parser.add_argument("--top-draw", action="append", default=[])
     parser.add_argument("--min-pct", type=float, required=True)
+    parser.add_argument("--top-min-pct", type=float)
+    parser.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
+    if (args.top_draw or args.top_gds) and not (args.top_gds and args.top_def and args.top_min_pct is not None):
+        sys.exit("FAIL the top needs --top-gds, --top-def and --top-min-pct")
+    pool = concurrent.futures.ProcessPoolExecutor(args.jobs)
+    part_digest = digest(args.part_gds)
 
     part_box = outline(args.part_gds)
     part_xs, part_ys = grid(part_box)
@@ -119,10 +147,13 @@ def main():
 
     # PARTITION DRAWS
     for folder in args.part_draw:
-        verdict, figures, files = draw(folder)
+        found = draw(folder, [part_digest])
+        if found is None:
+            print(f"draw {folder}: run on another partition GDS, not counted")
+            continue
+        verdict, figures, files = found
         open_files = 0
-        for path in files:
-            square = locate(path, part_xs, part_ys)
+        for square in pool.map(functools.partial(locate, xs=part_xs, ys=part_ys), files):
             if square is None:
                 open_files += 1
                 continue
@@ -134,7 +165,7 @@ def main():
             status = 1
 
     # TOP DRAWS, MAPPED INTO EVERY PARTITION COPY
-    if args.top_draw:
+    if args.top_gds:
         top_box = outline(args.top_gds)
         top_xs, top_ys = grid(top_box)
         copies = placements(args.top_def, "tmux_part")
@@ -142,11 +173,15 @@ def main():
             sys.exit(f"FAIL {len(copies)} partition copies in {args.top_def}, expected 6")
         width, height = part_box.width(), part_box.height()
         top_seen = set()
+        top_digest = digest(args.top_gds)
         for folder in args.top_draw:
-            verdict, figures, files = draw(folder)
+            found = draw(folder, [top_digest, part_digest])
+            if found is None:
+                print(f"draw {folder}: run on another top or partition GDS, not counted")
+                continue
+            verdict, figures, files = found
             open_files = inside = 0
-            for path in files:
-                square = locate(path, top_xs, top_ys)
+            for square in pool.map(functools.partial(locate, xs=top_xs, ys=top_ys), files):
                 if square is None:
                     open_files += 1
                     continue
@@ -190,6 +225,36 @@ def main():
     if area < args.min_pct:
         print(f"FAIL partition area checked {area:.1f}% below {args.min_pct:.0f}%")
         status = 1
+
+    # COVERAGE OF THE TOP OUTSIDE THE PARTITION COPIES
+    if args.top_gds:
+        copies_area = db.Region()
+        for _, x, y, _ in copies:
+            copies_area.insert(box_nm(x, y, x + width, y + height))
+        own = db.Region(box_nm(top_box.left, top_box.bottom, top_box.right, top_box.top)) - copies_area
+        checked = db.Region()
+        own_windows = own_seen = 0
+        own_left_out = []
+        for column in range(len(top_xs) - 1):
+            for line in range(len(top_ys) - 1):
+                window = box_nm(top_xs[column], top_ys[line], top_xs[column + 1], top_ys[line + 1])
+                if (db.Region(window) - copies_area).is_empty():
+                    continue
+                own_windows += 1
+                if (column, line) in top_seen:
+                    own_seen += 1
+                    checked.insert(window)
+                else:
+                    own_left_out.append(f"({top_xs[column]:.0f} {top_ys[line]:.0f})")
+        own_area = own.area() / 1e6
+        own_share = 100.0 * (own & checked).area() / own.area()
+        print(f"top own area checked {own_share:.1f}% of {own_area:.0f} um2 (minimum {args.top_min_pct:.0f}%), "
+              f"own windows checked {own_seen} of {own_windows}")
+        print("own windows never checked (lower left corner in um): " + ", ".join(own_left_out))
+        if own_share < args.top_min_pct:
+            print(f"FAIL top own area checked {own_share:.1f}% below {args.top_min_pct:.0f}%")
+            status = 1
+
     sys.exit(status)
 
 
