@@ -120,12 +120,16 @@ at the east end of the lane pins.
 Partition clock tree and routing
 --------------------------------
 
-The tree builder builds the partition's tree in SLVT buffers, with leaves of
-at most 24 registers, and the SRAM clock pins stay off the clock net while it
-runs (``flow/tmux_part/cts.tcl``). Each SRAM then gets a ``BUFx8`` leaf of its
-own beside its clock pin, fed from the net that feeds the nearest register
-leaf reached through buffers alone. The SRAMs so arrive with the registers,
-their 25 fF pins load no register leaf, and no SRAM hangs behind a clock gate.
+Each SRAM's clock gate is placed beside its macro's clock pin, just outside
+the pin edge, right after global placement (``place_macro_clock_gates`` in
+``flow/clock.tcl``), and later placement steps only legalize it. The tree
+builder then builds the partition's tree in SLVT buffers, with leaves of at
+most 24 registers (``flow/tmux_part/cts.tcl``). The tree ends at each SRAM
+gate's clock pin and balances the gate's delay and its short wire to the SRAM
+against the registers, so the SRAM pins arrive among the registers and the
+gate's clock pin one gate delay ahead of them. Release 1.0 instead kept the
+SRAM pins off the clock net while the tree was built and gave each a leaf
+buffer of its own afterwards.
 
 Global routing runs on M2 to M6 with the tree on M4 to M6
 (``groute.tcl``). The reserves per layer come from the congestion map of the
