@@ -139,9 +139,9 @@ specification. Testbench runs are named by their test (``+test=NAME``).
      - With the SRAM clock gates hung on leaf nets after the tree, the SRAM pins arrive at about 635 ps at SS against the 646 ps limit, leave 25 ps of the partition's 60 ps skew for the registers, and need 15 to 20 ps more hold padding at every SRAM input at FF.
      - Medium
      - The gates are placed at their SRAM clock pins before the tree is built, and the tree ends at each gate and balances the gate's delay and wire against the registers. The partition's 280 ps include the gate.
-     - ``make part-checks`` (SRAM pins among the sinks at SS and FF), ``make top-flat``, hold at FF in sign-off
+     - ``make part-checks`` (SRAM pins among the sinks at SS and FF), ``make top-flat``, hold at FF in sign-off. In signoff-clean-6 the SRAM pins arrive at 207.7 to 214.0 ps among registers at 199.2 to 223.6 ps (SS), partition skew 24.4 ps, die insertion 508.5 ps
    * - U2
      - The walker loop's gate enable budget took 30 ps for uncertainty and derate, but 20 ps of uncertainty and 5% of the 335 ps data path is about 37 ps.
      - Minor
      - Budget set at 437 ps of 779.4, about 340 ps left.
-     - the enable paths in the sign-off setup report at SS
+     - the enable paths in the sign-off setup report at SS. In signoff-clean-6 the worst path from an SRAM's read data to a gate enable has 159.2 ps of slack, and the worst enable path (from the walker's cut-crossing register) 129.0 ps (runs/sram_clock_gating.rst)

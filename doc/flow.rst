@@ -370,39 +370,39 @@ uncertainty, and the project's own checks (``make part-checks``):
      - SS
      - FF
    * - Setup WNS, ``func`` (ps)
-     - +44.6
-     - +177.1
+     - +42.5
+     - +169.0
    * - Setup TNS, ``func`` (ps)
      - 0
      - 0
    * - Hold WNS, ``func`` and ``shift`` (ps)
-     - +21.4
-     - +4.2
+     - +35.6
+     - +8.0
    * - Clock insertion to every register and SRAM (ps, limit 280)
-     - 232.6
-     - 154.6
+     - 223.6
+     - 148.0
    * - Clock skew over the same sinks (ps, limit 60)
-     - 34.9
-     - 27.0
+     - 24.4
+     - 17.2
    * - Router violations, DRC beyond stock blocks
      - 0, 0
      -
    * - Cells (without fill and taps)
-     - 63,254
+     - 62,840
      -
    * - SLVT share (limit 28%)
-     - 8.2%
+     - 7.8%
      -
    * - Utilization, cells, taps and SRAMs over the core (target 63%)
-     - 62.7%
+     - 62.6%
      -
 
-Global routing ends with no overflow, and timing after its repair was +21 ps
-at SS, which detailed routing brought to +38 ps on the flow's own extraction.
-Static IR drop is 0.47% (limit 1.5% for a partition) and power 97.1 mW, of
-which 85.0 mW is the SRAMs with their added 3.5 mW each. These are the
-figures of run part-signoff-4 (commit ``f91eff1``), on the restructured
-allocation loop.
+Global routing ends with no overflow, and timing after its repair was +12 ps
+at SS, which detailed routing brought to +33 ps on the flow's own extraction.
+Static IR drop is 0.52% (limit 1.5% for a partition) and power 61.1 mW, of
+which 49.2 mW is the SRAMs with their added 3.5 mW each. These are the
+figures of run signoff-clean-6 (commit ``f3d8fa5``), with each SRAM's clock
+gated. Release 1.0 drew 97.1 mW, of which 85.0 mW in the SRAMs.
 ``doc/figures/tmux_part_route.png`` shows the routed partition: every cell,
 the SRAM pairs and the routed clock tree, with signal wires hidden.
 
@@ -410,7 +410,9 @@ Routed top
 ~~~~~~~~~~
 
 The routed top alone, timed with the partition's views from its routed
-database and the top's extracted parasitics (``make ci-top``):
+database and the top's extracted parasitics (``make ci-top``, in the CI run
+of commit ``74d4c4b``, whose partition and top DEF equal those of
+signoff-clean-6 byte for byte):
 
 .. list-table::
    :header-rows: 1
@@ -419,23 +421,21 @@ database and the top's extracted parasitics (``make ci-top``):
      - SS
      - FF
    * - Setup WNS, ``func`` (ps)
-     - +96.0
-     - +250.2
+     - +95.0
+     - +263.4
    * - Hold WNS, ``func`` and ``shift`` (ps)
-     - +27.9
-     - +6.8
+     - +36.5
+     - +11.4
    * - Router violations
      - 0
      -
    * - Cells (without fill and taps)
-     - 15,430
+     - 15,879
      -
 
-Global routing ends with no overflow. Its fullest spot, 85% of what detailed
-routing can fill, lies in the east strip beside the output pins; the centre
-channel stays below that.
+Global routing ends with no overflow.
 
-The whole block, flat (``make top-flat``):
+The whole block, flat (``make top-flat`` in signoff-clean-6):
 
 .. list-table::
    :header-rows: 1
@@ -444,29 +444,29 @@ The whole block, flat (``make top-flat``):
      - SS
      - FF
    * - Setup WNS, ``func`` (ps)
-     - +37.6
-     - +240.9
+     - +32.7
+     - +238.9
    * - Hold WNS, ``func`` and ``shift`` (ps)
-     - +31.7
-     - +3.1
+     - +35.4
+     - +8.9
    * - Latest clock arrival at any sink (ps, limit 646)
-     - 514.1
-     - 363.6
+     - 508.5
+     - 356.2
    * - Skew over the die (ps, limit 120)
-     - 29.4
-     - 44.1
+     - 35.1
+     - 37.8
    * - Skew inside a partition (ps, limit 60)
-     - 25.9
-     - 20.2
+     - 25.65
+     - 18.12
    * - Top registers (ps)
-     - 486.3 to 507.5
-     - 319.6 to 345.3
+     - 473.4 to 498.1
+     - 318.4 to 337.6
    * - Link and marker registers, furthest from their mean (ps, limit 30)
-     - 10.0
-     - 23.7
+     - 11.0
+     - 18.9
    * - Output registers, furthest from their mean (ps, limit 30)
-     - 3.5
-     - 2.6
+     - 4.9
+     - 5.0
 
 ``doc/figures/tmux_top_route.png`` shows the routed top: the partitions as
 blocks, the trunk and the top's logic in the centre channel, and the output
@@ -510,10 +510,10 @@ or moved.
    * - ``eco-part-signoff``, ``eco-top-signoff``
      - the sign-off command on both levels of the ECO revision, each with a ``[frozen]`` table against the base
 
-On the routed base of the restructured allocation loop the change is
+On the routed base of release 1.1 (signoff-clean-6) the change is
 equivalent to the patched RTL and metal only (48 cells rewired, 0 added or
 moved), routes with no violation and meets timing in both modes at both
-corners: setup +38.0 ps at SS, hold +6.1 ps at FF. The base keeps 199.5 ps at
-the worst decision, and 106.1 ps is left there after the change. The run
+corners: setup +32.7 ps at SS, hold +9.0 ps at FF. The base keeps 197.2 ps at
+the worst decision, and 124.8 ps is left there after the change. The run
 record of the trial gives the first base's failure and the figures before
 and after the restructuring.

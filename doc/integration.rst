@@ -107,7 +107,7 @@ Clocks
 The block contains its clock trees. The insertion delay of ``core_clk`` is
 at most 646 ps to every sink, and the link input and output registers sit
 about 600 ps after the ``core_clk`` port in the plan. The signed-off layout
-(run signoff-clean-2, with flat timing for the spread) gives these mean
+(run signoff-clean-6, with flat timing for the spread) gives these mean
 arrivals at the port registers, from the ``core_clk`` port:
 
 .. list-table::
@@ -117,14 +117,18 @@ arrivals at the port registers, from the ``core_clk`` port:
      - Mean clock arrival at the port registers
      - Furthest port register from the mean
    * - SS, 0.63 V, 100 C
-     - 476 ps
-     - 10 ps
+     - 455 ps
+     - 11 ps
    * - TT
-     - 380 ps
+     - 364 ps
      -
    * - FF
-     - 330 ps
-     - 16 ps
+     - 317 ps
+     - 19 ps
+
+These means are 21, 16 and 13 ps earlier than in release 1.0 (476, 380 and
+330 ps). They moved when the partitions' trees were built through the SRAM
+clock gates and the top was laid out again on the new partition views.
 
 The deserializers' and the receivers' clocks must follow these figures at
 each corner. A deserializer's clock may be at most 20 ps late and 10 ps early
@@ -241,16 +245,20 @@ each SRAM at 3.5 mW above its Liberty power.
      - Static IR drop, worst rail
      - Share of the 3%
    * - ``tmux_part``, each of six
-     - 97.1 mW, of which 85.0 mW in its 12 SRAMs
-     - 0.47%
+     - 61.1 mW, of which 49.2 mW in its 12 SRAMs
+     - 0.52%
      - 1.5%
    * - ``tmux_top``, the whole block
-     - 589.8 mW, of which 582.8 mW in the partitions
-     - 1.09%, with each partition loaded at its own power
+     - 373.7 mW, of which 366.5 mW in the partitions
+     - 0.68%, with each partition loaded at its own power
      - 1.5%
 
-The figures come from the sign-off runs of signoff-clean-2, the clean run
-of both revisions. The ECO revision differs by less than 0.01 mW a
+The figures come from the sign-off runs of signoff-clean-6, the clean run
+of both revisions for release 1.1, in which each SRAM's clock is gated on
+its own accesses. Release 1.0 drew 97.1 mW a partition and 589.8 mW over
+the block. The change adds no port and moves no pin, and the views keep
+their pins, so only the power, the figures above and each view's timing
+change for integration. The ECO revision differs by less than 0.01 mW a
 partition. The SRAM power rests on the kit's typical-only SRAM view, so it
 is an estimate.
 
