@@ -1,14 +1,176 @@
 Clean sign-off of both revisions
 ================================
 
-Run signoff-clean-2 is the run of record. It is one ``make signoff`` from a
-fresh clone of commit 02c1983 inside the project's working folder, with
-``build/`` empty, on eight threads for the layout and the sign-off command
+Run signoff-clean-6 is the run of record for release 1.1, with each SRAM's
+clock gated (sram_clock_gating.rst). It is one ``make signoff`` from a fresh
+clone of commit f3d8fa5 inside the project's working folder, with ``build/``
+empty, on eight threads for the layout and the sign-off command
 (``LAYOUT_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_RECORD=--record``), held to eight
-cores. It rebuilt every level of both revisions from the sources to GDS, ran
-the sign-off command on all four configurations one after the other, and ran
-every own check. It started at 03:35 and ended at 06:23 UTC on 2026-12-26,
-2 hours 48 minutes (10,095 s) in all, with exit status 0.
+cores. DRC draws ran on four and three other cores beside it
+(drc_draws.rst). It started at 16:02 and ended at 19:42 UTC on 2026-12-26,
+3 hours 40 minutes (13,203 s) in all, with exit status 0. Run signoff-clean-2 is the run of
+record for release 1.0, further below. The four sign-off runs took 38 to 56
+minutes each, against 30 to 39 in signoff-clean-2, with the draws sharing
+the machine throughout.
+
+Verdicts of signoff-clean-6
+---------------------------
+
+::
+
+    SIGNOFF PASS tmux_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tmux_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tmux_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tmux_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``lock`` compared the locked limits, power goals included, at every level.
+``record`` renewed ``runs/signoff.csv`` from this run: the power, the
+slacks, the cell counts and areas and the wire lengths moved, as the table
+below gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - UTC
+     - Minutes
+   * - partition, synthesis to GDS and views
+     - 16:02 to 16:05
+     - 3
+   * - ``tmux_part`` sign-off
+     - 16:05 to 16:43
+     - 38
+   * - partition checks, top synthesis to GDS
+     - 16:43 to 16:48
+     - 5
+   * - ``tmux_top`` sign-off
+     - 16:48 to 17:33
+     - 45
+   * - own checks of the base, cycle match, ECO build, its equivalence, timing and bench
+     - 17:33 to 17:59
+     - 26
+   * - ``tmux_part_eco`` sign-off
+     - 17:59 to 18:39
+     - 40
+   * - ``tmux_top_eco`` sign-off, top DEF compared with the base's
+     - 18:40 to 19:36
+     - 56
+   * - own checks of the ECO revision
+     - 19:36 to 19:42
+     - 6
+
+Figures of signoff-clean-6
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-clean-2 (02c1983, release 1.0)
+     - signoff-clean-6 (f3d8fa5, release 1.1)
+   * - Power, partition and block
+     - 97.1, 589.8 mW
+     - 61.1, 373.7 mW
+   * - ``tmux_part`` setup at SS, hold at FF
+     - +44.6, +4.2 ps
+     - +42.5, +8.0 ps
+   * - ``tmux_top`` setup at SS, hold at FF
+     - +92.5, +14.0 ps
+     - +92.6, +11.7 ps
+   * - ``tmux_part_eco`` setup at SS, hold at FF
+     - +43.1, +4.3 ps
+     - +42.5, +8.0 ps
+   * - Flat setup at SS, hold at FF, base and ECO
+     - +38.2, +4.5 ps; +38.0, +5.2 ps
+     - +32.7, +8.9 ps; +32.8, +9.0 ps
+   * - Partition clock insertion and skew at SS
+     - 232.6, 34.9 ps
+     - 223.6, 24.4 ps
+   * - IR drop, partition and top
+     - 0.47%, 1.09%
+     - 0.52%, 0.68%
+   * - Cells placed, partition and top
+     - 63,254, 15,149
+     - 62,840, 15,879
+   * - Cap reserve at SS (base), left after the cap (ECO)
+     - 199.5 ps, 106.1 ps
+     - 197.2 ps, 124.8 ps
+   * - ECO cells added or moved, rewired
+     - 0, 48
+     - 0, 48
+   * - Mutants caught, partition and ECO partition (seed 0)
+     - 29/30, 16/20
+     - 29/30, 17/20 and 29/30, 16/20
+   * - Mutants caught, top and ECO top (seed 0)
+     - 28/30, 18/20
+     - 27/30, 18/20 and 27/30, 18/20
+   * - Bench runs, cycle match
+     - 11 runs, 0 misses
+     - 11 runs, 0 misses
+
+The top's IR drop falls with the partitions' power, which its run loads
+into each partition. The partition's rises from 0.47% to 0.52% while its
+power falls; we did not trace where the worst drop moved. The mutant
+draws changed with the RTL; runs/mutant_survivors.rst gives the survivors.
+
+Own checks of signoff-clean-6
+-----------------------------
+
+::
+
+    clock core_clk at SS: 15066 sinks, insertion 223.6 ps (limit 280), skew 24.4 ps (limit 60)
+      SRAM clock pins: 12, from 207.7 to 214.0 ps
+    clock core_clk at FF: 15066 sinks, insertion 148.0 ps (limit 280), skew 17.2 ps (limit 60)
+      SRAM clock pins: 12, from 133.8 to 140.7 ps
+    SLVT: 4920 of 62840 cells, 7.8% (limit 28%)
+    utilization: 18050 of 28812 um2 of core, 62.6% (limit 63%)
+    SLVT: 679 of 15879 cells, 4.3% (limit 28%)
+    flat func SS: setup WNS 32.7 ps TNS 0.0 ps, hold WNS 35.4 ps TNS 0.0 ps, PASS
+    flat func FF: setup WNS 238.9 ps TNS 0.0 ps, hold WNS 8.9 ps TNS 0.0 ps, PASS
+    flat shift SS: setup WNS 4947.9 ps TNS 0.0 ps, hold WNS 35.4 ps TNS 0.0 ps, PASS
+    flat shift FF: setup WNS 5402.2 ps TNS 0.0 ps, hold WNS 8.9 ps TNS 0.0 ps, PASS
+    SCAN SHIFT PASS (both levels, 30 chains)
+    XCHECK PASS (RTL and both final netlists)
+    cap reserve at SS: worst 197.2 ps (bound 150 ps)
+    CYCLE MATCH PASS (11 runs, 0 misses)
+    eco cells, logic: added 0, removed 0, moved 0, resized 0, rewired 48
+    eco top: DEF unchanged from the base (placement, pins, pin order, outline, base layers)
+
+The ECO revision's own checks (``make eco-checks``) gave the same clock
+tree, SLVT and utilization lines for the changed partition, the top's SLVT
+share over its abstract, the scan shift through all 30 chains and XCHECK
+PASS on its netlists, and flat timing with the changed partition::
+
+    flat func SS: setup WNS 32.8 ps TNS 0.0 ps, hold WNS 35.4 ps TNS 0.0 ps, PASS
+    flat func FF: setup WNS 238.9 ps TNS 0.0 ps, hold WNS 9.0 ps TNS 0.0 ps, PASS
+    flat shift SS: setup WNS 4947.2 ps TNS 0.0 ps, hold WNS 35.4 ps TNS 0.0 ps, PASS
+    flat shift FF: setup WNS 5402.2 ps TNS 0.0 ps, hold WNS 9.0 ps TNS 0.0 ps, PASS
+
+The ECO top's ``frozen`` check judged its ports, netlist, clock tree and
+logic against the base's routed netlist and passed (4 of 4 items), and the
+ECO partition's against the new base (6 of 6).
+
+Both equivalence runs of the base's final netlists and the ECO's against the
+patched RTL gave EQUIVALENT, and every planted-fault test failed as it must
+(clock tree, SLVT share, utilization, channel width, flat timing, scan
+chains, four-state check, ECO cell count, equivalence of a wrong compare).
+
+The clock-tree check reads the partition's SPEF with 937 warnings that an
+instance is not found: the 272 cells inside the kept decision modules carry
+a hierarchy divider in their names, which the reader splits. All 272 are
+logic cells, none on a clock net, so the clock figures are whole; their
+nets are timed without parasitics in that check only. We left this as it
+is.
+
+Attempts before signoff-clean-6
+-------------------------------
+
+Three whole runs started before this one did not finish. signoff-clean-3
+(baab044) failed the partition's ``rtl`` check on a hierarchical reference
+of the gate checks, signoff-clean-4 (16a7099) was cut off when the machine
+shut down, and we stopped signoff-clean-5 (74d4c4b) because the pending
+rows of the power goals, met by then, would have failed the ``goals`` check
+at every level. sram_clock_gating.rst gives each.
 
 Verdicts of signoff-clean-2
 ---------------------------
@@ -60,7 +222,7 @@ lines::
      - 06:19 to 06:23
      - 4
 
-The run took 9 minutes longer than signoff-clean-1. A new user's trial of
+Run signoff-clean-2 took 9 minutes longer than signoff-clean-1. A new user's trial of
 the README's commands ran beside it on the other cores of the machine
 (runs/release.rst).
 

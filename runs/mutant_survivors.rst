@@ -33,6 +33,29 @@ the top's seed 0 there, with the same counts and survivors. The partition's muta
      - 28/30, 15/20
      - 29/30, 16/20
 
+Release 1.1
+-----------
+
+The SRAM clock gates changed ``tmux_bank`` and the walker, which changes the
+seed-0 draws. In signoff-clean-6 the partition caught 29/30 and 17/20 and
+the top 27/30 and 18/20. Every survivor but one is a survivor of release
+1.0 with the reason given below (partition #9, #94, #95, #97; top #6, #20,
+#95, #106). The ECO partition caught 29/30 and 16/20, with the partition's survivors
+and #107 (walk bank resets to 1), and the ECO top 27/30 and 18/20 with the
+top's survivors.
+
+The new one is the top's #18, the write enable of one SRAM stuck at 1.
+A read then also writes the write data register into the entry being read.
+A walk follows pointers only to entries written in its own slice and reads
+each of them once, so an entry overwritten after its read is read again
+only after a later slice has stored into it anew, and no port shows the
+change. The assertion ``a_write_only_stores`` in the quad's checks (commit
+5e9264c) holds each SRAM's write enable to a store into that SRAM, and a
+bench run with the RTL's assertions fails on this mutant (``workload``). The
+sign-off command simulates its mutants on the RTL as read by synthesis,
+without assertions, so it still counts #18 as a survivor. The bench is
+locked for this release, and no port-level check can see the mutant.
+
 New tests
 ---------
 

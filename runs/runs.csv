@@ -62,3 +62,13 @@ release-1.0,tmux_part,release bars,44.6,0,4.2,,0,29183,release.rst
 release-1.0,tmux_top,release bars,92.5,0,14.0,,0,213325,release.rst
 release-1.0,tmux_part_eco,release bars,43.1,0,4.3,,0,29183,release.rst
 release-1.0,tmux_top_eco,release bars,92.5,0,14.0,,0,213325,release.rst
+part-gating-1,tmux_part,sign-off (dev: power slack clocks electrical goals),42.5,0,8.0,0,,17943,sram_clock_gating.rst
+signoff-clean-3,tmux_part,sign-off (stopped: rtl failed),,,,,,,sram_clock_gating.rst
+signoff-clean-4,tmux_part,sign-off (cut off: machine shut down),,,,,,,sram_clock_gating.rst
+signoff-clean-5,tmux_part,sign-off (stopped: stale pending rows),42.5,0,8.0,0,0,17943,sram_clock_gating.rst
+signoff-clean-6,tmux_part,sign-off (clean make signoff),42.5,0,8.0,0,0,17943,clean_signoff.rst
+signoff-clean-6,tmux_top,sign-off (clean make signoff),92.6,0,11.7,0,0,213325,clean_signoff.rst
+signoff-clean-6,whole block,flat func SS and FF,32.7,0,8.9,,,,clean_signoff.rst
+signoff-clean-6,tmux_part (ECO),sign-off (clean make signoff),42.5,0,8.0,0,0,17943,clean_signoff.rst
+signoff-clean-6,tmux_top (ECO),sign-off (clean make signoff),92.6,0,11.7,0,0,213325,clean_signoff.rst
+signoff-clean-6,whole block (ECO),flat func SS and FF,32.8,0,9.0,,,,clean_signoff.rst

@@ -1,57 +1,57 @@
 name,figure,value
 tmux_part,bench_drain_cycles,564
-tmux_part,cell_area_um2,9530.71
+tmux_part,cell_area_um2,9515.87
 tmux_part,core_area_um2,28812.4
 tmux_part,die_area_um2,29183.3
 tmux_part,excepted_endpoints,0
 tmux_part,exceptions,2
-tmux_part,hold_slack_ns,0.004203
+tmux_part,hold_slack_ns,0.007999
 tmux_part,period_ns,0.7794
-tmux_part,power_mw,97.1367
-tmux_part,setup_slack_ns,0.044648
-tmux_part,synth_cells,48591
-tmux_part,timed_endpoints,63724
-tmux_part,wire_length_um,491466
+tmux_part,power_mw,61.0847
+tmux_part,setup_slack_ns,0.042496
+tmux_part,synth_cells,48421
+tmux_part,timed_endpoints,63748
+tmux_part,wire_length_um,500982
 tmux_part_eco,bench_drain_cycles,564
-tmux_part_eco,cell_area_um2,9530.71
+tmux_part_eco,cell_area_um2,9515.87
 tmux_part_eco,core_area_um2,28812.4
 tmux_part_eco,die_area_um2,29183.3
 tmux_part_eco,excepted_endpoints,0
 tmux_part_eco,exceptions,2
-tmux_part_eco,hold_slack_ns,0.004313
+tmux_part_eco,hold_slack_ns,0.008023
 tmux_part_eco,period_ns,0.7794
-tmux_part_eco,power_mw,97.1382
-tmux_part_eco,setup_slack_ns,0.043127
-tmux_part_eco,synth_cells,48362
-tmux_part_eco,timed_endpoints,63724
-tmux_part_eco,wire_length_um,492291
+tmux_part_eco,power_mw,61.0858
+tmux_part_eco,setup_slack_ns,0.042536
+tmux_part_eco,synth_cells,48259
+tmux_part_eco,timed_endpoints,63748
+tmux_part_eco,wire_length_um,501733
 tmux_top,bench_drain_cycles,564
-tmux_top,cell_area_um2,1723.79
+tmux_top,cell_area_um2,1786.95
 tmux_top,core_area_um2,212162
 tmux_top,die_area_um2,213325
 tmux_top,excepted_endpoints,458
 tmux_top,exceptions,16
-tmux_top,hold_slack_ns,0.014026
+tmux_top,hold_slack_ns,0.011746
 tmux_top,max_delays_ns,10.7794
 tmux_top,multicycles,23
 tmux_top,period_ns,0.7794
-tmux_top,power_mw,589.812
-tmux_top,setup_slack_ns,0.092525
-tmux_top,synth_cells,5702
+tmux_top,power_mw,373.722
+tmux_top,setup_slack_ns,0.092631
+tmux_top,synth_cells,5701
 tmux_top,timed_endpoints,24058
-tmux_top,wire_length_um,228828
+tmux_top,wire_length_um,244048
 tmux_top_eco,bench_drain_cycles,564
-tmux_top_eco,cell_area_um2,1723.79
+tmux_top_eco,cell_area_um2,1786.95
 tmux_top_eco,core_area_um2,212162
 tmux_top_eco,die_area_um2,213325
 tmux_top_eco,excepted_endpoints,458
 tmux_top_eco,exceptions,16
-tmux_top_eco,hold_slack_ns,0.014026
+tmux_top_eco,hold_slack_ns,0.011746
 tmux_top_eco,max_delays_ns,10.7794
 tmux_top_eco,multicycles,23
 tmux_top_eco,period_ns,0.7794
-tmux_top_eco,power_mw,589.821
-tmux_top_eco,setup_slack_ns,0.092535
-tmux_top_eco,synth_cells,5702
+tmux_top_eco,power_mw,373.729
+tmux_top_eco,setup_slack_ns,0.092634
+tmux_top_eco,synth_cells,5701
 tmux_top_eco,timed_endpoints,24058
-tmux_top_eco,wire_length_um,228828
+tmux_top_eco,wire_length_um,244048

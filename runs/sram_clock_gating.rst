@@ -1,0 +1,358 @@
+SRAM clock gating (release 1.1)
+===============================
+
+Release 1.0 drew 97.1 mW a partition and 589.8 mW over the block on the
+bench's ``workload`` run. The sign-off power report of the partition
+(``power/instances.tsv``) put 42.0 mW on the 3.5 mW that each SRAM adds for
+the IR check and 55.1 mW on Liberty power, of which the 12 SRAMs took
+41.5 mW of dynamic power. Nearly all of that was clock-pin energy, because
+every SRAM took a clock edge on every cycle while it is written or read on
+about one cycle in seven on the workload.
+
+We gave each SRAM a clock gate of its own in ``tmux_bank``, opened when its
+SRAM is written or read at the next edge (commit 5650790). Chip enable,
+write enable, address and data are as before, so no output changes. The
+gates are placed beside their SRAM clock pins after global placement and
+the tree is built through them (62d8f2b). The partition now draws
+61.1 mW and the block 373.7 mW in run signoff-clean-6, against the
+goals of 80 and 490 mW.
+
+Power before and after
+----------------------
+
+Dynamic power by group from each level's ``power/instances.tsv``
+(``scripts/power_breakdown.py``), mW. Release 1.0 is the partition's run
+part-signoff-4, whose layout signoff-clean-2 rebuilt byte for byte. The
+release 1.0 top and ECO runs were not broken down by group, and their build
+is no longer on the machine, so only their totals are given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``tmux_part`` 1.0
+     - ``tmux_part`` 1.1
+     - ``tmux_part_eco`` 1.1
+     - ``tmux_top`` 1.1
+     - ``tmux_top_eco`` 1.1
+   * - SRAM
+     - 41.48
+     - 5.65
+     - 5.65
+     -
+     -
+   * - Clock tree buffers
+     - 4.81
+     - 4.57
+     - 4.57
+     - 1.77
+     - 1.77
+   * - Clock gates
+     - 0.49
+     - 0.61
+     - 0.61
+     -
+     -
+   * - Flops
+     - 5.14
+     - 5.21
+     - 5.21
+     - 4.09
+     - 4.09
+   * - Data logic
+     - 1.56
+     - 1.39
+     - 1.39
+     - 1.34
+     - 1.34
+   * - Leakage
+     - 1.66
+     - 1.66
+     - 1.66
+     - 0.01
+     - 0.01
+   * - Liberty total
+     - 55.14
+     - 19.08
+     - 19.09
+     - 7.21
+     - 7.21
+   * - SRAM addition (12 x 3.5) or partitions (6 x level power)
+     - 42.0
+     - 42.0
+     - 42.0
+     - 366.51
+     - 366.51
+   * - ``power_mw``
+     - 97.14
+     - 61.08
+     - 61.09
+     - 373.72
+     - 373.73
+   * - Goal
+     - 80
+     - 80
+     - 80
+     - 490
+     - 490
+
+The release 1.0 totals of the other configurations are 97.14 mW for
+``tmux_part_eco``, 589.81 mW for ``tmux_top`` and 589.82 mW for
+``tmux_top_eco`` (``runs/signoff.csv`` of release 1.0), of which 6.99 mW is
+the top's own Liberty power. The top's report gives each partition at its
+own signed-off power, outside the groups.
+
+The SRAMs' clock edges fall from every cycle to about one in seven on the
+workload (the writes and reads of the ``workload`` run below over its
+9,850 cycles and 72 SRAMs), about a third of the plan's estimate of 0.4, because the workload
+averages about 0.07 stubs a cycle on each link against the limit of 0.2.
+The clock-tree buffers hardly change: the 12 gates replace 12 leaf buffers
+that release 1.0 hung on the SRAM pins, and their clock pins load the tree as
+those buffers did.
+
+The ECO revision adds the crossing cap inside the allocator and changes no
+clock, so its power follows the base's within 0.01 mW.
+
+Walker-loop enable paths
+------------------------
+
+Bit 8 of the walker's next address ends at the enable of the clock gate of
+the SRAM that it names, one more endpoint of the walker loop, with no timing
+exception. From the partition's sign-off setup report at SS in ``func``
+(``timing/func/SS/sta.tsv``) of signoff-clean-6, the worst path into each of
+the 12 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (``g_quad[q].g_bank[b].u_bank.g_half[h]``)
+     - Start of the worst path
+     - Slack (ps)
+   * - ``g_quad[0].g_bank[1].u_bank.g_half[1]``
+     - ``g_quad[0].u_walker.cut_crossing[1]``
+     - 129.0
+   * - ``g_quad[2].g_bank[1].u_bank.g_half[1]``
+     - ``g_quad[2].u_walker.cut_crossing[3]``
+     - 152.0
+   * - ``g_quad[2].g_bank[1].u_bank.g_half[0]``
+     - ``g_quad[2].g_bank[1].u_bank.g_half[1]/rd_out[8]``
+     - 159.2
+   * - ``g_quad[1].g_bank[0].u_bank.g_half[1]``
+     - ``g_quad[1].g_bank[0].u_bank.g_half[0]/rd_out[8]``
+     - 160.7
+   * - ``g_quad[0].g_bank[0].u_bank.g_half[1]``
+     - ``g_quad[0].u_walker.cut_crossing[1]``
+     - 161.8
+   * - ``g_quad[2].g_bank[0].u_bank.g_half[0]``
+     - ``g_quad[2].g_bank[1].u_bank.g_half[1]/rd_out[8]``
+     - 164.6
+   * - ``g_quad[1].g_bank[0].u_bank.g_half[0]``
+     - ``g_quad[1].g_bank[0].u_bank.g_half[0]/rd_out[8]``
+     - 166.6
+   * - ``g_quad[1].g_bank[1].u_bank.g_half[1]``
+     - ``g_quad[1].g_bank[0].u_bank.g_half[0]/rd_out[8]``
+     - 168.0
+   * - ``g_quad[0].g_bank[0].u_bank.g_half[0]``
+     - ``g_quad[0].u_walker.cut_crossing[1]``
+     - 176.5
+   * - ``g_quad[2].g_bank[0].u_bank.g_half[1]``
+     - ``g_quad[2].u_walker.cut_crossing[3]``
+     - 186.2
+   * - ``g_quad[0].g_bank[1].u_bank.g_half[0]``
+     - ``g_quad[0].g_bank[0].u_bank.g_half[0]/rd_out[8]``
+     - 225.5
+   * - ``g_quad[1].g_bank[1].u_bank.g_half[0]``
+     - ``g_quad[1].u_walker.cut_crossing[2]``
+     - 247.7
+
+The plan's budget for this endpoint was 437 ps of the 779.4 ps period,
+about 340 ps of slack. The worst enable path is not through the SRAM but
+from the walker's register that marks a cut crossing, which the budget did
+not count.
+
+SRAM clock pins in the tree
+---------------------------
+
+The project's clock-tree script keeps the 12 SRAM clock pins of the
+partition among its sinks. From ``check_clock_tree.tcl`` on the final
+partition of signoff-clean-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (signoff-clean-2)
+     - Release 1.1 (signoff-clean-6)
+   * - Insertion at SS, limit 280 ps
+     - 232.6 ps (an SRAM pin)
+     - 223.6 ps (a register)
+   * - Skew at SS, limit 60 ps
+     - 34.9 ps
+     - 24.4 ps
+   * - SRAM clock pins at SS
+     - latest sinks
+     - 207.7 to 214.0 ps, registers 199.2 to 223.6 ps
+   * - Insertion at FF
+     - 154.6 ps
+     - 148.0 ps
+   * - Skew at FF
+     - 27.0 ps
+     - 17.2 ps
+   * - SRAM clock pins at FF
+     -
+     - 133.8 to 140.7 ps, registers 130.8 to 148.0 ps
+
+Flat timing of both levels (``make top-flat``) gives the whole die 473.4 to
+508.5 ps at SS (skew 35.1 ps, 43.7 ps in release 1.0) and 318.4 to 356.2 ps
+at FF (skew 37.8 ps, 44.5 ps before), each partition 25.65 ps at SS and
+18.12 ps at FF.
+
+In release 1.0 the latest sink at SS was an SRAM clock pin, hung on a leaf
+buffer after the tree. Through the gates the SRAM pins now arrive among the
+registers, and the partition's skew falls from 34.9 to 24.4 ps at SS.
+
+Flops that rarely change
+------------------------
+
+We also looked for flops whose data rarely changes but which still take a
+clock on every cycle. From the first layout's ``power/instances.tsv`` (dev run
+part-gating-1), 2,682 flops have no clock gate and take 4.58 mW in their
+clock pins, with about 2.42 mW in the leaf buffers that drive them. The
+largest group is the link input registers (stub and tag, 1.55 mW), enabled
+by ``link_valid``; the rest are the walker's header registers (0.35 mW),
+the write data registers (0.38 mW), the walker's lane (0.27 mW), the header
+select (0.24 mW), the register bus end (0.18 mW), the lane feed's slot
+registers (0.50 mW) and the drop-row registers (0.30 mW). All together they
+would save about 3 to 4 mW a partition.
+
+We gated none of them in this release. The link input registers are the
+port registers whose mean clock arrival is the reference of the link input
+budget, so a gate in front of them moves that reference, and the goal is met
+with a margin of about 19 mW without them. The finding stands here for a
+later release. The layout's repair also upsized the 12 SRAM gates to the
+kit's x8 and x6p67 gates, whose clock pins load the tree about 1.2 mW more
+than the smallest gate would; we left that too.
+
+Assertions
+----------
+
+Three assertions in the quad's scope of ``tmux_part`` hold each gate to
+its SRAM's use: a write always finds the gate open (``a_gate_write``),
+the walker takes read data only from an SRAM whose gate was open in the
+cycle before (``a_gate_taken``), and a gate opened for a read outside a
+write is followed by the walker taking that SRAM's data (``a_gate_used``).
+
+The last two were first written with ``$past`` and ``|=>``. Both failed in
+the simulator used by sign-off in cycles where a trace taken in mid-cycle
+showed the gate open, while the four-state simulator passed the same runs.
+We rewrote them against registered copies of the gate enable, which both
+simulators pass on the bench's 11 runs.
+
+The sign-off command counts no covers, so we counted them in a copy of the
+RTL built by the simulator with ``--coverage-user``. That option refused the
+walker's ``chain`` inside the ``##1`` sequence of ``c_gate_chain_moves``, so
+the copy has the cover in registered form (``read_other`` of the cycle before,
+``read`` and ``chain`` in this one); the other covers are as in the RTL. The
+simulator sums the hits of one cover over all its instances (72 for each
+half's covers and 36 for the bank's), so the counts below do not show that
+every instance was reached. All 11 bench runs passed in the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Write
+     - Read
+     - Chain moves
+     - Bank idle
+   * - ``workload``
+     - 48,977
+     - 48,977
+     - 1,944
+     - 17,035
+   * - ``full``
+     - 55,296
+     - 55,296
+     - 1,944
+     - 14,310
+   * - ``resets``
+     - 50,538
+     - 41,590
+     - 1,830
+     - 23,828
+   * - ``markers``
+     - 42,250
+     - 32,023
+     - 1,172
+     - 18,064
+   * - ``uneven``
+     - 24,894
+     - 24,894
+     - 972
+     - 11,646
+   * - ``edges``
+     - 10,576
+     - 10,576
+     - 0
+     - 8,087
+   * - ``burst``
+     - 7,324
+     - 7,324
+     - 77
+     - 6,287
+   * - ``regs``, ``lockreset``, ``counters``
+     - 219, 48, 0
+     - 219, 48, 0
+     - 0
+     - 1,245, 336, 1,314
+   * - ``apbreset``
+     - 0
+     - 0
+     - 0
+     - 0
+
+In ``resets`` and ``markers`` more entries are written than read. We did
+not trace which walks leave them unread, and the bench's outputs match the
+reference model in both runs.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Outcome
+   * - part-gating-1 (dev)
+     - 62d8f2b
+     - partition routed, setup +42.5 ps, hold +8.0 ps, 61.1 mW
+   * - signoff-clean-3
+     - baab044
+     - stopped after ``rtl`` failed at ``tmux_part``
+   * - signoff-clean-4
+     - 16a7099
+     - cut off when the machine shut down, 21 partition checks passed
+   * - signoff-clean-5
+     - 74d4c4b
+     - stopped in the partition's sign-off, 23 checks passed
+   * - signoff-clean-6
+     - f3d8fa5
+     - SIGNOFF PASS at all four configurations (runs/clean_signoff.rst)
+
+The ``rtl`` check of signoff-clean-3 reads the design with the assertions
+left out and keeps the module boundaries. The gate checks then read the
+gate enables by a hierarchical name into ``tmux_bank`` outside any property,
+which the reader refused across the kept boundary. The bank now brings its
+gate enables out on a port (``clocked``) that only the checks read
+(16a7099). The synthesized netlist did not change.
+
+We stopped signoff-clean-5 when a trial showed that the sign-off command
+fails a pending row under which nothing fails::
+
+    fail pending/*: nothing fails under the pending row tmux_part:design: remove the row
+
+``signoff/pending`` still listed the four ``power_mw`` goals as open, and
+with the goals met the ``goals`` check would have failed at every level.
+The list was emptied (f3d8fa5) and signoff-clean-6 started from a fresh
+clone of that commit.
