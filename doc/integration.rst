@@ -360,8 +360,9 @@ derate, so the figures are the block's own:
 
 A setup figure is negative because the clock reaches the link registers about
 450 ps after the pin, later than the data. The check fails when any port
-differs by more than 5 ps, half the hold uncertainty. Worst ports of the base,
-view against flat (ps):
+differs by more than 5 ps, half the hold uncertainty. Worst ports of the base
+on the release 1.1 layouts (``make handoff`` on signoff-clean-6), view
+against flat (ps):
 
 .. list-table::
    :header-rows: 1
@@ -373,26 +374,26 @@ view against flat (ps):
      - Clock to output, earliest
      - Largest difference at any port
    * - SS
-     - -189.04 / -188.89
-     - 321.82 / 321.62
-     - 792.44 / 792.14
-     - 602.50 / 603.21
-     - 0.83 (``out_data[1022]``)
+     - -166.36 / -166.19
+     - 314.33 / 314.11
+     - 735.68 / 734.83
+     - 580.60 / 581.32
+     - 0.85 (``out_data[1020]``)
    * - TT
-     - -192.22 / -192.12
-     - 279.42 / 279.27
-     - 586.46 / 585.90
-     - 459.55 / 459.72
-     - 0.65 (``out_data[1018]``)
+     - -179.40 / -179.28
+     - 270.77 / 270.62
+     - 548.91 / 548.33
+     - 445.08 / 445.26
+     - 0.63 (``out_data[1018]``)
    * - FF
-     - -193.53 / -193.46
-     - 262.69 / 262.59
-     - 475.90 / 475.46
-     - 381.45 / 381.70
-     - 0.53 (``out_data[1016]``)
+     - -185.16 / -185.07
+     - 255.29 / 255.19
+     - 448.06 / 447.59
+     - 371.55 / 371.81
+     - 0.50 (``out_data[1]``)
 
-The ECO revision gives the same figures within 0.01 ps and the same largest
-differences, because the change lies inside the allocation loop and touches
+The ECO revision gives the same figures within 0.01 ps and largest
+differences within 0.01 ps, because the change lies inside the allocation loop and touches
 no port path. A view whose ``out_data[5]`` arc is scaled by 2% fails the check
 (14.0 ps at SS), and ``make boundary-fault`` shows it.
 
@@ -435,8 +436,9 @@ from a Liberty without the condition on its falling arc.
 session with its level's netlist, parasitics and the kit's libraries as
 shipped. A file fails on any message while it is read, a port without a
 delay, a register without a clock, or any unconstrained endpoint, so every
-register must be timed. Results on the release 1.0 layouts, where the
-partition's 12 SRAMs and the top's six partition views count as registers:
+register must be timed. Results on the release 1.1 layouts (``make
+handoff`` on run signoff-clean-6), where the partition's 12 SRAMs and the
+top's six partition views count as registers:
 
 .. list-table::
    :header-rows: 1
@@ -449,26 +451,27 @@ partition's 12 SRAMs and the top's six partition views count as registers:
    * - ``tmux_part.func.sdc``
      - 15,066
      - 0
-     - 175.4
-     - 5.6
+     - 166.1
+     - 9.0
    * - ``tmux_part.shift.sdc``
      - 15,066
      - 0
-     - 5673.2
-     - 5.6
+     - 5678.8
+     - 9.0
    * - ``tmux_top.func.sdc``
      - 2,431
      - 0
-     - 258.3
-     - 14.5
+     - 262.0
+     - 12.8
    * - ``tmux_top.shift.sdc``
      - 2,431
      - 0
-     - 5408.8
-     - 14.5
+     - 5402.2
+     - 12.8
 
-The ECO revision's files give the same figures. With ``scan_en`` held at the
-port, the partition's ``shift`` file left 12,368 registers untimed. Two
+The ECO revision's files give the same figures within 0.1 ps. With
+``scan_en`` held at the port, the partition's ``shift`` file left 13,247
+registers untimed on these layouts (12,368 on release 1.0's). Two
 planted faults must fail the read-back (``make sdc-readback-fault``): a copy
 of the top's ``func`` file with one link input's delays removed and a
 constraint on a missing port, and the partition's ``shift`` file with
