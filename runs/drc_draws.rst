@@ -10,12 +10,68 @@ own output folder (``make drc-draws``), and counted what all draws together
 have checked of the partition (``make drc-coverage``,
 ``scripts/drc_coverage.py``).
 
+Since release 1.1 the script also counts the top's own area: the die less
+the six partition outlines (channels, strips and edges, 38,225 um2 in 610
+windows), with a bar of 95% of its own. Draws of another GDS than the
+present one are not counted.
+
+Release 1.1 layouts
+-------------------
+
+The draws ran on the final GDS of signoff-clean-6 in its clone, beside the
+clean run and its release runs, on four or three cores each. Seed 0 is
+each level's whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seeds
+     - Windows checked each
+     - Over partition copies
+     - Violations
+     - Stock markers
+   * - ``tmux_part``
+     - 0 to 6
+     - 64 of 320
+     -
+     - 0
+     - 27,597 to 29,428
+   * - ``tmux_top``
+     - 0 to 5
+     - 436 of 2,178
+     - 328 to 340
+     - 0
+     - 217,230 to 224,412
+
+Every draw passed with no marker outside the rules that stock blocks break
+too. ``make drc-coverage`` over all of them::
+
+    top windows checked over all top draws: 1305 of 2178
+    partition area checked 99.4% (minimum 95%), windows checked whole 311 of 320 (97.2%)
+    top own area checked 83.8% of 38225 um2 (minimum 95%), own windows checked 464 of 610
+    FAIL top own area checked 83.8% below 95%
+
+The partition's share passes. The top's own share does not: 146 of its 610
+windows were never checked, spread over the west and east strips, the
+centre and column channels and the north and south edges
+(``build/drc/coverage.log`` lists them). A top draw took 57 minutes on
+four cores and 90 on three, a partition draw 9 to 13 minutes.
+
+With only the seed-0 draws the script fails, as it must: the partition's
+own draw gives 20.0% of the partition, and the top's gives 46.9% of its own
+area (and 57.3% of the partition). ``make drc-coverage`` runs both cases
+first.
+
+Release 1.0 layouts
+-------------------
+
 The draws ran on the layouts of part-signoff-4 and top-signoff-5. A clean
 rebuild from commit 9b046ca gave the same partition and top DEF byte for
 byte, and GDS files that differ only in the date fields of their structures.
 
 Draws
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +117,7 @@ Every draw passed with no marker outside the rules that stock blocks break
 too. The three top draws together checked 898 of the top's 2,178 windows.
 
 Coverage of the partition
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The script finds each window's place from the shapes in the file that the
 deck ran on, maps the top's windows into every partition copy (R0 in the
@@ -102,7 +158,7 @@ With only the partition's own seed-0 draw the script fails, as it must
 runs that case first.
 
 What is not covered
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 About 3% of the partition's area and 43 of its windows were never checked
 whole, and each of those was checked over 23% to 99% of its area. The draws
