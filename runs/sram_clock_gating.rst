@@ -6,8 +6,8 @@ bench's ``workload`` run. The sign-off power report of the partition
 (``power/instances.tsv``) put 42.0 mW on the 3.5 mW that each SRAM adds for
 the IR check and 55.1 mW on Liberty power, of which the 12 SRAMs took
 41.5 mW of dynamic power. Nearly all of that was clock-pin energy, because
-every SRAM took a clock edge on every cycle while it is written or read on
-about one cycle in seven on the workload.
+every SRAM took a clock edge on every cycle, while each is written or read
+on about one cycle in seven on the workload.
 
 We gave each SRAM a clock gate of its own in ``tmux_bank``, opened when its
 SRAM is written or read at the next edge (commit 5650790). Chip enable,
@@ -103,9 +103,10 @@ the top's own Liberty power. The top's report gives each partition at its
 own signed-off power, outside the groups.
 
 The SRAMs' clock edges fall from every cycle to about one in seven on the
-workload (the writes and reads of the ``workload`` run below over its
-9,850 cycles and 72 SRAMs), about a third of the plan's estimate of 0.4, because the workload
-averages about 0.07 stubs a cycle on each link against the limit of 0.2.
+workload (the writes and reads of the ``workload`` run below over its 9,850
+cycles and 72 SRAMs). That is about a third of the plan's estimate of 0.4,
+because the workload averages about 0.07 stubs a cycle on each link against
+the limit of 0.2.
 The clock-tree buffers hardly change: the 12 gates replace 12 leaf buffers
 that release 1.0 hung on the SRAM pins, and their clock pins load the tree as
 those buffers did.
@@ -166,9 +167,10 @@ the 12 gates:
      - 247.7
 
 The plan's budget for this endpoint was 437 ps of the 779.4 ps period,
-about 340 ps of slack. The worst enable path is not through the SRAM but
-from the walker's register that marks a cut crossing, which the budget did
-not count.
+about 340 ps of slack. Through the SRAM the worst slack is 159.2 ps, about
+180 ps less; we did not break that path down against the budget's items.
+The worst enable path of all starts at the walker's register that marks a
+cut crossing, which the budget did not count, and still has 129.0 ps.
 
 SRAM clock pins in the tree
 ---------------------------
