@@ -1,5 +1,58 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f3d8fa5, with each SRAM's clock gated
+(sram_clock_gating.rst). It rests on run signoff-clean-6, one whole ``make
+signoff`` from a fresh clone of that commit with ``build/`` empty
+(clean_signoff.rst), which gave SIGNOFF PASS at all four configurations
+with the power goals met. On that run's layouts we then ran ``signoff run
+--release`` on each configuration, one after the other, each in its own
+folder under ``build/release``, on eight cores, and ``make handoff`` on
+three other cores beside the first. The clone lay inside the project's
+working folder, so every run compared the locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - UTC
+     - Minutes
+   * - ``tmux_part``
+     - ``SIGNOFF PASS tmux_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+     - 19:42 to 20:22
+     - 39
+   * - ``tmux_top``
+     - ``SIGNOFF PASS tmux_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+     - 20:22 to 21:14
+     - 52
+   * - ``tmux_part_eco``
+     - running since 21:14 when this was written
+     - 21:14
+     -
+   * - ``tmux_top_eco``
+     - not yet started when this was written
+     -
+     -
+
+``make handoff`` ran from 19:53 to 20:09 and ended with::
+
+    handoff: 28 files for the base and 27 for the ECO revision in build/handoff, listed in manifest.txt
+
+Its boundary checks passed at SS, TT and FF for both revisions, and every
+SDC file read alone timed every register (doc/integration.rst gives the
+figures). ``signoff/pending`` is empty, so no open item stands in any
+release run.
+``record`` compared each finished run's figures with ``runs/signoff.csv``
+and passed. A top DRC draw ran on four other cores during the release runs
+(drc_draws.rst), which is one reason the runs took longer than release
+1.0's.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 02c1983. It rests on run signoff-clean-2, one whole
 ``make signoff`` from a fresh clone of that commit with ``build/`` empty
@@ -11,7 +64,7 @@ under which an open item fails. The clone lay inside the project's working
 folder, so every run compared the locked limits.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +108,7 @@ signoff-clean-2. ``signoff/pending`` is empty, so no ``tool:`` row stands
 open in any release run.
 
 First release runs
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Before the clean run we ran the release bars on the base revision at commit
 9389a8b, in the project's own folder, on the layouts of the working build
@@ -63,7 +116,7 @@ Before the clean run we ran the release bars on the base revision at commit
 checks in 29 minutes and ``tmux_top`` with 30 checks in 35 minutes.
 
 A new user's trial
-------------------
+~~~~~~~~~~~~~~~~~~
 
 We tried the release as a new user would, in a fresh clone of 02c1983
 outside the working folder with ``build/`` empty and an empty ``HOME``,
@@ -116,7 +169,7 @@ README now says that ``make drc-draws`` follows ``make signoff``. No
 signed-off result depends on that change.
 
 Not run
--------
+~~~~~~~
 
 - A ``make signoff`` inside the trial's own clone. The clean run in its own
   fresh clone of the same commit stood for it.

@@ -15,36 +15,43 @@ bank, which awaits the track-finder firmware group's approval.
 _Routed top level: six partitions, the clock trunk and the top's control logic
 in the centre channel, the packer and output registers in the east strip
 (drawn by `make top-route-picture` from the routed database of run
-signoff-clean-2, commit 02c1983)._
+signoff-clean-6, commit f3d8fa5)._
 
 ## Status
 
-Release 1.0 is commit 02c1983. One `make signoff` from a fresh clone of that
-commit, with `build/` empty (run signoff-clean-2, runs/clean_signoff.rst),
-gave **SIGNOFF PASS** at all four configurations: `tmux_part`, `tmux_top`,
-`tmux_part_eco` and `tmux_top_eco`, with the locked limits compared. Every
-own check passed on both revisions. The release bars (`signoff run
---release`) then passed on all four configurations on that run's layouts,
-and a new user's trial of the commands below, in a fresh clone, printed
-what they are said to do, once `make drc-draws` had the sign-off runs that
-it counts as its first draw (runs/release.rst). Both revisions are therefore
-signed off at both levels. Commits after 02c1983 add run records and
-documents, and make `make drc-draws` stop at once where no sign-off run is
-in the build; no signed-off result depends on them.
+Release 1.1 is commit f3d8fa5. It gates each SRAM's clock on its own
+accesses, which takes a partition from 97.1 to 61.1 mW and the block from
+589.8 to 373.7 mW on the bench's workload (runs/sram_clock_gating.rst),
+and keeps every target of release 1.0. One `make signoff` from a fresh clone
+of that commit, with `build/` empty (run signoff-clean-6,
+runs/clean_signoff.rst), gave **SIGNOFF PASS** at all four configurations:
+`tmux_part`, `tmux_top`, `tmux_part_eco` and `tmux_top_eco`, with the locked
+limits and power goals compared. Every own check passed on both revisions.
+The release bars (`signoff run --release`) passed on `tmux_part` and
+`tmux_top` on that run's layouts; the runs of `tmux_part_eco` and
+`tmux_top_eco` had not ended when this was written (runs/release.rst).
+`make handoff` wrote both revisions' views, and every hand-off SDC times
+every register when read alone. Commits after f3d8fa5 add run records and
+documents only.
+
+Release 1.0 is commit 02c1983 (run signoff-clean-2), with the SRAM clocks
+ungated. It is rebuilt by checking out that commit and running `make
+signoff`.
 
 The ECO revision's top signs off with its `frozen` check judging the top's
 ports, netlist, clock tree and logic against the base's routed netlist, and
 `make eco-top-signoff` comparing the top's DEF with the base's byte for byte
-for the layout. Every mutant survivor of two draws at both levels has a test
-or a written reason (runs/mutant_survivors.rst). Beyond the sampled DRC
-windows, 15 draws in all, every one clean, checked 96.9% of the partition's
-area (runs/drc_draws.rst).
+for the layout. Mutant survivors have a test or a written reason
+(runs/mutant_survivors.rst). Beyond the sampled DRC windows, 13 draws on
+release 1.1's layouts, every one clean, checked 99.4% of the partition's
+area and 83.8% of the top's own area outside the partitions
+(runs/drc_draws.rst).
 
 Open:
 
-- The DRC deck samples a fifth of each level's windows a run. Over all draws,
-  43 of the partition's 320 windows were checked in part only, most of them
-  over the SRAMs, and 898 of the top's 2,178 windows were checked.
+- The DRC draws have checked 83.8% of the top's own area (channels, strips
+  and edges), against the 95% asked for: 146 of its 610 windows were never
+  checked. A top draw takes about an hour on four cores.
 - `signoff/pending` is empty.
 
 Weaknesses that the checks pass over:
@@ -63,37 +70,44 @@ Weaknesses that the checks pass over:
   its own compare, and the APB reset handshake's leave state, which shortens
   the first access after an APB reset within the interface's bound. Each has
   its cycle-level argument in runs/mutant_survivors.rst.
+- An SRAM write enable stuck at 1 (the top's mutant #18 in release 1.1)
+  overwrites only entries already read. An RTL assertion catches it, but the
+  sign-off command simulates mutants without assertions and the bench is
+  locked, so it stays a survivor.
 - The per-head count registers are checked by assertion and simulation, with
   no formal proof.
 - Paths through the SRAMs rest on the kit's typical-only SRAM view, derated
-  by 10%, so every figure that includes them is an estimate.
+  by 10%, so every figure that includes them, the SRAMs' power among them,
+  is an estimate.
 
 ## Targets and results
 
-Figures from the sign-off command's runs in signoff-clean-2 (commit 02c1983),
+Figures from the sign-off command's runs in signoff-clean-6 (commit f3d8fa5),
 and from the project's own checks in the same run where the command does
 not measure the target. The whole-block rows come from flat timing of both
-routed levels.
+routed levels. Release 1.0's figures are those of signoff-clean-2
+(runs/clean_signoff.rst).
 
 | Target | Limit | Base | ECO revision | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +44.6 ps, top +92.5 ps, flat +38.2 ps | partition +43.1 ps, top +92.5 ps, flat +38.0 ps | sign-off `slack`; `make top-flat`, `make eco-checks` |
-| Hold at SS and FF | 0 ps | partition +4.2 ps, top +14.0 ps, flat +4.5 ps (all FF) | partition +4.3 ps, top +14.0 ps, flat +5.2 ps (all FF) | sign-off `slack`; flat timing |
+| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +42.5 ps, top +92.6 ps, flat +32.7 ps | partition +42.5 ps, top +92.6 ps, flat +32.8 ps | sign-off `slack`; `make top-flat`, `make eco-checks` |
+| Hold at SS and FF | 0 ps | partition +8.0 ps, top +11.7 ps, flat +8.9 ps (all FF) | partition +8.0 ps, top +11.7 ps, flat +9.0 ps (all FF) | sign-off `slack`; flat timing |
 | Modes | `func`, `shift` | both timed at SS, TT and FF | same | sign-off `corners`, `slack` |
 | APB clock | 100 MHz, asynchronous | 10 ns, crossings bounded | same | sign-off `crossings`, `constrained` |
 | Uncertainty, derates | 20/300 ps setup, 10 ps hold, 5% OCV | as limited | same | sign-off `sdc` |
-| Link input, output, APB delays | 340 ps, 310 ps, 4 ns | as limited, from the mean clock arrival at the port registers (476 ps at SS, 380 at TT, 330 at FF) | same | sign-off `sdc`, `clocks` |
-| Clock insertion | at most 646 ps | 519 ps at SS, 364 ps at FF | same | flat timing |
-| Clock skew | 60 ps in a partition, 120 ps overall | 34.9 / 43.8 ps at SS, 27.0 / 44.5 ps at FF | same | `scripts/check_clock_tree.tcl`; flat timing |
-| SLVT share | at most 28% | partition 8.2%, top 4.4% | same | `scripts/check_slvt_share.tcl` |
-| Partition utilization | 63% | 62.7% | 62.7% | sign-off `placement`; `scripts/check_utilization.tcl` |
+| Link input, output, APB delays | 340 ps, 310 ps, 4 ns | as limited, from the mean clock arrival at the port registers (455 ps at SS, 364 at TT, 317 at FF) | same | sign-off `sdc`, `clocks` |
+| Clock insertion | at most 646 ps | 509 ps at SS, 356 ps at FF | same | flat timing |
+| Clock skew | 60 ps in a partition, 120 ps overall | 24.4 / 35.1 ps at SS, 17.2 / 37.8 ps at FF | same | `scripts/check_clock_tree.tcl`; flat timing |
+| SLVT share | at most 28% | partition 7.8%, top 4.3% | same | `scripts/check_slvt_share.tcl` |
+| Partition utilization | 63% | 62.6% | 62.6% | sign-off `placement`; `scripts/check_utilization.tcl` |
 | Outline | 29,200 um2 partition, 213,400 um2 top | 29,183 and 213,325 um2 | same | sign-off `goals` |
 | Channels | at most 12 um | 11.664 and 11.88 um | same | `scripts/check_floorplan.tcl` |
 | Layers | M1 to M6 partition, M1 to M7 top | as limited | same | sign-off `routing` |
-| Static IR drop | 3% (1.5% a level), 3.5 mW a SRAM | partition 0.47%, top 1.09% | partition 0.47%, top 1.09% | sign-off `ir` |
+| Static IR drop | 3% (1.5% a level), 3.5 mW a SRAM | partition 0.52%, top 0.68% | partition 0.52%, top 0.68% | sign-off `ir` |
+| Power on the workload (goal) | 80 mW a partition, 490 mW the block | 61.1 mW and 373.7 mW (release 1.0: 97.1 and 589.8 mW) | 61.1 mW and 373.7 mW (release 1.0: 97.1 and 589.8 mW) | sign-off `power`, `goals` |
 | Drain of a slice | at most 576 cycles | 564 (workload), 525 to 576 over all runs | same | bench `FIGURE drain_cycles` |
-| Size | about 52,000 a partition, 30,000 top | 63,254 a partition placed (48,591 synthesized), 15,149 top | same cells | sign-off `size`, `placement` |
-| Crossing-cap reserve | at least 150 ps | 199.5 ps | 106.1 ps left after the cap | `scripts/check_cap_slack.tcl` |
+| Size | about 52,000 a partition, 30,000 top | 62,840 a partition placed (48,421 synthesized), 15,879 top | same cells | sign-off `size`, `placement` |
+| Crossing-cap reserve | at least 150 ps | 197.2 ps | 124.8 ps left after the cap | `scripts/check_cap_slack.tcl` |
 | ECO | at most 300 cells a partition | | 0 added or moved, 48 rewired, equivalent | `scripts/check_eco_cells.tcl`; sign-off `frozen`, `equiv` |
 
 `FIFO_DEPTH` is 8. Trial synthesis at depth 8 gave 49,915 cells, 4% under
@@ -112,7 +126,7 @@ timing in synthesis by about 90 ps.
 | `make part-gds top-gds` | both levels from synthesis to GDS |
 | `make handoff` | both revisions' hand-off views in `build/handoff`, with a manifest (doc/integration.rst) |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, the sign-off command on all four configurations and the project's own checks |
-| `make drc-draws` | after `make signoff`, whose runs give seed 0: further DRC draws on both base levels and the share of the partition checked |
+| `make drc-draws` | after `make signoff`, whose runs give seed 0: further DRC draws on both base levels and the shares checked of the partition and of the top's own area |
 | `make cycle-match` | every bench run on the current and the reference RTL, compared at every clock edge |
 
 The project needs the sign-off command `signoff`, which judges every result
