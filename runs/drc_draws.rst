@@ -38,7 +38,7 @@ each level's whole sign-off run.
      - 0
      - 27,597 to 29,428
    * - ``tmux_top``
-     - 0 to 5
+     - 0 to 6
      - 436 of 2,178
      - 328 to 340
      - 0
@@ -47,15 +47,17 @@ each level's whole sign-off run.
 Every draw passed with no marker outside the rules that stock blocks break
 too. ``make drc-coverage`` over all of them::
 
-    top windows checked over all top draws: 1305 of 2178
-    partition area checked 99.4% (minimum 95%), windows checked whole 311 of 320 (97.2%)
-    top own area checked 83.8% of 38225 um2 (minimum 95%), own windows checked 464 of 610
-    FAIL top own area checked 83.8% below 95%
+    top windows checked over all top draws: 1413 of 2178
+    partition area checked 99.7% (minimum 95%), windows checked whole 314 of 320 (98.1%)
+    top own area checked 85.9% of 38225 um2 (minimum 95%), own windows checked 486 of 610
+    FAIL top own area checked 85.9% below 95%
 
-The partition's share passes. The top's own share does not: 146 of its 610
+With top seeds 0 to 5 the shares were 99.4% and 83.8%.
+
+The partition's share passes. The top's own share does not: 124 of its 610
 windows were never checked, spread over the west and east strips, the
 centre and column channels and the north and south edges
-(``build/drc/coverage.log`` lists them). A top draw took 57 minutes on
+(``build/drc/coverage.log`` lists them). A top draw took 57 to 67 minutes on
 four cores and 90 on three, a partition draw 9 to 13 minutes.
 
 With only the seed-0 draws the script fails, as it must: the partition's

@@ -42,15 +42,15 @@ The ECO revision's top signs off with its `frozen` check judging the top's
 ports, netlist, clock tree and logic against the base's routed netlist, and
 `make eco-top-signoff` comparing the top's DEF with the base's byte for byte
 for the layout. Mutant survivors have a test or a written reason
-(runs/mutant_survivors.rst). Beyond the sampled DRC windows, 13 draws on
-release 1.1's layouts, every one clean, checked 99.4% of the partition's
-area and 83.8% of the top's own area outside the partitions
+(runs/mutant_survivors.rst). Beyond the sampled DRC windows, 14 draws on
+release 1.1's layouts, every one clean, checked 99.7% of the partition's
+area and 85.9% of the top's own area outside the partitions
 (runs/drc_draws.rst).
 
 Open:
 
-- The DRC draws have checked 83.8% of the top's own area (channels, strips
-  and edges), against the 95% asked for: 146 of its 610 windows were never
+- The DRC draws have checked 85.9% of the top's own area (channels, strips
+  and edges), against a bar of 95%: 124 of its 610 windows were never
   checked. A top draw takes about an hour on four cores.
 - `signoff/pending` is empty.
 
