@@ -30,12 +30,12 @@ working folder, so every run compared the locked limits.
      - 20:22 to 21:14
      - 52
    * - ``tmux_part_eco``
-     - running since 21:14 when this was written
-     - 21:14
-     -
+     - ``SIGNOFF PASS tmux_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+     - 21:14 to 21:52
+     - 38
    * - ``tmux_top_eco``
-     - not yet started when this was written
-     -
+     - running since 21:52 when this was written
+     - 21:52
      -
 
 ``make handoff`` ran from 19:53 to 20:09 and ended with::
@@ -47,9 +47,9 @@ SDC file read alone timed every register (doc/integration.rst gives the
 figures). ``signoff/pending`` is empty, so no open item stands in any
 release run.
 ``record`` compared each finished run's figures with ``runs/signoff.csv``
-and passed. A top DRC draw ran on four other cores during the release runs
-(drc_draws.rst), which is one reason the runs took longer than release
-1.0's.
+and passed. A top DRC draw ran on four other cores from 20:46 to 21:53
+(drc_draws.rst). The runs took 38 to 52 minutes each, against 31 to 39 for
+release 1.0.
 
 Release 1.0
 -----------
