@@ -63,9 +63,10 @@ Weaknesses that the checks pass over:
   link, more than the bench's time budget holds, so `OVERFLOW` above about 80
   and the saturation compare are not tested. The truncation counters
   saturate only in the ECO revision's `cap` run.
-- Sixteen mutant survivors change nothing that the interface makes
-  observable at the ports: redundant clears of the walker, reset values that
-  a clear or a load overwrites before any read, logic that only the
+- Sixteen mutant survivors of release 1.0's two draws at both levels, and
+  those of release 1.1's seed-0 draws but one, change nothing that the
+  interface makes observable at the ports: redundant clears of the walker,
+  reset values that a clear or a load overwrites before any read, logic that only the
   overrun cut reads, the first of two synchronizer stages as seen through
   its own compare, and the APB reset handshake's leave state, which shortens
   the first access after an APB reset within the interface's bound. Each has
