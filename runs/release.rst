@@ -34,9 +34,9 @@ working folder, so every run compared the locked limits.
      - 21:14 to 21:52
      - 38
    * - ``tmux_top_eco``
-     - running since 21:52 when this was written
-     - 21:52
-     -
+     - ``SIGNOFF PASS tmux_top_eco: 31 passed; not applicable: antenna, rebuilt, faults``
+     - 21:52 to 22:45
+     - 53
 
 ``make handoff`` ran from 19:53 to 20:09 and ended with::
 
@@ -45,10 +45,11 @@ working folder, so every run compared the locked limits.
 Its boundary checks passed at SS, TT and FF for both revisions, and every
 SDC file read alone timed every register (doc/integration.rst gives the
 figures). ``signoff/pending`` is empty, so no open item stands in any
-release run.
-``record`` compared each finished run's figures with ``runs/signoff.csv``
+release run. Both ECO configurations' ``frozen`` checks passed, and the
+tops' ``levels`` checks passed on the partitions' runs of signoff-clean-6.
+``record`` compared each run's figures with ``runs/signoff.csv``
 and passed. A top DRC draw ran on four other cores from 20:46 to 21:53
-(drc_draws.rst). The runs took 38 to 52 minutes each, against 31 to 39 for
+(drc_draws.rst). The runs took 38 to 53 minutes each, against 31 to 39 for
 release 1.0.
 
 Release 1.0

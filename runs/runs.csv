@@ -77,3 +77,4 @@ drc-draws-2,tmux_top,DRC seeds 0 to 6 (release 1.1),,,,,0,,drc_draws.rst
 release-1.1,tmux_part,release bars,42.5,0,8.0,,0,29183,release.rst
 release-1.1,tmux_top,release bars,92.6,0,11.7,,0,213325,release.rst
 release-1.1,tmux_part_eco,release bars,42.5,0,8.0,,0,29183,release.rst
+release-1.1,tmux_top_eco,release bars,92.6,0,11.7,,0,213325,release.rst

@@ -27,9 +27,8 @@ of that commit, with `build/` empty (run signoff-clean-6,
 runs/clean_signoff.rst), gave **SIGNOFF PASS** at all four configurations:
 `tmux_part`, `tmux_top`, `tmux_part_eco` and `tmux_top_eco`, with the locked
 limits and power goals compared. Every own check passed on both revisions.
-The release bars (`signoff run --release`) passed on `tmux_part`,
-`tmux_top` and `tmux_part_eco` on that run's layouts; the run of
-`tmux_top_eco` had not ended when this was written (runs/release.rst).
+The release bars (`signoff run --release`) then passed on all four
+configurations on that run's layouts (runs/release.rst).
 `make handoff` wrote both revisions' views, and every hand-off SDC times
 every register when read alone. Commits after f3d8fa5 add run records and
 documents only.
