@@ -48,6 +48,9 @@ stage before it, from which it is run again.
    * - ``part-checks``, ``part-equiv``
      - ``logs/check_*.log``, ``equiv/``
      - the partition's own checks of its targets, and its equivalence with the RTL
+   * - ``part-enable-paths``
+     - ``logs/enable_paths.log``
+     - full SS reports of the paths into each SRAM clock gate's enable (``ENABLE_SPEF`` names other parasitics)
    * - ``top-synth`` to ``top-place``
      - ``build/tmux_top/...``
      - the same steps for the top

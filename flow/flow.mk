@@ -347,6 +347,14 @@ part-cap-slack: $(PART)/final.def
 	    || { grep -E "^cap|^FAIL|Error" $(ECO)/logs/part_cap_slack.log; exit 1; }
 	grep "^cap" $(ECO)/logs/part_cap_slack.log
 
+# Full reports of the paths into the SRAM clock gates' enables at SS, for the enable budget
+.PHONY: part-enable-paths
+part-enable-paths: $(PART)/final.def
+	REPORT_DB=$(PART)/final.odb REPORT_SPEF=$(or $(ENABLE_SPEF),$(PART)/final.spef) \
+	    $(call layout,scripts/report_enable_paths.tcl) > $(PART)/logs/enable_paths.log 2>&1 \
+	    || { tail -20 $(PART)/logs/enable_paths.log; exit 1; }
+	grep -E "^enable|slack \(" $(PART)/logs/enable_paths.log
+
 # TOP
 TOP = $(FLOW_BUILD)/tmux_top
 TOP_CORNERS ?= SS FF

@@ -168,9 +168,52 @@ the 12 gates:
 
 The plan's budget for this endpoint was 437 ps of the 779.4 ps period,
 about 340 ps of slack. Through the SRAM the worst slack is 159.2 ps, about
-180 ps less; we did not break that path down against the budget's items.
+180 ps less. ``make part-enable-paths`` reports every gate's paths in full
+from the final partition of signoff-clean-6, read here with sign-off's own
+SS parasitics (``ENABLE_SPEF``). Its path from
+``g_quad[2].g_bank[1].u_bank.g_half[1]`` read bit 8 to the enable of
+``g_half[0]`` gives the same 159.2 ps, and splits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget (ps)
+     - Measured (ps)
+   * - Gate clock ahead of the SRAM clock (SRAM pin 222.0 late, gate pin 161.4 early, less 13.7 of pessimism removal)
+     - 35
+     - 46.9
+   * - SRAM clock to ``rd_out[8]``
+     - 240
+     - 239.8
+   * - Select and next-address logic with its wire (five cells, two of them inverters added by repair)
+     - 95
+     - 241.5
+   * - Gate setup (``ICGx8DC``, enable slew 52 ps)
+     - 30
+     - 72.1
+   * - Uncertainty (the derate is inside each delay above)
+     - 37
+     - 20.0
+   * - Slack
+     - about 340
+     - 159.2
+
+The logic from the read data to the enable is where the budget went. It
+was counted as two cells, but after placement it is ``AOI21xp5`` (51.0 ps,
+with a 113 ps output slew), ``AOI22xp5`` (32.2), two inverters from
+repair (53.0 and 50.2) and ``OAI21xp5`` (43.3). Repair had no reason to
+upsize them, because the path meets with 159 ps. The gate's setup at the
+slow corner is also over twice the 30 ps that the budget took. The crossing
+cap does not touch this path, so the reserve is left as it is.
+
 The worst enable path of all starts at the walker's register that marks a
-cut crossing, which the budget did not count, and still has 129.0 ps.
+cut crossing, which the budget did not count, and still has 129.0 ps in
+sign-off. The same report reads 123.6 ps for it (from ``cut_crossing[4]``,
+not ``cut_crossing[1]``) and 145.7 ps for the second worst, against 152.0
+in sign-off. Sign-off reads its own copy of the sequential Liberty, and
+we did not trace the 5 to 6 ps by which the two readings differ on paths
+that start at a flop. On the paths that start at an SRAM they agree.
 
 SRAM clock pins in the tree
 ---------------------------
