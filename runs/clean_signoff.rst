@@ -110,7 +110,11 @@ Figures of signoff-clean-6
 
 The top's IR drop falls with the partitions' power, which its run loads
 into each partition. The partition's rises from 0.47% to 0.52% while its
-power falls; we did not trace where the worst drop moved. The mutant
+power falls. In signoff-clean-6 the worst point (3.67 mV, from
+``ir/VDD.voltage.csv``) is the M1 rail at (149.3, 73.7) um, under the
+second-level clock buffer ``clkbuf_2_3__f_core_clk`` at the west end of a
+row segment. Release 1.0's worst point was not kept, so we cannot say how
+far it moved. The mutant
 draws changed with the RTL; runs/mutant_survivors.rst gives the survivors.
 
 Own checks of signoff-clean-6
