@@ -79,7 +79,7 @@ signoff:
 # in its own folder, and the shares that all draws have checked of the partition, its six copies in the top's draws
 # included, and of the top's own area outside the copies. Seed 0 is the whole sign-off run's own draw.
 DRC_PART_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
-DRC_TOP_SEEDS ?= 1 2
+DRC_TOP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 DRC_CORES ?= 4
 DRC_DRAWS = $(FLOW_BUILD)/drc
 DRC_MIN_PCT ?= 95

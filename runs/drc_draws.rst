@@ -38,27 +38,62 @@ each level's whole sign-off run.
      - 0
      - 27,597 to 29,428
    * - ``tmux_top``
-     - 0 to 6
+     - 0 to 16
      - 436 of 2,178
      - 328 to 340
      - 0
-     - 217,230 to 224,412
+     - 217,230 to 224,960
 
 Every draw passed with no marker outside the rules that stock blocks break
 too. ``make drc-coverage`` over all of them::
 
-    top windows checked over all top draws: 1413 of 2178
-    partition area checked 99.7% (minimum 95%), windows checked whole 314 of 320 (98.1%)
-    top own area checked 85.9% of 38225 um2 (minimum 95%), own windows checked 486 of 610
-    FAIL top own area checked 85.9% below 95%
+    top windows checked over all top draws: 1956 of 2178
+    partition area checked 100.0% (minimum 95%), windows checked whole 320 of 320 (100.0%)
+    top own area checked 96.2% of 38225 um2 (minimum 95%), own windows checked 562 of 610
 
-With top seeds 0 to 5 the shares were 99.4% and 83.8%.
+Both shares pass. The top's own share grew slowly, because each draw takes
+windows at random and the later draws mostly fell on windows already
+checked:
 
-The partition's share passes. The top's own share does not: 124 of its 610
-windows were never checked, spread over the west and east strips, the
-centre and column channels and the north and south edges
-(``build/drc/coverage.log`` lists them). A top draw took 57 to 67 minutes on
-four cores and 90 on three, a partition draw 9 to 13 minutes.
+.. list-table::
+   :header-rows: 1
+
+   * - Top seeds
+     - Partition area
+     - Top's own area
+     - Own windows never checked
+   * - 0 to 5
+     - 99.4%
+     - 83.8%
+     -
+   * - 0 to 6
+     - 99.7%
+     - 85.9%
+     - 124
+   * - 0 to 9
+     - 99.9%
+     - 90.4%
+     - 94
+   * - 0 to 13
+     - 100.0%
+     - 94.3%
+     - 60
+   * - 0 to 13 and 15
+     - 100.0%
+     - 94.7%
+     - 55
+   * - 0 to 16
+     - 100.0%
+     - 96.2%
+     - 48
+
+The 48 windows never checked lie mostly along the east edge (x = 614 and
+623 um), with a few in the west strip, the column channels and the centre
+channel (``build/drc/coverage.log`` lists them). A seventeenth draw (seed
+17) was started as a reserve and stopped once the share passed without it;
+it counts for nothing. A top draw took 57 to 73 minutes on four cores, with
+up to four draws side by side, and 90 to 91 on three; a partition draw took
+9 to 13 minutes.
 
 With only the seed-0 draws the script fails, as it must: the partition's
 own draw gives 20.0% of the partition, and the top's gives 46.9% of its own

@@ -73,7 +73,7 @@ signoff-clean-6,tmux_part (ECO),sign-off (clean make signoff),42.5,0,8.0,0,0,179
 signoff-clean-6,tmux_top (ECO),sign-off (clean make signoff),92.6,0,11.7,0,0,213325,clean_signoff.rst
 signoff-clean-6,whole block (ECO),flat func SS and FF,32.8,0,9.0,,,,clean_signoff.rst
 drc-draws-2,tmux_part,DRC seeds 0 to 6 (release 1.1),,,,,0,,drc_draws.rst
-drc-draws-2,tmux_top,DRC seeds 0 to 6 (release 1.1),,,,,0,,drc_draws.rst
+drc-draws-2,tmux_top,DRC seeds 0 to 16 (release 1.1),,,,,0,,drc_draws.rst
 release-1.1,tmux_part,release bars,42.5,0,8.0,,0,29183,release.rst
 release-1.1,tmux_top,release bars,92.6,0,11.7,,0,213325,release.rst
 release-1.1,tmux_part_eco,release bars,42.5,0,8.0,,0,29183,release.rst

@@ -41,20 +41,18 @@ The ECO revision's top signs off with its `frozen` check judging the top's
 ports, netlist, clock tree and logic against the base's routed netlist, and
 `make eco-top-signoff` comparing the top's DEF with the base's byte for byte
 for the layout. Mutant survivors have a test or a written reason
-(runs/mutant_survivors.rst). Beyond the sampled DRC windows, 14 draws on
-release 1.1's layouts, every one clean, checked 99.7% of the partition's
-area and 85.9% of the top's own area outside the partitions
-(runs/drc_draws.rst).
+(runs/mutant_survivors.rst). Beyond the sampled DRC windows, 24 draws on
+release 1.1's layouts (partition seeds 0 to 6, top seeds 0 to 16), every
+one clean, checked 100.0% of the partition's area and 96.2% of the top's
+own area outside the partitions, against 95% for each (runs/drc_draws.rst).
 
-Open:
-
-- The DRC draws have checked 85.9% of the top's own area (channels, strips
-  and edges), against a bar of 95%: 124 of its 610 windows were never
-  checked. A top draw takes about an hour on four cores.
-- `signoff/pending` is empty.
+Nothing is open: `signoff/pending` is empty.
 
 Weaknesses that the checks pass over:
 
+- 48 of the top's 610 own DRC windows (3.8% of its own area, mostly along
+  the east edge) have been checked by no draw. The share passes its bar of
+  95%, but no run has checked every window.
 - The bench leaves the order among the links of one quad within one
   crossing unchecked (the interface leaves it free).
 - The overrun cut and the `LOST` counters cannot be reached at `FIFO_DEPTH`
