@@ -30,8 +30,10 @@ limits and power goals compared. Every own check passed on both revisions.
 The release bars (`signoff run --release`) then passed on all four
 configurations on that run's layouts (runs/release.rst).
 `make handoff` wrote both revisions' views, and every hand-off SDC times
-every register when read alone. Commits after f3d8fa5 add run records and
-documents only.
+every register when read alone. Commits after f3d8fa5 add run records,
+documents, a path report (`make part-enable-paths`) and a stage stamp that
+fails on a missing input; none changes a stage's inputs or its digest, so
+they build the same layouts.
 
 Release 1.0 is commit 02c1983 (run signoff-clean-2), with the SRAM clocks
 ungated. It is rebuilt by checking out that commit and running `make
