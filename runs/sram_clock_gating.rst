@@ -211,9 +211,51 @@ The worst enable path of all starts at the walker's register that marks a
 cut crossing, which the budget did not count, and still has 129.0 ps in
 sign-off. The same report reads 123.6 ps for it (from ``cut_crossing[4]``,
 not ``cut_crossing[1]``) and 145.7 ps for the second worst, against 152.0
-in sign-off. Sign-off reads its own copy of the sequential Liberty, and
-we did not trace the 5 to 6 ps by which the two readings differ on paths
-that start at a flop. On the paths that start at an SRAM they agree.
+in sign-off. The two timers differ here, not the Liberty. Sign-off's copy
+of the sequential Liberty differs from the kit's only in the condition of
+one falling ``CLK`` to ``GCLK`` arc of each clock gate cell, which matters
+only where a gate is held open, and each timer gives the same figures with
+either file.
+
+Both paths pass an ``AOI322xp5`` whose ``A1`` and ``B1`` are driven by one
+net (``_048614_`` in quad 0 and ``_048904_`` in quad 2). The layout tool
+times two inputs on one net as switching together, while sign-off's timer
+takes the table of ``B1`` alone. At the same input slew and load the report
+gives ``_048614_`` 47.9 ps from ``B1`` against 42.4 ps in sign-off's timer
+(40.4 ps in the kit's table before the 5% derate), and ``_048904_`` 55.3 ps
+against 49.2 ps. ``cut_crossing[1]`` enters ``_048614_`` at ``A2``, which
+shares no net, so it is the worst path in sign-off and not in the report.
+Three other enables whose worst path starts at a cut crossing register
+differ by 4.8 to 6.3 ps for the same reason. With the layout tool set to
+time each input alone, the report gives sign-off's figures within 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable of
+     - Sign-off (ps)
+     - Report (ps)
+     - Report, inputs timed alone (ps)
+   * - ``g_quad[0].g_bank[1].u_bank.g_half[1]``
+     - 129.0
+     - 123.6
+     - 128.9
+   * - ``g_quad[2].g_bank[1].u_bank.g_half[1]``
+     - 152.0
+     - 145.7
+     - 151.9
+   * - ``g_quad[2].g_bank[1].u_bank.g_half[0]``
+     - 159.2
+     - 159.2
+     - 159.2
+
+On the other paths that start at an SRAM the report is within 0.5 ps of
+sign-off but for one. From the read data of ``g_quad[1].g_bank[0]`` half 0
+to its own gate's enable it gives 164.5 ps against 166.6 ps, because the
+layout tool credits the common clock path only up to the last shared
+buffer's output, 2.1 ps short of the gate's clock pin. We keep the report
+as it is, since it is the more cautious reading, and the figures that
+sign-off judges are those above.
 
 SRAM clock pins in the tree
 ---------------------------
