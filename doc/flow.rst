@@ -51,6 +51,9 @@ stage before it, from which it is run again.
    * - ``part-enable-paths``
      - ``logs/enable_paths.log``
      - full SS reports of the paths into each SRAM clock gate's enable (``ENABLE_SPEF`` names other parasitics)
+   * - ``hold-buffer-count``
+     - ``build/hold/LEVEL/summary.txt``, ``hold_buffers.csv``, ``hold_ends.csv``
+     - hold buffers of a routed level (``HOLD_LEVEL``, read from ``HOLD_BUILD``) by the endpoint class of their chain and by the stage that inserted them, and the hold slack at FF on the global-route estimate against extraction at every buffered end and unbuffered scan input
    * - ``top-synth`` to ``top-place``
      - ``build/tmux_top/...``
      - the same steps for the top

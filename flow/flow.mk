@@ -355,6 +355,41 @@ part-enable-paths: $(PART)/final.def
 	    || { tail -20 $(PART)/logs/enable_paths.log; exit 1; }
 	grep -E "^enable|slack \(" $(PART)/logs/enable_paths.log
 
+# Hold buffers of a routed level counted by the class of endpoint that each buffer chain ends at, with the
+# stage and margin that inserted each, and the gap at FF between the global-route estimate and extraction at
+# every end. HOLD_BUILD may name another build, which is only read, so nothing here rebuilds a stage.
+HOLD_LEVEL ?= tmux_part
+HOLD_BUILD ?= $(FLOW_BUILD)
+HOLD_OUT ?= $(FLOW_BUILD)/hold/$(HOLD_LEVEL)
+HOLD_DB = $(HOLD_BUILD)/$(HOLD_LEVEL)
+hold_count = FLOW_DIR=flow FLOW_BUILD=$(HOLD_BUILD) FLOW_SDC_DIR=constraints FLOW_THREADS=1 FLOW_LEVEL=$(HOLD_LEVEL) \
+    HOLD_OUT=$(HOLD_OUT) $(1) $(call layout,scripts/count_hold_buffers.tcl) > $(HOLD_OUT)/$(2).log 2>&1
+hold_step = $(call hold_count,$(1),$(2)) || { tail -5 $(HOLD_OUT)/$(2).log; exit 1; }
+
+.PHONY: hold-buffer-count
+hold-buffer-count:
+	mkdir -p $(HOLD_OUT)
+	rm -f $(HOLD_OUT)/*.txt $(HOLD_OUT)/*.csv
+	pids=; \
+	for stage in place cts groute final; do \
+	    ( $(call hold_step,HOLD_STEP=names HOLD_TAG=$$stage FLOW_FROM=$(HOLD_DB)/$$stage.odb,names.$$stage) ) & \
+	    pids="$$pids $$!"; \
+	done; \
+	( $(call hold_step,HOLD_STEP=chains FLOW_FROM=$(HOLD_DB)/final.odb,chains) ) & pids="$$pids $$!"; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; [ $$status = 0 ]
+	pids=; \
+	for mode in func shift; do \
+	    ( $(call hold_step,HOLD_STEP=timing HOLD_TAG=groute FLOW_MODE=$$mode FLOW_FROM=$(HOLD_DB)/groute.odb,timing.groute.$$mode) ) & \
+	    pids="$$pids $$!"; \
+	    ( $(call hold_step,HOLD_STEP=timing HOLD_TAG=final FLOW_MODE=$$mode FLOW_FROM=$(HOLD_DB)/final.odb \
+	        FLOW_SPEF=$(HOLD_DB)/final.spef,timing.final.$$mode) ) & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; [ $$status = 0 ]
+	grep -h "^hold_buffers" $(HOLD_OUT)/chains.log $(HOLD_OUT)/timing.*.log
+	$(call hold_count,HOLD_STEP=summary,summary) || { grep -E "^(hold_buffers|FAIL)" $(HOLD_OUT)/summary.log; exit 1; }
+	grep "^hold_buffers" $(HOLD_OUT)/summary.log
+
 # TOP
 TOP = $(FLOW_BUILD)/tmux_top
 TOP_CORNERS ?= SS FF
