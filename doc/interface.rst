@@ -215,11 +215,12 @@ Writing 1 to ``CTRL.RELOCK`` unlocks the timeline at the next edge whose
 timeline cycle is 571, before the next window opens. Stubs and markers at
 that edge already meet an unlocked timeline, so a stub there is late and a
 marker there can lock again. A packet that has
-started is always sent in full. The bank that was filling is abandoned (no
-packet is sent for it) and stubs still in the link FIFOs are discarded
-without a count. While unlocked the timeline keeps counting, and markers are
-neither checked nor counted. The next marker with a crossing below 18 locks
-again. A ``RELOCK`` written while unlocked has no effect.
+started is always sent in full. The bank that was filling is abandoned, so
+no packet is sent for it. The stubs stored in it and the stubs still in the
+link FIFOs are discarded without a count. While unlocked the timeline keeps
+counting, and markers are neither checked nor counted. The next marker with
+a crossing below 18 locks again. A ``RELOCK`` written while unlocked has no
+effect.
 
 Acceptance windows
 ------------------
@@ -257,7 +258,9 @@ Every stub queued while its window was open is allocated before
 Packets
 -------
 
-For every slice whose window counted, the block sends one packet. Its first
+For every slice whose window counted, the block sends one packet, unless a
+relock abandons the slice (see Timeline and markers) or a core reset comes
+before the packet ends (see Resets). Its first
 beat (header beat 0) is on the output at the edge whose timeline cycle is
 ``DRAIN_CYCLES`` + ``OUT_DELAY`` (46) of the following slice. ``SLICE`` in every beat is the
 number of the slice whose stubs the packet carries. The packet is
@@ -418,7 +421,11 @@ reset. The 128 ``core_clk`` cycles cover the same round trip when
 ``apb_clk`` is slowed in scan shift.
 
 Core reset alone. ``out_valid`` is 0 from at most ``RESET_RELEASE`` edges
-after ``core_rst_n`` falls. Link and marker inputs are taken again from the
+after ``core_rst_n`` falls. A packet that has not ended by then is cut off
+without its ``LAST`` beat. Every stub stored in either bank is discarded
+without a count, so no packet is sent for a slice whose packet had not
+started, whether its bank was still filling or draining. Link and marker
+inputs are taken again from the
 ``RESET_RELEASE``-th edge, counting the first edge that samples
 ``core_rst_n`` high as the first; earlier ones are ignored. The timeline is then unlocked, so stubs are
 late until a marker locks it. An APB access that ends while the APB side

@@ -398,9 +398,26 @@ every instance was reached. All 11 bench runs passed in the copy.
      - 0
      - 0
 
-In ``resets`` and ``markers`` more entries are written than read. We did
-not trace which walks leave them unread, and the bench's outputs match the
-reference model in both runs.
+In ``resets`` and ``markers`` more entries are written than read. We traced
+them with a probe on every quad's SRAM writes and walker reads, in a copy of
+the bench top run with the bench's seed. It gives the same totals as the
+cover counts, and no entry is read twice or read without a write. In
+``resets`` 8,948 entries stay unread. The first core reset, at timeline
+cycle 101 of slice 1, cuts the walk of slice 0 in bank 0 after 846 of its
+5,039 entries, so 4,193 are never read, and it discards the 912 entries of
+slice 1 already in bank 1. The second, taken with the APB reset at cycle 428
+of slice 3, discards the 3,842 entries of slice 3 in bank 1 after slice 2's
+walk had read all of its bank. One entry, a stub of slice 7 taken in its
+early window, stays unread only because the run ends after slice 6's packet.
+In ``markers`` 10,227 entries stay unread. Each relock abandons the slice
+that was filling bank 1, 4,075 entries at the first and 5,072 at the second,
+while the walks in progress read every entry. The other 1,080 belong to
+slice 2 in bank 0, still filling when the run ends. No walk is cut by the
+deadline or an overrun in either run. Every unread entry is one that the
+interface lets go, and doc/interface.rst now says what becomes of an entry
+written before a core reset or a relock. The probe is not kept in the
+project, and its checks for double reads and reads without a write were
+never seen to fail on a bad input.
 
 Attempts
 --------
