@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/tmux_part/setup.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/scan.tcl
 
 # CLOCK TREE
 # SLVT buffers keep the insertion inside the partition's 280 ps share. Leaves drive at most 24 registers, so
@@ -17,12 +18,20 @@ set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# SCAN CHAINS
+# Stitched again leaf by leaf on the tree as built, ahead of hold repair.
+estimate_parasitics -placement
+restitch_scan_chains core_clk {0 1 2 3} scan_in scan_out
+report_scan_hold
+
 # REPAIR
 estimate_parasitics -placement
 set reserved [hold_cap_reserve $cap_reserve]
 repair_timing -setup -setup_margin 0 {*}$tool_repair_options
 lift_cap_reserve $reserved
-repair_timing -hold -hold_margin 5 {*}$tool_repair_options
+# Hold is met here on the placement estimate with nothing in hand. The margin for extraction is kept at global
+# route, where the estimate is closer, so that ends that only the rougher estimate shows short get no buffer.
+repair_timing -hold -hold_margin 0 {*}$tool_repair_options
 detailed_placement
 check_placement -verbose
 

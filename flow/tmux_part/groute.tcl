@@ -24,13 +24,22 @@ puts "groute: before repair, setup WNS [sta::time_sta_ui [sta::worst_slack_cmd m
 # Slew and load, setup and hold on the routed estimate, in one session of edits so that only the nets that
 # changed are routed again. Hold repair puts its smallest buffers on the SRAM data pins, which serve both
 # SRAMs of a stack, so slew and load are repaired once more after it, with a tenth of each limit in hand for
-# the detailed routes. Hold keeps 15 ps in hand, since the partition read flat at the top loses some.
+# the detailed routes.
+#
+# Hold keeps 10 ps in hand for extraction, and 15 ps at the SRAM inputs. On release 1.1's routed partition
+# extraction took at most 8.1 ps of hold from the ends that the estimate put within 10 ps of the margin (port
+# inputs), under 7 ps from scan stitches, and up to 20.8 ps from SRAM inputs, whose long data wires the
+# estimate reads least well. The SRAM inputs get their extra 5 ps as clock uncertainty at the SRAMs' clock
+# pins, taken off again after the repair.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 set reserved [hold_cap_reserve $cap_reserve]
 repair_timing -setup -setup_margin 0 {*}$tool_repair_options
 lift_cap_reserve $reserved
-repair_timing -hold -hold_margin 15 {*}$tool_repair_options
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
+set_clock_uncertainty -hold 15 $sram_clocks
+repair_timing -hold -hold_margin 10 {*}$tool_repair_options
+unset_clock_uncertainty -hold $sram_clocks
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose

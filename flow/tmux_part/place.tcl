@@ -36,8 +36,10 @@ for {set quad 0} {$quad < 3} {incr quad} {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
+# Setup keeps 5 ps in hand here. The tree and global route repair setup again on closer estimates, and more in
+# hand at this stage only upsized cells that the partition's 63% utilization cannot spare.
 set reserved [hold_cap_reserve $cap_reserve]
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 5
 lift_cap_reserve $reserved
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/tmux_top/setup.tcl
 source $flow_dir/tmux_top/trunk.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/scan.tcl
 
 # The trunk runs on M6 and M7. Nets that reach registers or partition pins keep the signal layers.
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -139,6 +140,13 @@ report_trunk $partition_pins $east_strip
 set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# SCAN CHAINS
+# Stitched again leaf by leaf on the trees as built, ahead of hold repair, clock by clock as at placement.
+estimate_parasitics -placement
+restitch_scan_chains core_clk {24 25 26 27 28} scan_in scan_out *sync*
+restitch_scan_chains apb_clk {29} scan_in scan_out *sync*
+report_scan_hold
 
 # REPAIR
 estimate_parasitics -placement
