@@ -2,10 +2,11 @@ source $::env(FLOW_DIR)/tmux_part/setup.tcl
 source $flow_dir/scan.tcl
 
 # OUTLINE
-# 720 rows by 3600 sites. The height is 24 nm off the M4 pitch, so a copy mirrored about x keeps its lane
-# pins on the top's M4 tracks when it stands on a multiple of 48 nm.
-set die_width 194.4
-set die_height 150.12
+# 549 rows by 3560 sites, the most that keeps the die within 28,500 um2. The height is 6 nm off the M4 pitch,
+# so a copy mirrored about x keeps its lane pins on the top's M4 tracks when its origin stands 18 nm above a
+# multiple of 48 nm.
+set die_width 192.24
+set die_height 148.23
 set margin 0.54
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

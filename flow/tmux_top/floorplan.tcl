@@ -2,9 +2,9 @@ source $::env(FLOW_DIR)/tmux_top/setup.tcl
 source $flow_dir/scan.tcl
 
 # OUTLINE
-# 2:1, with a 16 um west strip, a 30 um east strip, 7 um strips at the link edges and channels under 12 um.
-set die_width 653.184
-set die_height 326.592
+# 2:1, with a 16 um west strip, a 29 um east strip, 6 to 8 um strips at the link edges and channels under 12 um.
+set die_width 645.408
+set die_height 322.704
 set margin 0.54
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -14,11 +14,12 @@ suppress_message PPL 70
 
 # PARTITIONS
 # North row in R0, south row mirrored about x, so that link pins face the die edges and the channel pins face
-# the centre channel. Origins on multiples of 0.432 um in x and 2.16 um in y keep every partition pin on the
-# top's M4 and M5 tracks, the mirrored lane pins included.
-set columns {16.416 222.48 428.544}
-set rows {168.48 6.48}
-set part_height 150.12
+# the centre channel. Origins on multiples of 0.432 um in x keep every partition pin on the top's M5 tracks,
+# with column channels of 11.664 um. In y the north row stands on a multiple of 2.16 um. The mirrored south
+# row's M4 lane pins land on the top's tracks only where its origin plus the partition's height is 24 nm
+# above a multiple of 48 nm, and 6.21 um is the lowest origin near the die edge that meets it on a row.
+set columns {16.416 220.32 424.224}
+set rows {166.32 6.21}
 for {set index 0} {$index < 6} {incr index} {
     set column [lindex $columns [expr {$index % 3}]]
     set row [lindex $rows [expr {$index / 3}]]
