@@ -21,12 +21,13 @@ puts "groute: before repair, setup WNS [sta::time_sta_ui [sta::worst_slack_cmd m
     hold WNS [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 
 # REPAIR
-# In one session of edits, so that only the nets that changed are routed again. Hold keeps 15 ps in hand,
-# because extraction took about 5 ps from the link inputs' hold at the fast corner.
+# In one session of edits, so that only the nets that changed are routed again. Hold keeps 10 ps in hand. On
+# release 1.1's routed top, extraction took at most 7.7 ps of hold at FF from any class of end (link inputs),
+# and at most 2.2 ps from scan stitches.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 {*}$tool_repair_options
-repair_timing -hold -hold_margin 15 {*}$tool_repair_options
+repair_timing -hold -hold_margin 10 {*}$tool_repair_options
 
 # PORT BUFFERS
 # Setup repair can take a port's buffer out again, which leaves the port on logic. Each input that switches
