@@ -8,8 +8,12 @@ was read against the requirements and the plan alone. U1 and U2 come from the
 review of release 1.1's SRAM clock gating, which worked the change through the
 workload, a bank swap, a chain that changes SRAM, a change of crossing,
 truncation, resets of each clock alone and in mid-walk, a relock, scan shift
-and the overrun cut. Every fix is in the
-specification. Testbench runs are named by their test (``+test=NAME``).
+and the overrun cut. A1 to A5 come from the review of release 1.2's area
+recovery, which recomputed the outline against the die and cell-area
+limits, the 2:1 rule, the channels and the pin counts, and worked the
+restitch through scan shift and function at SS and FF, gated and ungated
+leaves, the top's two clocks and the ECO's frozen chains. Every fix is in
+the specification. Testbench runs are named by their test (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +149,28 @@ specification. Testbench runs are named by their test (``+test=NAME``).
      - Minor
      - Budget set at 437 ps of 779.4, about 340 ps left.
      - the enable paths in the sign-off setup report at SS. In signoff-clean-6 the worst path from an SRAM's read data to a gate enable has 159.2 ps of slack, and the worst enable path (from the walker's cut-crossing register) 129.0 ps (runs/sram_clock_gating.rst)
+   * - A1
+     - At 147.96 x 191.28 um the core with its 0.54 um inset is 27,937 um\ :sup:`2`, so 9,150 um\ :sup:`2` of cells, 90 of taps and 8,427 of SRAMs give 63.2%, over the ceiling, while the next height step (150.12 um) breaks the 28,500 um\ :sup:`2` limit.
+     - Serious
+     - The outline is derived from the inset core: 549 rows (148.23 um) by 192.24 um, 28,496 um\ :sup:`2`, with the south row's origin at 6.21 um so that its mirrored lane pins stay on track at a height that is not a multiple of 2.16 um.
+     - ``make part-checks`` (utilization), the floorplan check, sign-off ``goals`` (die and cell area), the top's router DRC
+   * - A2
+     - A walk over all leaves of the top would mix the APB and core clocks, and a stitch from an APB leaf into a core leaf is 200 to 300 ps short of hold at FF.
+     - Medium
+     - The restitch runs clock by clock, and the APB flops keep chain 29 of their own.
+     - ``make scan-check`` (all 30 chains traced and shifted), hold in ``shift`` at FF in sign-off and flat timing
+   * - A3
+     - Taking out about 6,000 non-SLVT buffers raises the SLVT share by about a tenth.
+     - Medium
+     - The SLVT check is among the checks of the release.
+     - ``scripts/check_slvt_share.tcl`` on both levels
+   * - A4
+     - A gated and an ungated leaf that tie at SS are about 14 ps apart at FF, so a join ordered by SS arrival can miss hold at FF by about 12 ps.
+     - Medium
+     - The walk judges each step between leaves by FF arrivals, late capture against early launch, with the common clock path counted once.
+     - hold at FF in ``func`` and ``shift`` in sign-off and flat timing, and the hold-buffer count by class (``make hold-buffer-count``)
+   * - A5
+     - The plan's expected figures had arithmetic slips: 62,840 less 6,000 is 56,840 instances, 6,000 buffers are about 350 um\ :sup:`2`, and each quad column narrows by about 0.96 um.
+     - Minor
+     - Figures corrected in the plan. The measured figures replace them in the specification and the area record.
+     - runs/area_recovery.rst

@@ -87,9 +87,10 @@ the shift controls have twelve core periods for setup, since shift runs at
 Partition floorplan
 -------------------
 
-The partition is 194.4 x 150.12 um in R0. The height is 24 nm off the M4
-pitch, so a copy mirrored about x keeps its lane pins on the top's M4 tracks
-when its origin lies on a multiple of 48 nm.
+The partition is 192.24 x 148.23 um in R0 (549 rows of 3,560 sites). The
+height is 6 nm off the M4 pitch, so a copy mirrored about x keeps its lane
+pins on the top's M4 tracks when its origin lies 18 nm above a multiple of
+48 nm. Releases 1.0 and 1.1 used 194.4 x 150.12 um.
 
 - The links come in on the north edge, on M5, each link's 62 pins over its
   own quad, five tracks apart.
@@ -117,11 +118,11 @@ when its origin lies on a multiple of 48 nm.
   room that the crossing cap needs, and reports and sign-off time the clock
   alone.
 - Four scan chains follow a nearest-neighbour walk over the flops from the
-  scan ports.
-
-Placed, the cells, taps and SRAMs fill 60% of the core and 62% after the clock
-tree. No 10 um row band exceeds 52% after placement; the fullest bin is 67%,
-at the east end of the lane pins.
+  scan ports. They serve the placed database only and are stitched again
+  after the clock tree.
+- Setup repair at placement keeps 5 ps in hand. The tree and global route
+  repair setup again on closer estimates, and the 15 ps that releases 1.0
+  and 1.1 kept here upsized 20 to 40 um\ :sup:`2` of cells in trials.
 
 Partition clock tree and routing
 --------------------------------
@@ -137,14 +138,31 @@ gate's clock pin one gate delay ahead of them. Release 1.0 instead kept the
 SRAM pins off the clock net while the tree was built and gave each a leaf
 buffer of its own afterwards.
 
+Once the tree is built the four chains are stitched again leaf by leaf
+(``restitch_scan_chains`` in ``flow/scan.tcl``). The flops of one leaf stay
+together, walked from where the chain enters the leaf, and the leaves follow
+a nearest-neighbour walk. Among the leaves within 2 um of the nearest, the
+walk takes the nearest that the clock reaches no later, as timed at FF with
+the early launch against the late capture and the common clock path counted
+once. The walk is cut into four chains of equal length on the same ports.
+Release 1.1 stitched only at placement, before the tree existed, and 6,060 of
+its 8,460 hold buffers sat on stitches between two leaves
+(runs/area_recovery.rst). Hold repair after the tree keeps no margin, since
+global route keeps the margin for extraction on a closer estimate.
+
 Global routing runs on M2 to M6 with the tree on M4 to M6
 (``groute.tcl``). The reserves per layer come from the congestion map of the
 clocked placement: 30% on M2 for pin access, 10% on the vertical M3 and M5,
 which carry the quad columns' traffic between the SRAM pairs, and 15% and 10%
 on M4 and M6 for the lane band along the channel edge. Repair at global route
-fixes slew and load with a tenth of each limit in hand, then setup, then hold
-with 15 ps in hand, then slew and load once more, since hold repair puts its
-smallest buffers on the SRAM data pins that serve both SRAMs of a stack.
+fixes slew and load with a tenth of each limit in hand, then setup, then hold,
+then slew and load once more, since hold repair puts its smallest buffers on
+the SRAM data pins that serve both SRAMs of a stack. Hold keeps 10 ps in hand,
+and 15 ps at the SRAM inputs. These margins come from the gap between the
+global-route estimate and extraction at FF, measured by class on release
+1.1's routed partition: at most 8.1 ps at the ends that the estimate put
+near the margin (port inputs), under 7 ps on scan stitches, and up to
+20.8 ps at SRAM inputs.
 
 Detailed routing follows the global routes on the same layers
 (``route.tcl``). The final stage fills every gap in the rows with plain
@@ -164,11 +182,12 @@ spacing to the lower SRAM.
 Top floorplan
 -------------
 
-The die is 653.184 x 326.592 um. The north row stands in R0 at y = 168.48 um
-and the south row mirrored about x at y = 6.48 um, in columns at x = 16.416,
-222.48 and 428.544 um. The column channels are 11.664 um and the centre
-channel 11.88 um. The west strip is 16.4 um, the east strip 30.2 um, and the
-strips along the link edges 8.0 um (north) and 6.5 um (south).
+The die is 645.408 x 322.704 um. The north row stands in R0 at y = 166.32 um
+and the south row mirrored about x at y = 6.21 um, in columns at x = 16.416,
+220.32 and 424.224 um. The column channels are 11.664 um and the centre
+channel 11.88 um. The west strip is 16.4 um, the east strip 28.9 um, and the
+strips along the link edges 8.2 um (north) and 6.2 um (south). Releases 1.0
+and 1.1 used a die of 653.184 x 326.592 um.
 
 - Each top link pin stands straight above (north row) or below (south row)
   its partition pin, on M5.
@@ -181,7 +200,9 @@ strips along the link edges 8.0 um (north) and 6.5 um (south).
   feeds a partition's current into the middle of each of its M6 pins, so a
   pair of M7 straps stands within about 2 um of each column's middle.
 - The top's chains 24 to 28 hold the core-clock flops and chain 29 the APB
-  flops, and no chain ends on a synchronizer's first stage.
+  flops, and no chain ends on a synchronizer's first stage. Like the
+  partition's, they are stitched again leaf by leaf after the tree, clock by
+  clock.
 
 Top clock tree
 --------------
@@ -226,7 +247,8 @@ Global routing runs on M2 to M7 with reserves of 30% on M2 and 10 to 15% above
 (``flow/tmux_top/groute.tcl``). The partitions close M1 to M6 over themselves,
 so only M7 crosses them; everything else runs in the channels and strips.
 Repair at global route sizes and buffers the long nets over the partitions
-and pads hold towards 15 ps, which extraction brings to about 6 ps at FF.
+and pads hold towards 10 ps, since extraction took at most 7.7 ps of hold at
+FF from any class of end on release 1.1's top.
 Detailed routing then runs on M1 to M7, and plain fillers of each threshold
 fill every row (``route.tcl``). The final stage writes the database, the DEF
 and a netlist without fill or taps before it extracts the parasitics

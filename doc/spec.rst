@@ -270,9 +270,32 @@ Utilization then comes out at 60.8, 63.1 and 65.5% for growth of 8, 16 and
 from it.
 
 The first placements came out at 60% placed and 62% after the clock tree
-on 194.4 x 150.12 um, so the layout keeps that outline, snapped to the site
-and track grid. With it the die is 653.184 x 326.592 um and the channels
-11.664 and 11.88 um. The routed figures are kept with the runs.
+on 194.4 x 150.12 um, and releases 1.0 and 1.1 kept that outline, with a
+die of 653.184 x 326.592 um.
+
+Release 1.2 redraws the outline from the measured cell area. Release 1.1
+routed 9,516 um\ :sup:`2` of cells, of which 518 um\ :sup:`2` were hold
+buffers, most of them on scan stitches between two clock leaves. With the
+chains stitched by leaf after the clock tree (see `Modes and scan`_) the
+cells come to about 9,140 um\ :sup:`2`. Utilization counts cells, taps
+(125 um\ :sup:`2`) and SRAMs over the core, which is the die less 0.54 um
+on each side. The die may be at most 28,500 um\ :sup:`2`.
+
+- The height is a whole number of rows. 549 rows give H = 148.23 um, the
+  most under the area limit at the width that follows.
+- The width follows from the die's 2:1 shape, 3W + 18 um = 4H with the
+  strips of `Die`_, which gives 191.6 um. We take 192.24 um (3,560 sites),
+  the widest that keeps the die within 28,500 um\ :sup:`2`, and the east
+  strip gives up the 0.6 um that this adds to each column.
+- The die is then 192.24 x 148.23 um (28,496 um\ :sup:`2`) and the core
+  191.16 x 147.15 um (28,129 um\ :sup:`2`). At 63% the core holds
+  17,721 um\ :sup:`2`, which leaves 9,169 um\ :sup:`2` for cells beside
+  the SRAMs and taps.
+
+One height step of the old rule (147.96 um) would have left only about
+9,100 um\ :sup:`2` for cells, and the next one up (150.12 um) breaks the
+area limit. The mirrored south row therefore stands at an origin that keeps
+its lane pins on track at any whole number of rows (see `Pins`_ and `Die`_).
 
 Bands
 ~~~~~
@@ -379,8 +402,10 @@ y0 + H - y, and its M4 tracks (12 + 48k nm) stay on the top's tracks only if
 y0 + H = 24 mod 48 nm. On M6 (tracks at 16 + 64k nm) the same would need
 y0 + H = 32 mod 64 nm. The first makes y0 + H = 8 mod 16 and the second
 0 mod 16, so no y0 meets both. With M4 alone the north row needs
-y0 = 0 mod 48 nm and the south row y0 + H = 24 mod 48 nm. Link pins are on
-M5, which MX leaves in place, so both rows need x0 = 0 mod 48 nm.
+y0 = 0 mod 48 nm and the south row y0 + H = 24 mod 48 nm. At H = 148.23 um
+(6 mod 48 nm) the south row needs y0 = 18 mod 48 nm, which the row grid
+meets at y0 = 1.89 + 2.16k um. Link pins are on M5, which MX leaves in
+place, so both rows need x0 = 0 mod 48 nm.
 
 Die
 ~~~
@@ -392,37 +417,39 @@ Die
      - Size (um)
      - Holds
    * - Partition
-     - 196 x 151.5
+     - 192.24 x 148.23
      - six copies, north row R0 and south row MX
    * - Centre channel
-     - 12
+     - 11.88
      - register bus, timeline levels, resets, scan, clock trunk
    * - Column channels (two in each row)
-     - 12
+     - 11.664
      - lanes crossing on M4, top straps
    * - West strip
-     - 16
+     - 16.416
      - APB, marker, resets, register bus master, scan ports, ``core_clk`` rise to the channel
    * - East strip
-     - 30
+     - 28.944
      - timeline copies, packer, output register, output pins
-   * - North and south edge strips
-     - 7
+   * - South and north edge strips
+     - 6.21 and 8.154
      - link port buffers
    * - Die
-     - 658 x 329
-     - 16 + 3 x 196 + 2 x 12 + 30 = 658, and 7 + 151.5 + 12 + 151.5 + 7 = 329
+     - 645.408 x 322.704
+     - 16.416 + 3 x 192.24 + 2 x 11.664 + 28.944, and 6.21 + 148.23 + 11.88 + 148.23 + 8.154
 
-The north row sits at y0 = 170.5 um and the south row at y0 = 7 um. With
-H = 151.5 um both need a small snap for the lane pins. The north row moves
-to y0 = 170.496 um (0 mod 48 nm) and the south row to y0 = 7.020 um, which
-puts its top edge at 158.520 um (24 mod 48 nm). The centre channel then
-measures 11.976 um. The x origins snap to 48 nm in the same way.
+The die is exactly 2:1 and 208,278 um\ :sup:`2`, within the top's limit of
+209,500 um\ :sup:`2`. Column origins are multiples of 0.432 um, which is
+on both the M5 track and the site grid. The north row stands at
+y0 = 166.32 um (a multiple of 2.16 um) and the south row at y0 = 6.21 um,
+which puts its top edge at 154.44 um (24 mod 48 nm). The plan's first die
+was 658 x 329 um around a 196 x 151.5 um partition, and releases 1.0 and
+1.1 used 653.184 x 326.592 um around 194.4 x 150.12 um.
 
 With its links on the north and south edges over their partitions, the
-top has no link wire longer than the 7 um edge strip. Links 0 to 35 come in
-on the north edge over N0 to N2 and links 36 to 71 on the south edge over
-S0 to S2. The output leaves on the east edge, and APB, the marker and scan
+top has no link wire longer than its edge strip (at most 8.2 um). Links 0
+to 35 come in on the north edge over N0 to N2 and links 36 to 71 on the
+south edge over S0 to S2. The output leaves on the east edge, and APB, the marker and scan
 enter on the west edge. ``core_clk`` enters at the southwest corner.
 
 Channels and strips
@@ -681,7 +708,15 @@ There are 30 chains. Chains 0 to 23 run through the partitions, four in each
 domain's flops form a separate top chain, so no chain crosses between
 clocks and none needs a lockup latch. The kit's scan flop has an inverting
 output only, so a chain may invert between cells. No chain ends on the first
-flop of a synchronizer. Chains are stitched by placement.
+flop of a synchronizer. The chains are stitched twice. After placement a
+nearest-neighbour walk over the flops of each clock gives the placed
+database its chains. Once the clock tree is built they are stitched again
+leaf by leaf. The flops of one leaf buffer (or clock gate) stay together,
+and the leaves follow a nearest-neighbour walk that, among the leaves within
+2 um of the nearest, prefers one that the clock reaches no later at FF,
+with the derates and the common clock path taken into account. All but
+about one stitch a leaf then join two flops of the same leaf, which meet
+hold at FF with over 15 ps to spare and need no buffer.
 
 Clock gates sit where registers load rarely. Each FIFO has one for each
 entry and one for its head (96 in a partition), since an entry loads once
