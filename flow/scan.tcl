@@ -194,7 +194,8 @@ proc clock_flops {clock_port} {
 
 # Cuts a walk of flops into chains of equal length and joins each from its scan-in port to its scan-out port. A
 # flop whose name matches avoid_last (a synchronizer's first stage) never ends a chain. Port buffers stay in
-# place, and buffers left driving nothing by the old stitches are removed.
+# place (repair may have made them delay cells), and buffers left driving nothing by the old stitches are
+# removed.
 proc connect_chains {walk clock_port chains in_port out_port avoid_last} {
     set block [ord::get_db_block]
     set total [llength $walk]
@@ -226,7 +227,7 @@ proc connect_chains {walk clock_port chains in_port out_port avoid_last} {
         set port [$block findBTerm "$out_port\[$chain\]"]
         set port_net [$port getNet]
         set port_buffer [expr {$port_net eq "NULL" ? "NULL" : [$port_net getFirstOutput]}]
-        if {$port_buffer ne "NULL" && [string match BUF* [[[$port_buffer getInst] getMaster] getName]]} {
+        if {$port_buffer ne "NULL" && [regexp {^(BUF|HB)} [[[$port_buffer getInst] getMaster] getName]]} {
             set input [[$port_buffer getInst] findITerm A]
             if {[$input getNet] ne $net} {
                 lappend old_nets [$input getNet]
@@ -262,7 +263,7 @@ proc through_buffers {net} {
         }
         if {[llength $loads] != 1} break
         set inst [[lindex $loads 0] getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} break
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
         set net [[$inst findITerm Y] getNet]
     }
     return $net
