@@ -35,6 +35,23 @@ for {set quad 0} {$quad < 3} {incr quad} {
 # Every port that switches gets a buffer of its own.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# Link and lane inputs meet hold against the mean clock arrival at the registers with nothing outside
+# counted as minimum delay, and each needs about 35 ps at FF beyond its buffer. Their port buffers are
+# therefore delay cells, which give that in one cell where hold repair would add two or three.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set swapped 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^(link_|lane_in)} [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUFx2_* [[$inst getMaster] getName]]} {
+            $inst swapMaster $delay_master
+            incr swapped
+        }
+    }
+}
+puts "place: $swapped port buffers made delay cells"
 repair_design
 # Setup keeps 5 ps in hand here. The tree and global route repair setup again on closer estimates, and more in
 # hand at this stage only upsized cells that the partition's 63% utilization cannot spare.
