@@ -599,13 +599,19 @@ foreach mode $modes {
         set near_gaps {}
         set extracted_slacks {}
         set untimed 0
+        set held 0
         set total 0
         foreach row $ends {
-            lassign $row key head end_class
+            lassign $row key head end_class kind
             if {$end_class ne $class} continue
             incr total
             set estimate [expr {[info exists slack(groute,$mode,$key)] ? $slack(groute,$mode,$key) : ""}]
             set extraction [expr {[info exists slack(final,$mode,$key)] ? $slack(final,$mode,$key) : ""}]
+            # A scan enable pin is held constant in both sign-off modes, so it has no hold check to compare.
+            if {($estimate eq "" || $extraction eq "") && $kind eq "scan_enable"} {
+                incr held
+                continue
+            }
             if {$estimate eq "" || $extraction eq ""} {
                 incr untimed
                 continue
@@ -628,7 +634,8 @@ foreach mode $modes {
         }
         lappend lines [format "hold_buffers %s gap %s FF %s: %d ends%s, extracted hold WNS %.1f ps, gap mean %.1f worst %.1f\
             95th percentile %.1f ps; %d ends estimated under %g ps%s" $level $mode $class [llength $gaps] \
-            [expr {$untimed ? " ($untimed untimed)" : ""}] [tcl::mathfunc::min {*}$extracted_slacks] \
+            [expr {$untimed ? " ($untimed untimed)" : ""}][expr {$held ? " ($held scan enable pins held constant)" : ""}] \
+            [tcl::mathfunc::min {*}$extracted_slacks] \
             [expr {$sum / [llength $gaps]}] [tcl::mathfunc::max {*}$gaps] [percentile $gaps 0.95] [llength $near_gaps] $near \
             [expr {[llength $near_gaps] ? [format ", worst gap %.1f ps" [tcl::mathfunc::max {*}$near_gaps]] : ""}]]
     }
