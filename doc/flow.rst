@@ -120,6 +120,10 @@ pins on the top's M4 tracks when its origin lies 18 nm above a multiple of
 - Four scan chains follow a nearest-neighbour walk over the flops from the
   scan ports. They serve the placed database only and are stitched again
   after the clock tree.
+- Every port that switches gets a buffer of its own. Those of the link and
+  lane inputs are then made delay cells (``HB4xp67``), since each of these
+  inputs needs about 35 ps of hold at FF, which hold repair otherwise built
+  from two or three smaller cells behind a plain buffer.
 - Setup repair at placement keeps 5 ps in hand. The tree and global route
   repair setup again on closer estimates, and the 15 ps that releases 1.0
   and 1.1 kept here upsized 20 to 40 um\ :sup:`2` of cells in trials.

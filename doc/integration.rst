@@ -5,7 +5,7 @@ Kittentails-TMUX (``tmux_top``) is one hard block of the tracker back-end
 aggregator ASIC. It takes stubs from the 72 front-end link deserializers and
 sends one packet per period slice to the links to the track-finding boards.
 It contains six copies of the hardened partition ``tmux_part``. The block is
-653.2 x 326.6 um in ASAP7, with its supply pins on M7 and its signals on the
+645.4 x 322.7 um in ASAP7, with its supply pins on M7 and its signals on the
 die edges given below.
 
 These notes say what the chip must provide around the block. The ports,
@@ -76,6 +76,17 @@ Placement and pins
      - ``VDD``, ``VSS``
      - M7 straps
      - 2
+
+Release 1.2 changes the outline and moves pins. The die shrinks from
+653.184 x 326.592 um to 645.408 x 322.704 um. Each link pin still stands
+over its partition pin, but the partitions are 192.24 um wide (was 194.4)
+in columns at x = 16.416, 220.32 and 424.224 um, so the link pins move west
+by 0.096 to 6.384 um, and the north edge with its pins comes down by
+3.888 um. The output pins keep their order and spacing from 8 um below the
+north-east corner, so they move down by 3.888 um with the east edge 7.776 um
+further west. The west pins stay centred on the west edge and move down by
+1.92 um. ``core_clk`` stays 4.8 um from the south-west corner. The exact
+positions are in the top's LEF of the hand-off.
 
 The block should sit with its west edge towards the PLL, the APB master and
 the timing system, so that ``core_clk`` enters at the southwest corner. The

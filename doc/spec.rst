@@ -276,10 +276,11 @@ die of 653.184 x 326.592 um.
 Release 1.2 redraws the outline from the measured cell area. Release 1.1
 routed 9,516 um\ :sup:`2` of cells, of which 518 um\ :sup:`2` were hold
 buffers, most of them on scan stitches between two clock leaves. With the
-chains stitched by leaf after the clock tree (see `Modes and scan`_) the
-cells come to about 9,140 um\ :sup:`2`. Utilization counts cells, taps
-(125 um\ :sup:`2`) and SRAMs over the core, which is the die less 0.54 um
-on each side. The die may be at most 28,500 um\ :sup:`2`.
+chains stitched by leaf after the clock tree (see `Modes and scan`_) and
+delay cells as the link and lane port buffers (see `Port timing`_), the
+cells come to 9,114 um\ :sup:`2`. Utilization counts cells, taps (3,655 of
+them, 107 um\ :sup:`2`) and SRAMs over the core, which is the die less
+0.54 um on each side. The die may be at most 28,500 um\ :sup:`2`.
 
 - The height is a whole number of rows. 549 rows give H = 148.23 um, the
   most under the area limit at the width that follows.
@@ -289,11 +290,11 @@ on each side. The die may be at most 28,500 um\ :sup:`2`.
   strip gives up the 0.6 um that this adds to each column.
 - The die is then 192.24 x 148.23 um (28,496 um\ :sup:`2`) and the core
   191.16 x 147.15 um (28,129 um\ :sup:`2`). At 63% the core holds
-  17,721 um\ :sup:`2`, which leaves 9,169 um\ :sup:`2` for cells beside
-  the SRAMs and taps.
+  17,721 um\ :sup:`2`, which leaves about 9,190 um\ :sup:`2` for cells
+  beside the SRAMs and taps. The routed partition uses 62.7%.
 
 One height step of the old rule (147.96 um) would have left only about
-9,100 um\ :sup:`2` for cells, and the next one up (150.12 um) breaks the
+9,070 um\ :sup:`2` for cells, and the next one up (150.12 um) breaks the
 area limit. The mirrored south row therefore stands at an origin that keeps
 its lane pins on track at any whole number of rows (see `Pins`_ and `Die`_).
 
@@ -895,6 +896,14 @@ runs, with ``scan_en`` held at 0, prove the netlists equal to the RTL, which
 never reads ``scan_in``), and because the
 tester samples ``scan_out`` only in ``shift``, at 10 ns. Both modes keep the
 hold checks of these paths.
+
+With no minimum delay outside, every link and lane input of a partition
+needs about 35 ps of hold at FF beyond its port buffer, because the input
+registers stand at the link edge and their clock arrives after the mean.
+The partition's link and lane port buffers are therefore delay cells
+(``HB4xp67``), which give that delay in one cell. Release 1.1 used plain
+buffers and hold repair added 1,940 delay cells behind them in each
+partition. Release 1.2 adds 840.
 
 We give the marker the links' budget, since it is sampled in the same frame
 as the links. The link deserializers sit across the die, which is what the
