@@ -31,7 +31,8 @@ repair_timing -hold -hold_margin 10 {*}$tool_repair_options
 
 # PORT BUFFERS
 # Setup repair can take a port's buffer out again, which leaves the port on logic. Each input that switches
-# gets its buffer back in front of those loads.
+# gets its buffer back in front of those loads. The buffer's name keeps no bus brackets, which extraction
+# escapes and the timer then cannot match to the instance.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk apb_clk}} continue
@@ -42,7 +43,8 @@ foreach bterm [$block getBTerms] {
         lappend bare [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     if {[llength $bare]} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $bare -buffer_name port_[$bterm getName]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $bare \
+            -buffer_name port_[string map {[ _ ] _} [$bterm getName]]
         puts "groute: [$bterm getName] buffered again in front of [llength $bare] loads"
     }
 }
