@@ -12,28 +12,40 @@ bank, which awaits the track-finder firmware group's approval.
 
 ![Routed top level](doc/figures/tmux_top_route.png)
 
-_Routed top level: six partitions, the clock trunk and the top's control logic
-in the centre channel, the packer and output registers in the east strip
-(drawn by `make top-route-picture` from the routed database of run
-signoff-clean-6, commit f3d8fa5)._
+_Routed top level of release 1.2: six partitions, the clock trunk and the
+top's control logic in the centre channel, the packer and output registers in
+the east strip (drawn by `make top-route-picture` from the working build at
+commit c0b2981, the layout that run signoff-clean-9 builds)._
 
 ## Status
 
+Release 1.2 gives back the area that release 1.1 spent on hold buffers and
+redraws the outline at the specification's 63% utilization
+(runs/area_recovery.rst). The scan chains are stitched again after the
+clock tree, leaf by leaf, the hold margins follow the measured gap between
+the router's estimate and extraction, and the link and lane port buffers
+are delay cells. A partition falls from 62,840 to 55,941 placed instances,
+from 9,516 to 9,114 um2 of cells and from 29,183 to 28,496 um2 of die, and
+the block's die from 213,325 to 208,278 um2. The RTL does not change.
+
+Release 1.2 is not signed off yet. Its clean run, signoff-clean-9 from a
+fresh clone of commit c0b2981, had not finished when this was written
+(runs/clean_signoff.rst). The run before it, signoff-clean-8 (a48a233),
+passed `tmux_part` with the new outline and failed `tmux_top` on one port
+buffer whose name kept its bus brackets, which c0b2981 mends. The release
+bars, the DRC draws on the new layouts and the hand-off of the clean run's
+layouts are still to run, so the figures below are release 1.1's except
+where a row names release 1.2.
+
 Release 1.1 is commit f3d8fa5. It gates each SRAM's clock on its own
 accesses, which takes a partition from 97.1 to 61.1 mW and the block from
-589.8 to 373.7 mW on the bench's workload (runs/sram_clock_gating.rst),
-and keeps every target of release 1.0. One `make signoff` from a fresh clone
-of that commit, with `build/` empty (run signoff-clean-6,
-runs/clean_signoff.rst), gave **SIGNOFF PASS** at all four configurations:
-`tmux_part`, `tmux_top`, `tmux_part_eco` and `tmux_top_eco`, with the locked
-limits and power goals compared. Every own check passed on both revisions.
-The release bars (`signoff run --release`) then passed on all four
-configurations on that run's layouts (runs/release.rst).
-`make handoff` wrote both revisions' views, and every hand-off SDC times
-every register when read alone. Commits after f3d8fa5 add run records,
-documents, a path report (`make part-enable-paths`) and a stage stamp that
-fails on a missing input; none changes a stage's inputs or its digest, so
-they build the same layouts.
+589.8 to 373.7 mW on the bench's workload (runs/sram_clock_gating.rst). One
+`make signoff` from a fresh clone of that commit (run signoff-clean-6) gave
+**SIGNOFF PASS** at `tmux_part`, `tmux_top`, `tmux_part_eco` and
+`tmux_top_eco`, the release bars passed on all four (runs/release.rst), and
+24 clean DRC draws checked 100.0% of the partition's area and 96.2% of the
+top's own area (runs/drc_draws.rst). It is rebuilt by checking out that
+commit and running `make signoff`.
 
 Release 1.0 is commit 02c1983 (run signoff-clean-2), with the SRAM clocks
 ungated. It is rebuilt by checking out that commit and running `make
@@ -43,18 +55,23 @@ The ECO revision's top signs off with its `frozen` check judging the top's
 ports, netlist, clock tree and logic against the base's routed netlist, and
 `make eco-top-signoff` comparing the top's DEF with the base's byte for byte
 for the layout. Mutant survivors have a test or a written reason
-(runs/mutant_survivors.rst). Beyond the sampled DRC windows, 24 draws on
-release 1.1's layouts (partition seeds 0 to 6, top seeds 0 to 16), every
-one clean, checked 100.0% of the partition's area and 96.2% of the top's
-own area outside the partitions, against 95% for each (runs/drc_draws.rst).
+(runs/mutant_survivors.rst).
 
-Nothing is open: `signoff/pending` is empty.
+`signoff/pending` is empty: the working build meets every locked goal,
+the new cell area and die goals included. What stays open for release 1.2
+is its clean run, its release bars, its DRC draws and its hand-off.
 
 Weaknesses that the checks pass over:
 
-- 48 of the top's 610 own DRC windows (3.8% of its own area, mostly along
-  the east edge) have been checked by no draw. The share passes its bar of
-  95%, but no run has checked every window.
+- The partition's utilization is 62.7% against 63%, 55 um2 of cells in
+  hand. A small change to the netlist ahead of hold repair moved the cell
+  area by 30 to 70 um2 in the trials of runs/area_recovery.rst, so a later
+  change can cross the limit.
+- Hold at FF is +6.0 ps in the partition and +5.1 ps in flat timing of
+  both levels, against +8.0 and +8.9 ps in release 1.1.
+- In release 1.1's DRC draws 48 of the top's 610 own windows (3.8% of its
+  own area, mostly along the east edge) were checked by no draw. Release
+  1.2's layouts have no draws beyond the sign-off's own yet.
 - The bench leaves the order among the links of one quad within one
   crossing unchecked (the interface leaves it free).
 - The overrun cut and the `LOST` counters cannot be reached at `FIFO_DEPTH`
@@ -82,11 +99,13 @@ Weaknesses that the checks pass over:
 
 ## Targets and results
 
-Figures from the sign-off command's runs in signoff-clean-6 (commit f3d8fa5),
-and from the project's own checks in the same run where the command does
-not measure the target. The whole-block rows come from flat timing of both
-routed levels. Release 1.0's figures are those of signoff-clean-2
-(runs/clean_signoff.rst).
+Figures from the sign-off command's runs in signoff-clean-6 (commit f3d8fa5,
+release 1.1), and from the project's own checks in the same run where the
+command does not measure the target. The whole-block rows come from flat
+timing of both routed levels. Rows that give release 1.2 take the partition
+from the `tmux_part` sign-off of signoff-clean-8 (commit a48a233) and the
+top from the working build at commit c0b2981 (runs/area_recovery.rst).
+Release 1.0's figures are those of signoff-clean-2 (runs/clean_signoff.rst).
 
 | Target | Limit | Base | ECO revision | Source |
 |---|---|---|---|---|
@@ -98,15 +117,16 @@ routed levels. Release 1.0's figures are those of signoff-clean-2
 | Link input, output, APB delays | 340 ps, 310 ps, 4 ns | as limited, from the mean clock arrival at the port registers (455 ps at SS, 364 at TT, 317 at FF) | same | sign-off `sdc`, `clocks` |
 | Clock insertion | at most 646 ps | 509 ps at SS, 356 ps at FF | same | flat timing |
 | Clock skew | 60 ps in a partition, 120 ps overall | 24.4 / 35.1 ps at SS, 17.2 / 37.8 ps at FF | same | `scripts/check_clock_tree.tcl`; flat timing |
-| SLVT share | at most 28% | partition 7.8%, top 4.3% | same | `scripts/check_slvt_share.tcl` |
-| Partition utilization | 63% | 62.6% | 62.6% | sign-off `placement`; `scripts/check_utilization.tcl` |
-| Outline | 29,200 um2 partition, 213,400 um2 top | 29,183 and 213,325 um2 | same | sign-off `goals` |
+| SLVT share | at most 28% | release 1.1: partition 7.8%, top 4.3%; release 1.2: 9.4% and 5.7% | same | `scripts/check_slvt_share.tcl` |
+| Partition utilization | 63% | release 1.1: 62.6%; release 1.2: 62.7% | same | sign-off `placement`; `scripts/check_utilization.tcl` |
+| Outline (goal) | 28,500 um2 partition, 209,500 um2 top (29,200 and 213,400 for release 1.1) | release 1.1: 194.4 x 150.12 um (29,183 um2) and 653.184 x 326.592 um (213,325 um2); release 1.2: 192.24 x 148.23 um (28,496 um2) and 645.408 x 322.704 um (208,278 um2) | same | sign-off `goals` |
+| Partition cell area (goal) | 9,200 um2 | release 1.1: 9,516 um2; release 1.2: 9,114 um2 | same | sign-off `goals` |
 | Channels | at most 12 um | 11.664 and 11.88 um | same | `scripts/check_floorplan.tcl` |
 | Layers | M1 to M6 partition, M1 to M7 top | as limited | same | sign-off `routing` |
 | Static IR drop | 3% (1.5% a level), 3.5 mW a SRAM | partition 0.52%, top 0.68% | partition 0.52%, top 0.68% | sign-off `ir` |
 | Power on the workload (goal) | 80 mW a partition, 490 mW the block | 61.1 mW and 373.7 mW (release 1.0: 97.1 and 589.8 mW) | 61.1 mW and 373.7 mW (release 1.0: 97.1 and 589.8 mW) | sign-off `power`, `goals` |
 | Drain of a slice | at most 576 cycles | 564 (workload), 525 to 576 over all runs | same | bench `FIGURE drain_cycles` |
-| Size | about 52,000 a partition, 30,000 top | 62,840 a partition placed (48,421 synthesized), 15,879 top | same cells | sign-off `size`, `placement` |
+| Size | about 52,000 a partition, 30,000 top | release 1.1: 62,840 a partition placed (48,421 synthesized), 15,879 top; release 1.2: 55,941 a partition, 16,760 top | same cells | sign-off `size`, `placement` |
 | Crossing-cap reserve | at least 150 ps | 197.2 ps | 124.8 ps left after the cap | `scripts/check_cap_slack.tcl` |
 | ECO | at most 300 cells a partition | | 0 added or moved, 48 rewired, equivalent | `scripts/check_eco_cells.tcl`; sign-off `frozen`, `equiv` |
 
