@@ -1,6 +1,53 @@
 Clean sign-off of both revisions
 ================================
 
+Release 1.2
+-----------
+
+Each attempt is one ``make signoff`` from a fresh clone inside the
+project's working folder, with ``build/`` empty, eight layout threads and
+eight sign-off cores held to eight cores, and ``SIGNOFF_RECORD=--record``.
+
+- signoff-clean-7 (2b9a737, 05:46 UTC) was stopped in its first minutes.
+  The working build's sign-off of the partition, run beside it with
+  ``--only`` and its own ``--out``, failed ``electrical``:
+
+  ::
+
+      fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1]
+
+  Repair had made those two port buffers delay cells, which the restitch
+  did not take for buffers, so it joined the chain's last flop straight to
+  the port and dropped the buffer. Commit 3d66998 keeps them. The changed
+  netlist took the partition's cells from 9,139 to 9,211 um\ :sup:`2`, over
+  the goal, and the link and lane port buffers became delay cells
+  (a48a233) to recover it (area_recovery.rst).
+- signoff-clean-8 (a48a233, 06:17 UTC) gave ``SIGNOFF PASS tmux_part: 28
+  passed`` with setup +33.9 ps at SS, hold +6.0 ps at FF, 9,114 um\ :sup:`2`
+  of cells, 62.7% utilization, 60.9 mW and 0.62% IR drop. ``tmux_top`` then
+  failed ``parasitics``:
+
+  ::
+
+      fail SS: 2 of 23851 loaded nets have no or partial parasitics (unrouted or open?): apb_pwdata[11], net12155
+
+  Both nets are those of the port buffer that the top's global-route stage
+  puts back when setup repair has removed one. Its name,
+  ``port_apb_pwdata[11]12277``, kept the bus brackets, which extraction
+  escapes, so the timer found no instance of that name (``STA-1648``). In
+  release 1.1 only the two reset inputs took such a buffer. We stopped the
+  run. Commit c0b2981 names the buffer without brackets, and the working
+  build's ``parasitics``, ``slack`` and ``electrical`` then passed on the top
+  (top-dev-1: setup +84.0 ps, hold +10.3 ps).
+- signoff-clean-9 (c0b2981) started at 07:38 UTC.
+
+The partition's DEF of signoff-clean-8 is byte-identical to the working
+build's at the same commit, so the working build stood in for the clean
+run's layouts in the checks that ran beside it.
+
+Release 1.1
+-----------
+
 Run signoff-clean-6 is the run of record for release 1.1, with each SRAM's
 clock gated (sram_clock_gating.rst). It is one ``make signoff`` from a fresh
 clone of commit f3d8fa5 inside the project's working folder, with ``build/``

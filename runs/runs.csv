@@ -78,3 +78,22 @@ release-1.1,tmux_part,release bars,42.5,0,8.0,,0,29183,release.rst
 release-1.1,tmux_top,release bars,92.6,0,11.7,,0,213325,release.rst
 release-1.1,tmux_part_eco,release bars,42.5,0,8.0,,0,29183,release.rst
 release-1.1,tmux_top_eco,release bars,92.6,0,11.7,,0,213325,release.rst
+hold-count-1.1,tmux_part,routed (release 1.1),42.5,0,8.0,,0,9516,area_recovery.rst
+area-1,tmux_part,final (dev),,,,,0,9187,area_recovery.rst
+area-2,tmux_part,final (dev),,,,,0,9184,area_recovery.rst
+area-3,tmux_part,final (dev),,,,,0,9149,area_recovery.rst
+area-4,tmux_part,final (dev),,,,,0,9185,area_recovery.rst
+area-5,tmux_part,final (dev),,,,,0,9189,area_recovery.rst
+area-6,tmux_part,final (dev),,,,,0,9189,area_recovery.rst
+area-7,tmux_part,final (dev),28.7,0,,,0,9148,area_recovery.rst
+area-8,tmux_part,final (dev),,,,,0,9152,area_recovery.rst
+area-9,tmux_part,final (dev),15.4,0,,,0,9129,area_recovery.rst
+area-10,tmux_part,final (dev),15.6,0,8.5,,0,9139,area_recovery.rst
+area-11,tmux_part,final (dev),16.3,0,,,0,9211,area_recovery.rst
+area-12,tmux_part,final (dev),29.2,0,,,0,9199,area_recovery.rst
+area-13,tmux_part,final (dev),21.6,0,,,0,9176,area_recovery.rst
+area-14,tmux_part,final (dev),36.7,0,5.6,,0,9114,area_recovery.rst
+signoff-clean-7,all,stopped in part-signoff,,,,,,,clean_signoff.rst
+signoff-clean-8,tmux_part,sign-off PASS,33.9,0,6.0,,0,28496,clean_signoff.rst
+signoff-clean-8,tmux_top,sign-off FAIL (parasitics),,,,,,,clean_signoff.rst
+top-dev-1,tmux_top,slack and electrical,84.0,0,10.3,,0,208278,clean_signoff.rst
