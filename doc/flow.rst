@@ -202,7 +202,7 @@ and 1.1 used a die of 653.184 x 326.592 um.
 - M7 straps every 5.4 um cross the die and land on the partitions' M6
   supply pins; the top's supply pins are these M7 straps. The drop check
   feeds a partition's current into the middle of each of its M6 pins, so a
-  pair of M7 straps stands within about 2 um of each column's middle.
+  pair of M7 straps stands within about 2.6 um of each column's middle.
 - The top's chains 24 to 28 hold the core-clock flops and chain 29 the APB
   flops, and no chain ends on a synchronizer's first stage. Like the
   partition's, they are stitched again leaf by leaf after the tree, clock by
@@ -218,10 +218,10 @@ clock port's net and lays the trunk out from their places.
 
 - A root buffer stands at the clock port in the south-west corner. Two stages
   climb the west strip and four run east along the middle of the centre
-  channel (y = 162.54 um) to the middle column.
+  channel (y = 160.38 um) to the middle column.
 - There the trunk splits into three arms of two stages, one for each column.
-  The west and east arms run 206 um to their column. The middle arm runs
-  103 um east and back, so that every arm has the same wire and cells.
+  The west and east arms run 204 um to their column. The middle arm runs
+  102 um east and back, so that every arm has the same wire and cells.
 - Each arm ends in one buffer that drives the clock pins of its column's
   north and south partitions, which face each other across the channel.
 - Trunk cells are ``BUFx16f`` in SLVT, about 100 um apart. The trunk routes
@@ -236,7 +236,7 @@ small tree from its west edge pin.
 
 A partition's registers arrive at its pin's arrival plus the partition's own
 insertion, which its timing view bounds by the clock tree paths of its clock
-pin (187 to 227 ps at SS). Most of its registers sit near the latest of these,
+pin (up to 235.5 ps at SS). Most of its registers sit near the latest of these,
 and only a few short branches make the earliest. Pad buffers go in ahead of
 each group's root, one at a time, until the group's mean arrival lies within
 half a stage of the partition pin's arrival plus the latest path. The
