@@ -141,14 +141,12 @@ These means are 21, 16 and 13 ps earlier than in release 1.0 (476, 380 and
 330 ps). They moved when the partitions' trees were built through the SRAM
 clock gates and the top was laid out again on the new partition views.
 
-Release 1.2 moves these means about 50 ps later. Flat timing of its layouts
-(the working build at commit c0b2981, before its clean sign-off) gives
-505 ps at SS and 352 ps at FF for the link input registers, 509 and 350 ps
-for the output registers, and 8.5 and 13.0 ps for the furthest input
-register from its mean. The partitions' trees end about 20 ps later in the
-narrower outline, and the top pads its own registers to match them. The
-typical corner's figure and the final ones come with release 1.2's
-sign-off.
+Release 1.2 moves these means later. The sign-off of its top in run
+signoff-clean-9 (commit c0b2981) gives 483 ps at SS, 384 ps at TT and
+333 ps at FF, 28, 20 and 16 ps later than release 1.1. The partitions'
+trees end about 20 ps later in the narrower outline, and the top pads its
+own registers to match them. The release's final figures come with its
+completed clean run.
 
 The deserializers' and the receivers' clocks must follow these figures at
 each corner. A deserializer's clock may be at most 20 ps late and 10 ps early

@@ -277,9 +277,8 @@ Before and after
 Release 1.1 is signoff-clean-6 (commit f3d8fa5). The partition of release
 1.2 is that of signoff-clean-8 (commit a48a233), whose ``tmux_part`` sign-off
 passed; signoff-clean-9 builds it again from the same inputs. The top of
-release 1.2 is the working build at commit c0b2981, timed by the sign-off
-command's ``slack`` check alone (run top-dev-1) until signoff-clean-9
-gives its figures. Setup is the worst at SS and hold the worst at FF, both
+release 1.2 is that of signoff-clean-9 (commit c0b2981), whose ``tmux_top``
+sign-off passed. Setup is the worst at SS and hold the worst at FF, both
 in ``func`` (``shift`` has the same hold).
 
 .. list-table::
@@ -319,7 +318,7 @@ in ``func`` (``shift`` has the same hold).
      - 29,183 and 28,812
      - 28,496 and 28,129
      - 213,325 and 212,162
-     - 208,278
+     - 208,276 and 207,197
    * - Utilization
      - 62.6%
      - 62.7%
@@ -329,12 +328,12 @@ in ``func`` (``shift`` has the same hold).
      - 500,982
      - 508,205
      - 244,048
-     -
+     - 246,191
    * - Power on the workload (mW)
      - 61.1
      - 60.9
      - 373.7
-     -
+     - 372.9
    * - Setup at SS, hold at FF (ps)
      - +42.5, +8.0
      - +33.9, +6.0
@@ -344,7 +343,7 @@ in ``func`` (``shift`` has the same hold).
      - +35.6
      - +28.7
      -
-     -
+     - +24.0
    * - SLVT share
      - 7.8%
      - 9.4%
@@ -354,7 +353,7 @@ in ``func`` (``shift`` has the same hold).
      - 0.52%
      - 0.62%
      - 0.68%
-     -
+     - 0.85%
 
 The partition's hold buffers fall by 6,792, most of them on stitches
 between two leaves as the count said. The cell area falls by 402
@@ -367,11 +366,12 @@ the partition at SS, since placement now keeps 5 ps in hand where it kept
 15, and hold 2.0 ps tighter at FF, since global route keeps 10 ps where it
 kept 15.
 
-Release 1.2's die insertion is 527.7 ps at SS (508.5 ps in release 1.1),
-and the mean clock arrival at the port registers about 505 ps (455 ps).
-The partition's tree reaches its last register at 245.1 ps (223.6 ps), and
-the top pads its own registers to the partitions, so the whole frame moves
-about 50 ps later. The limit of 646 ps still holds with 118 ps to spare.
+Release 1.2's die insertion is 527.7 ps at SS in flat timing (508.5 ps in
+release 1.1), and the mean clock arrival at the port registers 482.7 ps in
+the top's sign-off (454.7 ps). The partition's tree reaches its last
+register at 245.1 ps (223.6 ps), and the top pads its own registers to the
+partitions, so the port registers move 28 ps later. The limit of 646 ps
+still holds with 118 ps to spare.
 
 Pictures
 --------
