@@ -342,7 +342,7 @@ in ``func`` (``shift`` has the same hold).
    * - Hold at SS (ps)
      - +35.6
      - +28.7
-     -
+     - +34.9
      - +24.0
    * - SLVT share
      - 7.8%
@@ -365,6 +365,12 @@ not bound by its cells, so that costs nothing. Setup is 8.6 ps tighter in
 the partition at SS, since placement now keeps 5 ps in hand where it kept
 15, and hold 2.0 ps tighter at FF, since global route keeps 10 ps where it
 kept 15.
+
+The top's IR drop rises from 0.68% (4.79 mV) to 0.85% (5.94 mV), still
+within its 1.5%, while the partitions draw the same power. The top's M7
+straps keep their 5.4 um pitch and offset, so they now stand up to 2.6 um
+from each column's middle where they stood within 2 um. We have not traced
+whether that is the cause.
 
 Release 1.2's die insertion is 527.7 ps at SS in flat timing (508.5 ps in
 release 1.1), and the mean clock arrival at the port registers 482.7 ps in
