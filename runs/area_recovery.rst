@@ -275,8 +275,8 @@ Before and after
 ----------------
 
 Release 1.1 is signoff-clean-6 (commit f3d8fa5). The partition of release
-1.2 is that of signoff-clean-8 (commit a48a233), whose ``tmux_part`` sign-off
-passed; signoff-clean-9 builds it again from the same inputs. The top of
+1.2 is that of signoff-clean-8 (commit a48a233) and signoff-clean-9, whose
+``tmux_part`` sign-offs passed with equal figures. The top of
 release 1.2 is that of signoff-clean-9 (commit c0b2981), whose ``tmux_top``
 sign-off passed. Setup is the worst at SS and hold the worst at FF, both
 in ``func`` (``shift`` has the same hold).

@@ -39,11 +39,29 @@ eight sign-off cores held to eight cores, and ``SIGNOFF_RECORD=--record``.
   run. Commit c0b2981 names the buffer without brackets, and the working
   build's ``parasitics``, ``slack`` and ``electrical`` then passed on the top
   (top-dev-1: setup +84.0 ps, hold +10.3 ps).
-- signoff-clean-9 (c0b2981) started at 07:38 UTC.
+- signoff-clean-9 (c0b2981) started at 07:38 UTC, with two DRC draws on the
+  working build's layouts beside it for a while (drc_draws.rst). It gave
 
-The partition's DEF of signoff-clean-8 is byte-identical to the working
-build's at the same commit, so the working build stood in for the clean
-run's layouts in the checks that ran beside it.
+  ::
+
+      SIGNOFF PASS tmux_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      SIGNOFF PASS tmux_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  at 08:35 and 09:29 UTC, with ``lock`` and the new goals compared. Every
+  figure of the partition equals signoff-clean-8's but the simulator's run
+  time. The own checks of the base then passed: the partition's clock tree
+  (insertion 245.1 ps, skew 38.8 ps at SS), SLVT share (9.4% and 5.7%),
+  utilization (62.7%), flat timing (setup +38.5 ps at SS, hold +5.1 ps at FF
+  in both modes), equivalence of both levels, scan shift through all 30
+  chains, the four-state check on RTL and netlists and the cap reserve
+  (205.1 ps). The session ended before the run reached the ECO
+  configurations, so it is not a whole clean run and release 1.2 is not
+  signed off by it.
+
+The partition's DEF of signoff-clean-8 and -9 and the top's DEF of
+signoff-clean-9 are byte-identical to the working build's at the same
+commit, so the working build stood in for the clean run's layouts in the
+checks that ran beside it.
 
 Release 1.1
 -----------

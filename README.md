@@ -15,7 +15,7 @@ bank, which awaits the track-finder firmware group's approval.
 _Routed top level of release 1.2: six partitions, the clock trunk and the
 top's control logic in the centre channel, the packer and output registers in
 the east strip (drawn by `make top-route-picture` from the working build at
-commit c0b2981, the layout that run signoff-clean-9 builds)._
+commit c0b2981, whose DEF is byte-identical to that of run signoff-clean-9)._
 
 ## Status
 
@@ -29,13 +29,17 @@ from 9,516 to 9,114 um2 of cells and from 29,183 to 28,496 um2 of die, and
 the block's die from 213,325 to 208,278 um2. The RTL does not change.
 
 Release 1.2 is not signed off yet. Its clean run, signoff-clean-9 from a
-fresh clone of commit c0b2981, had not finished when this was written
+fresh clone of commit c0b2981, gave **SIGNOFF PASS** at `tmux_part` (28
+passed) and `tmux_top` (29 passed) with every locked goal met, and the own
+checks of the base that followed passed (flat timing, scan shift through
+all 30 chains, four-state check, equivalence, cap reserve). Its ECO
+configurations had not been reached when this was written
 (runs/clean_signoff.rst). The run before it, signoff-clean-8 (a48a233),
-passed `tmux_part` with the new outline and failed `tmux_top` on one port
-buffer whose name kept its bus brackets, which c0b2981 mends. The release
-bars, the DRC draws on the new layouts and the hand-off of the clean run's
-layouts are still to run, so the figures below are release 1.1's except
-where a row names release 1.2.
+passed `tmux_part` and failed `tmux_top` on one port buffer whose name kept
+its bus brackets, which c0b2981 mends. A whole clean run with all four
+configurations, the release bars, the DRC draws on the new layouts and the
+hand-off of the clean run's layouts are still to run, so the figures below
+are release 1.1's except where a row names release 1.2.
 
 Release 1.1 is commit f3d8fa5. It gates each SRAM's clock on its own
 accesses, which takes a partition from 97.1 to 61.1 mW and the block from
@@ -102,9 +106,9 @@ Weaknesses that the checks pass over:
 Figures from the sign-off command's runs in signoff-clean-6 (commit f3d8fa5,
 release 1.1), and from the project's own checks in the same run where the
 command does not measure the target. The whole-block rows come from flat
-timing of both routed levels. Rows that give release 1.2 take the partition
-from the `tmux_part` sign-off of signoff-clean-8 (commit a48a233) and the
-top from the working build at commit c0b2981 (runs/area_recovery.rst).
+timing of both routed levels. Rows that give release 1.2 take both levels
+from the base sign-off runs of signoff-clean-9 (commit c0b2981,
+runs/area_recovery.rst).
 Release 1.0's figures are those of signoff-clean-2 (runs/clean_signoff.rst).
 
 | Target | Limit | Base | ECO revision | Source |
