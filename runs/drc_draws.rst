@@ -15,6 +15,33 @@ the six partition outlines (channels, strips and edges, 38,225 um2 in 610
 windows), with a bar of 95% of its own. Draws of another GDS than the
 present one are not counted.
 
+Release 1.2 layouts
+-------------------
+
+No draw has yet run on the final GDS of a whole clean run of release 1.2.
+The sign-off runs of signoff-clean-8 and -9 checked their seed 0 clean at
+both levels (``drc`` PASS, 0 violations; the partition now has 300 windows,
+60 a draw, and the top 2,145, 429 a draw). Two further draws ran on the
+working build's GDS at commit c0b2981, whose DEFs are byte-identical to
+signoff-clean-9's but whose GDS differ in their dates, so ``make
+drc-coverage`` does not count them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seed
+     - Result
+   * - ``tmux_part``
+     - 1
+     - ``drc`` PASS, 60 windows, 28,872 markers in the 12 rules that stock blocks break too
+   * - ``tmux_top``
+     - 1
+     - ``drc`` PASS, 429 windows, 232,098 markers in the 16 rules that stock blocks break too
+
+The draws toward 95% of the partition and of the top's own area are still
+to run on the clean run's GDS.
+
 Release 1.1 layouts
 -------------------
 
