@@ -439,7 +439,7 @@ Die
      - 645.408 x 322.704
      - 16.416 + 3 x 192.24 + 2 x 11.664 + 28.944, and 6.21 + 148.23 + 11.88 + 148.23 + 8.154
 
-The die is exactly 2:1 and 208,278 um\ :sup:`2`, within the top's limit of
+The die is exactly 2:1 and 208,276 um\ :sup:`2`, within the top's limit of
 209,500 um\ :sup:`2`. Column origins are multiples of 0.432 um, which is
 on both the M5 track and the site grid. The north row stands at
 y0 = 166.32 um (a multiple of 2.16 um) and the south row at y0 = 6.21 um,

@@ -96,7 +96,7 @@ area-14,tmux_part,final (dev),36.7,0,5.6,,0,9114,area_recovery.rst
 signoff-clean-7,all,stopped in part-signoff,,,,,,,clean_signoff.rst
 signoff-clean-8,tmux_part,sign-off PASS,33.9,0,6.0,,0,28496,clean_signoff.rst
 signoff-clean-8,tmux_top,sign-off FAIL (parasitics),,,,,,,clean_signoff.rst
-top-dev-1,tmux_top,slack and electrical,84.0,0,10.3,,0,208278,clean_signoff.rst
+top-dev-1,tmux_top,slack and electrical,84.0,0,10.3,,0,208276,clean_signoff.rst
 drc-dev-1,tmux_part,DRC seed 1 (working build c0b2981),,,,,0,,drc_draws.rst
 drc-dev-1,tmux_top,DRC seed 1 (working build c0b2981),,,,,0,,drc_draws.rst
 signoff-clean-9,tmux_part,sign-off PASS,33.9,0,6.0,,0,28496,clean_signoff.rst

@@ -26,7 +26,7 @@ clock tree, leaf by leaf, the hold margins follow the measured gap between
 the router's estimate and extraction, and the link and lane port buffers
 are delay cells. A partition falls from 62,840 to 55,941 placed instances,
 from 9,516 to 9,114 um2 of cells and from 29,183 to 28,496 um2 of die, and
-the block's die from 213,325 to 208,278 um2. The RTL does not change.
+the block's die from 213,325 to 208,276 um2. The RTL does not change.
 
 Release 1.2 is not signed off yet. Its clean run, signoff-clean-9 from a
 fresh clone of commit c0b2981, gave **SIGNOFF PASS** at `tmux_part` (28
@@ -123,7 +123,7 @@ Release 1.0's figures are those of signoff-clean-2 (runs/clean_signoff.rst).
 | Clock skew | 60 ps in a partition, 120 ps overall | 24.4 / 35.1 ps at SS, 17.2 / 37.8 ps at FF | same | `scripts/check_clock_tree.tcl`; flat timing |
 | SLVT share | at most 28% | release 1.1: partition 7.8%, top 4.3%; release 1.2: 9.4% and 5.7% | same | `scripts/check_slvt_share.tcl` |
 | Partition utilization | 63% | release 1.1: 62.6%; release 1.2: 62.7% | same | sign-off `placement`; `scripts/check_utilization.tcl` |
-| Outline (goal) | 28,500 um2 partition, 209,500 um2 top (29,200 and 213,400 for release 1.1) | release 1.1: 194.4 x 150.12 um (29,183 um2) and 653.184 x 326.592 um (213,325 um2); release 1.2: 192.24 x 148.23 um (28,496 um2) and 645.408 x 322.704 um (208,278 um2) | same | sign-off `goals` |
+| Outline (goal) | 28,500 um2 partition, 209,500 um2 top (29,200 and 213,400 for release 1.1) | release 1.1: 194.4 x 150.12 um (29,183 um2) and 653.184 x 326.592 um (213,325 um2); release 1.2: 192.24 x 148.23 um (28,496 um2) and 645.408 x 322.704 um (208,276 um2) | same | sign-off `goals` |
 | Partition cell area (goal) | 9,200 um2 | release 1.1: 9,516 um2; release 1.2: 9,114 um2 | same | sign-off `goals` |
 | Channels | at most 12 um | 11.664 and 11.88 um | same | `scripts/check_floorplan.tcl` |
 | Layers | M1 to M6 partition, M1 to M7 top | as limited | same | sign-off `routing` |
