@@ -54,9 +54,14 @@ eight sign-off cores held to eight cores, and ``SIGNOFF_RECORD=--record``.
   utilization (62.7%), flat timing (setup +38.5 ps at SS, hold +5.1 ps at FF
   in both modes), equivalence of both levels, scan shift through all 30
   chains, the four-state check on RTL and netlists and the cap reserve
-  (205.1 ps). The session ended before the run reached the ECO
-  configurations, so it is not a whole clean run and release 1.2 is not
-  signed off by it.
+  (205.1 ps). The ECO revision was then built on the routed base: 0 cells
+  added or moved and 48 rewired, equivalent to the patched RTL, no router
+  violation, setup +29.4 ps at SS and hold +5.6 ps at FF in the flow's
+  check, 107.4 ps of the reserve left after the cap, and its bench passed.
+  At 10:40 UTC the run was in the ``tmux_part_eco`` sign-off, with every
+  check reported so far passing, and ``tmux_top_eco`` was still to come.
+  The session had to end before the run could finish, so it is not a whole
+  clean run and release 1.2 is not signed off by it.
 
 The partition's DEF of signoff-clean-8 and -9 and the top's DEF of
 signoff-clean-9 are byte-identical to the working build's at the same
