@@ -32,9 +32,10 @@ Release 1.2 is not signed off yet. Its clean run, signoff-clean-9 from a
 fresh clone of commit c0b2981, gave **SIGNOFF PASS** at `tmux_part` (28
 passed) and `tmux_top` (29 passed) with every locked goal met, and the own
 checks of the base that followed passed (flat timing, scan shift through
-all 30 chains, four-state check, equivalence, cap reserve). Its ECO
-configurations had not been reached when this was written
-(runs/clean_signoff.rst). The run before it, signoff-clean-8 (a48a233),
+all 30 chains, four-state check, equivalence, cap reserve). The ECO
+revision built on that base passed its own equivalence, cell count and
+timing checks, and its partition's sign-off was still running, every check
+so far passing, when the session had to end (runs/clean_signoff.rst). The run before it, signoff-clean-8 (a48a233),
 passed `tmux_part` and failed `tmux_top` on one port buffer whose name kept
 its bus brackets, which c0b2981 mends. A whole clean run with all four
 configurations, the release bars, the DRC draws on the new layouts and the
