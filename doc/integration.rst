@@ -209,8 +209,9 @@ A typical start is as follows.
    open. A lock on a crossing-0 marker takes that slice, and any other lock
    starts with the next slice. Stubs before that are counted as late.
 
-A core reset alone stops the output within six edges, drops the slice in
-progress and unlocks the timeline. The markers must then lock it again. An
+A core reset alone makes ``out_valid`` 0 from the seventh edge, counting the
+first edge that samples ``core_rst_n`` low as the first. It drops the slice
+in progress and unlocks the timeline. The markers must then lock it again. An
 APB access that ends while the APB side sees the core in reset returns
 ``pslverr``, and software should repeat it. An APB reset alone leaves the
 core running, and accesses that start during it wait.

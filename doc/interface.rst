@@ -202,7 +202,8 @@ After reset the timeline is unlocked. The first marker whose crossing field is
 below 18, at an edge where the core is out of reset, locks it: that edge is
 timeline cycle 32 x crossing of a slice whose parity is ``mark_bx[5]``. The
 slice number (8 bits, wrapping) is set to the parity at lock and increments
-at every slice boundary, so its bit 0 is always the parity. A marker with a
+at every slice boundary, so its bit 0 is always the parity. It is free until
+the first lock after a core reset. A marker with a
 crossing field of 18 or more while unlocked is ignored and not counted.
 
 While locked, a marker is expected at every edge whose timeline cycle is a
@@ -243,8 +244,8 @@ Each quad allocates at most one stub per cycle, and takes one in every cycle
 in which any of its four FIFOs is not empty. Arbitration is round robin in
 link order 0, 1, 2, 3, starting after the last link served. During the first
 ``DRAIN_CYCLES`` cycles of a slice, heads of the other parity (the slice that
-just ended) are served before heads of the current parity. Order among links
-within one crossing is otherwise not part of the interface; order within one
+just ended) are served before heads of the current parity. This arbitration
+sets the order of a quad's stubs within one crossing, and order within one
 link is kept.
 
 An allocated stub of crossing c goes into bank p (its parity). If the bank
@@ -393,7 +394,8 @@ by a core reset.
 
 An access has wait states (``apb_pready`` 0) while the request crosses to
 the core domain and back, at most 16 ``apb_clk`` cycles when no reset
-intervenes. Accesses complete in order, one at a time. ``apb_prdata`` is 0
+intervenes. A core reset alone keeps this bound, since an access that meets
+it ends with ``pslverr`` 1 and is not held until the core is back. Accesses complete in order, one at a time. ``apb_prdata`` is 0
 except in the last cycle of a read that ends without an error. The
 partitions' clear address (0x100 (p + 1) + 0xFC) is not mapped on APB.
 
@@ -420,8 +422,8 @@ must cross to the APB side and back before the core's acknowledge toggle is
 reset. The 128 ``core_clk`` cycles cover the same round trip when
 ``apb_clk`` is slowed in scan shift.
 
-Core reset alone. ``out_valid`` is 0 from at most ``RESET_RELEASE`` edges
-after ``core_rst_n`` falls. A packet that has not ended by then is cut off
+Core reset alone. Counting the first edge that samples ``core_rst_n`` low as
+the first, ``out_valid`` is 0 from the seventh edge. A packet that has not ended by then is cut off
 without its ``LAST`` beat. Every stub stored in either bank is discarded
 without a count, so no packet is sent for a slice whose packet had not
 started, whether its bank was still filling or draining. Link and marker

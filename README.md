@@ -74,11 +74,11 @@ Weaknesses that the checks pass over:
   change can cross the limit.
 - Hold at FF is +6.0 ps in the partition and +5.1 ps in flat timing of
   both levels, against +8.0 and +8.9 ps in release 1.1.
+- The bench checks the order of stubs within each link, but not the round
+  robin among a quad's links within one crossing, which the interface sets.
 - In release 1.1's DRC draws 48 of the top's 610 own windows (3.8% of its
   own area, mostly along the east edge) were checked by no draw. Release
   1.2's layouts have no draws beyond the sign-off's own yet.
-- The bench leaves the order among the links of one quad within one
-  crossing unchecked (the interface leaves it free).
 - The overrun cut and the `LOST` counters cannot be reached at `FIFO_DEPTH`
   8. The drop counters' saturation needs about 66,000 cycles of drops on one
   link, more than the bench's time budget holds, so `OVERFLOW` above about 80
