@@ -96,16 +96,18 @@ if {$mode eq "flow"} {
         -to [get_clocks apb_clk]
 }
 
-# ASYNCHRONOUS RESETS
-# Each reset goes to a two-flop synchronizer in its own domain, so its path is bounded to one period of that
-# domain and carries no hold check. The bound counts from the port, since an asynchronous edge keeps no
-# phase to the registers' clock arrival.
+# RESETS
+# The core reset goes to a two-flop synchronizer, so its path is bounded to one core period and carries no
+# hold check. The bound counts from the port, since an asynchronous edge keeps no phase to the registers'
+# clock arrival.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 10000.0 -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports apb_rst_n]
+
+# The APB slave samples the fall of the APB reset directly, so the reset is timed as an APB input. Its rise
+# may come at any time, since only the synchronizer's output releases the slave.
+set_input_delay {*}$apb -max 4000 [get_ports apb_rst_n]
+set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
 
 # With test mode free, the flow also sees the core reset through the synchronizer's test bypass, which only
 # shift uses, so there it has the shift enable's twelve periods.

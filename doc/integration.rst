@@ -178,9 +178,11 @@ kit's typical-only SRAM view, derated by 10%, so their figures are estimates.
 Resets
 ------
 
-``core_rst_n`` and ``apb_rst_n`` are asynchronous, active low and
-synchronized inside. They need no order between them and may be asserted
-alone or together, at any time, with both clocks running. In functional use
+``core_rst_n`` and ``apb_rst_n`` are active low and synchronized inside.
+``core_rst_n`` may change at any time. ``apb_rst_n`` may rise at any time,
+but must fall with the input timing of the other APB signals. They need no
+order between them and may be asserted alone or together, with both clocks
+running. In functional use
 ``scan_mode`` and ``scan_en`` are held at 0.
 
 .. list-table::
@@ -213,8 +215,16 @@ A core reset alone makes ``out_valid`` 0 from the seventh edge, counting the
 first edge that samples ``core_rst_n`` low as the first. It drops the slice
 in progress and unlocks the timeline. The markers must then lock it again. An
 APB access that ends while the APB side sees the core in reset returns
-``pslverr``, and software should repeat it. An APB reset alone leaves the
-core running, and accesses that start during it wait.
+``pslverr``, and software should repeat it.
+
+An APB reset alone leaves the core running. ``apb_rst_n`` must fall with the
+timing of the other APB inputs, because the slave samples the fall directly,
+and it may rise at any time. From the first ``apb_clk`` edge that samples it
+low, the slave starts and ends no access, and its outputs are 0. Accesses
+that start during the reset wait and are carried out once it is over. A
+write that was in progress and that the master holds ends with ``pslverr``
+after the reset and is not sent again, so software should read it back. A
+held read is sent again and returns its own answer.
 
 Scan
 ----

@@ -115,8 +115,8 @@ Top ports
    * - ``apb_rst_n``
      - in
      - 1
-     - async
-     - APB reset, active low
+     - apb (fall)
+     - APB reset, active low; rises at any time (see Resets)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -402,7 +402,10 @@ partitions' clear address (0x100 (p + 1) + 0xFC) is not mapped on APB.
 Resets
 ------
 
-Both resets are asynchronous at the port and synchronous inside.
+``core_rst_n`` is asynchronous at the port and synchronous inside.
+``apb_rst_n`` may rise at any time, because the APB side leaves reset through
+a synchronizer. Its fall is sampled directly at rising edges of ``apb_clk``,
+so it must fall with the input timing of the other APB signals.
 
 .. list-table::
    :header-rows: 1
@@ -437,12 +440,29 @@ side sees the core reset from within 4 ``apb_clk`` cycles after
 are taken again. A request that was already in flight when the core reset
 came is never carried out after it.
 
-APB reset alone. ``apb_pready`` and ``apb_pslverr`` are 0 and
-``apb_prdata`` is 0 while the APB side is in reset. An access that is in
-progress when it comes is abandoned (a write may or may not have taken
-effect). An access that starts while the APB side is in reset waits and
-completes after it. The core keeps running, and no request, completion or
-clear is ever made up by either reset.
+APB reset alone. Edges here are rising edges of ``apb_clk``. From the
+first edge that samples ``apb_rst_n`` low, the slave sends no request to the
+core and ends no access. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
+are 0 from the fall of ``apb_rst_n`` on. The slave leaves reset at the eighth
+edge that samples ``apb_rst_n`` high, counting the first such edge as the
+first. This takes a round trip through the core domain, so it comes later
+when ``core_clk`` runs slower than its functional period.
+
+An access whose setup phase is sampled at the first low edge or later starts
+in the reset. It waits, is sent to the core when the slave leaves reset, and
+ends with its own answer. The bound of 16 wait states does not apply to it.
+
+An access is in progress at the reset when its setup phase was sampled
+before the first low edge and it had not ended there. It has been sent to the
+core, which carries it out at most once. If the master drops it, it is
+abandoned (a write may or may not have taken effect). If the master holds
+it until ``apb_pready``, a write is not sent again and ends with ``pslverr``
+1 at the ninth edge that samples ``apb_rst_n`` high. A held read is sent
+again when the slave leaves reset and ends with its own answer.
+
+The slave sends no request while the answer to an earlier one is still owed,
+so no access ends with the answer to another. The core keeps running, and no
+request, completion or clear is ever made up by either reset.
 
 Both together behave as the two alone.
 

@@ -581,9 +581,11 @@ toggle is the only signal sampled while it may change.
 Resets
 ------
 
-Both resets are asynchronous at their ports and synchronous inside, because
-the kit's scan flops have no asynchronous reset. Each is synchronized in its
-domain, and ``scan_mode`` bypasses both synchronizers.
+Both resets are synchronous inside, because the kit's scan flops have no
+asynchronous reset. Each is synchronized in its domain, and ``scan_mode``
+bypasses both synchronizers. ``core_rst_n`` is asynchronous at its port.
+``apb_rst_n`` may rise at any time, but its fall is also taken directly by
+the APB slave, so it falls with the timing of the other APB inputs.
 
 Core reset
 ~~~~~~~~~~
@@ -611,10 +613,29 @@ request already in flight is dropped.
 APB reset
 ~~~~~~~~~
 
-``apb_rst_n`` passes a two-flop synchronizer in the APB domain. An APB reset
-alone resets the APB slave and its side of the crossings. ``apb_pready``
-stays 0 until that side is ready again, so an access that starts during the
-reset waits. The core keeps running and carries on with its traffic.
+``apb_rst_n`` passes a two-flop synchronizer and one more register in the
+APB domain, which reset the APB side of the crossings and release the slave.
+That path takes the slave into reset only at the fourth edge that samples
+the port low, so the slave also takes the port level itself. From the first
+low edge it sends no request, its state returns to idle, and the port level
+masks ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``, so that an answer
+registered at the edge before the fall never ends an access. The core keeps
+running and carries on with its traffic.
+
+Two registers of the slave are kept through its reset.
+
+- A held write flag. At the first low edge it is set if an access was sent
+  and had not ended, the master holds it (``psel`` and ``penable``) and it
+  is a write. It clears at any edge that does not see that access held.
+  When the slave leaves reset, a held write ends with ``pslverr`` and is not
+  sent again. A held read has no effect in the core, so it is sent again
+  and ends with its own answer.
+- An answer-owed flag, set when a request is sent and cleared by its answer
+  or by a core reset, which answers nothing more. No request is sent while
+  it is set, so the answer to a request sent before an APB reset can never
+  end the next access. With ``core_clk`` at its functional period that
+  answer arrives within the minimum reset, so the flag does not delay the
+  first access after it.
 
 Toggle handshake with reset echo
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -878,9 +899,13 @@ arrival at the port registers at each corner, not from the clock port.
      - ``core_clk`` (``shift`` only)
      - 4 ns, 0
      - 4 ns, 0
-   * - ``core_rst_n``, ``apb_rst_n``
+   * - ``core_rst_n``
      - asynchronous
-     - one period of their clock, no hold check
+     - one core period, no hold check
+     -
+   * - ``apb_rst_n``
+     - ``apb_clk`` (fall sampled by the slave)
+     - 4 ns, 0
      -
    * - ``scan_mode``, ``scan_en``
      - static in each mode

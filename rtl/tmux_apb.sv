@@ -2,6 +2,7 @@
 module tmux_apb (
   // APB DOMAIN
   input  logic        apb_clk,
+  input  logic        apb_reset_early,  // apb_rst_n low at the port
   input  logic        apb_rst,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -63,6 +64,12 @@ module tmux_apb (
   logic [1:0]  slave_q;
   logic        slave_rst;
   logic        launch;
+  logic        held_write_q;
+  logic        held_write;
+  logic        answer_owed_q;
+  logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
   logic        request_toggle_q;
   logic        request_write_q;
   logic [11:2] request_address_q;
@@ -72,46 +79,77 @@ module tmux_apb (
   logic        response_edge;
   logic        response_toggle_core;
 
-  assign slave_rst     = apb_rst || apb_link_q != LINK_RUN;
-  assign launch        = !slave_rst && slave_q == SLAVE_IDLE && apb_psel && !core_reset_seen;
+  assign slave_rst     = apb_reset_early || apb_rst || apb_link_q != LINK_RUN;
+  assign held_write    = held_write_q && apb_psel && apb_penable;
+  assign launch        = !slave_rst && slave_q == SLAVE_IDLE && apb_psel && !held_write && !core_reset_seen
+                         && !answer_owed_q;
   assign response_edge = response_toggle != response_toggle_q;
+
+  // The outputs follow the port level, so that no access ends at an edge
+  // that samples apb_rst_n low, even one whose pready was set at the edge
+  // before.
+  assign apb_pready  = pready_q && !apb_reset_early;
+  assign apb_pslverr = pslverr_q && !apb_reset_early;
+  assign apb_prdata  = prdata_q & {32{!apb_reset_early}};
 
   always_ff @(posedge apb_clk) begin
     if (slave_rst) begin
-      slave_q     <= SLAVE_IDLE;
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= 32'd0;
+      slave_q   <= SLAVE_IDLE;
+      pready_q  <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q  <= 32'd0;
     end else begin
       case (slave_q)
         SLAVE_IDLE: begin
-          if (apb_psel && core_reset_seen) begin
-            slave_q     <= SLAVE_DONE;
-            apb_pready  <= 1'b1;
-            apb_pslverr <= 1'b1;
-          end else if (apb_psel) begin
+          if (held_write || (apb_psel && core_reset_seen)) begin
+            slave_q   <= SLAVE_DONE;
+            pready_q  <= 1'b1;
+            pslverr_q <= 1'b1;
+          end else if (launch) begin
             slave_q <= SLAVE_WAIT;
           end
         end
         SLAVE_WAIT: begin
           if (core_reset_seen) begin
-            slave_q     <= SLAVE_DONE;
-            apb_pready  <= 1'b1;
-            apb_pslverr <= 1'b1;
+            slave_q   <= SLAVE_DONE;
+            pready_q  <= 1'b1;
+            pslverr_q <= 1'b1;
           end else if (response_edge) begin
-            slave_q     <= SLAVE_DONE;
-            apb_pready  <= 1'b1;
-            apb_pslverr <= response_error;
-            apb_prdata  <= response_rdata;
+            slave_q   <= SLAVE_DONE;
+            pready_q  <= 1'b1;
+            pslverr_q <= response_error;
+            prdata_q  <= response_rdata;
           end
         end
         default: begin
-          slave_q     <= SLAVE_IDLE;
-          apb_pready  <= 1'b0;
-          apb_pslverr <= 1'b0;
-          apb_prdata  <= 32'd0;
+          slave_q   <= SLAVE_IDLE;
+          pready_q  <= 1'b0;
+          pslverr_q <= 1'b0;
+          prdata_q  <= 32'd0;
         end
       endcase
+    end
+  end
+
+  // A write that was sent before the reset and that the master still holds is
+  // not sent again, and ends with pslverr once the reset is over. A held read
+  // has no effect, so it is sent again and gets its own answer.
+  always_ff @(posedge apb_clk) begin
+    if (slave_rst) begin
+      held_write_q <= (held_write_q || slave_q != SLAVE_IDLE) && apb_psel && apb_penable && apb_pwrite;
+    end else begin
+      held_write_q <= 1'b0;
+    end
+  end
+
+  // An APB reset does not clear this, so the answer to an access sent before
+  // the reset can never be taken as the answer to the next one. A core reset
+  // answers nothing more, so it clears it.
+  always_ff @(posedge apb_clk) begin
+    if (launch) begin
+      answer_owed_q <= 1'b1;
+    end else if (core_reset_seen || response_edge) begin
+      answer_owed_q <= 1'b0;
     end
   end
 
@@ -270,6 +308,12 @@ module tmux_apb (
 
   c_abandoned: cover property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0 || !apb_checks_on)
     slave_q == SLAVE_WAIT && core_reset_seen);
+
+  c_held_after_reset: cover property (@(posedge apb_clk) disable iff (!apb_checks_on)
+    !slave_rst && slave_q == SLAVE_IDLE && held_write);
+
+  c_setup_in_reset: cover property (@(posedge apb_clk) disable iff (!apb_checks_on)
+    slave_rst && apb_psel && !apb_penable);
 
   c_response: cover property (@(posedge apb_clk) disable iff (slave_rst !== 1'b0 || !apb_checks_on)
     slave_q == SLAVE_WAIT && response_edge && !core_reset_seen);

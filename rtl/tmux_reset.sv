@@ -9,6 +9,7 @@ module tmux_reset (
   output logic [5:0] partition_rst,     // one per partition, one stage before its registers
   output logic [2:0] column_rst,        // top registers of the west, middle and east column
   output logic [3:0] output_rst,        // output register, a quarter of the beat each
+  output logic       apb_reset_early,   // port level, timed as an APB input
   output logic       apb_rst
 );
 
@@ -68,6 +69,11 @@ module tmux_reset (
   );
 
   assign apb_rst_n_used = apb_rst_n_test | (!scan_mode & apb_rst_n_sync);
+
+  // The APB slave is held from the first edge that samples the port low, ahead
+  // of the synchronizer, so that no access starts or ends in the edges that the
+  // synchronizer takes. Only the release needs the synchronizer.
+  assign apb_reset_early = !apb_rst_n;
 
   always_ff @(posedge apb_clk) begin
     apb_rst <= !apb_rst_n_used;

@@ -34,6 +34,7 @@ module tmux_top (
   logic [5:0] partition_rst;
   logic [2:0] column_rst;
   logic [3:0] output_rst;
+  logic       apb_reset_early;
   logic       apb_rst;
 
   tmux_reset u_reset (
@@ -46,6 +47,7 @@ module tmux_top (
     .partition_rst    (partition_rst),
     .column_rst       (column_rst),
     .output_rst       (output_rst),
+    .apb_reset_early  (apb_reset_early),
     .apb_rst          (apb_rst)
   );
 
@@ -155,6 +157,7 @@ module tmux_top (
 
   tmux_apb u_apb (
     .apb_clk          (apb_clk),
+    .apb_reset_early  (apb_reset_early),
     .apb_rst          (apb_rst),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),

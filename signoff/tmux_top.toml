@@ -44,11 +44,12 @@ scheme = "qualified"
 from = ["u_apb.request_write_q", "u_apb.request_address_q", "u_apb.request_wdata_q", "u_regbus.response_error", "u_regbus.response_rdata"]
 reason = "request and response fields, taken only once the synchronized toggle has changed"
 
+# The APB reset's fall is sampled directly by the slave and timed as an APB input, so it is no crossing.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "apb_rst_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each into a two-flop synchronizer of its own domain"
+reason = "asynchronous core reset, into a two-flop synchronizer of the core domain"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
