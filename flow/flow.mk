@@ -561,12 +561,8 @@ $(ECO_PART)/views/tmux_part.lef: $(ECO_PART)/final.odb flow/tmux_part/abstract.t
 $(ECO_PART)/views/tmux_part_SS.lib $(ECO_PART)/views/tmux_part_TT.lib $(ECO_PART)/views/tmux_part_FF.lib: \
     $(ECO_PART)/views/tmux_part.lef
 
-# The revision's own copy of the top's DEF, which its frozen check compares with the base's
-$(ECO_TOP)/final.def: $(TOP)/final.def
-	mkdir -p $(ECO_TOP)
-	cp $< $@
-
-$(ECO_TOP)/gds.stamp: $(TOP)/final.def $(ECO_TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/tmux_part.lef FORCE
+# The frozen top has no layout of its own: its GDS is streamed from the base's DEF with the changed partition.
+$(ECO_TOP)/gds.stamp: $(TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/tmux_part.lef FORCE
 	@$(STAMP) $@ $(TOP)/final.def $(ECO_PART)/final.gds $(ECO_PART)/views/tmux_part.lef flow/tmux_top/stream.py
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.stamp
 	mkdir -p $(ECO_TOP)/logs
@@ -591,9 +587,8 @@ $(ECO)/design_eco.json: design.json $(ECO)/rtl/patched $(ECO_BENCH)/patched
 # Sign-off of the ECO revision, the partition first, since the top's levels check needs its passing run
 eco-part-signoff: $(ECO_PART)/final.gds $(ECO)/tmux_part_eco.json $(ECO)/synth/tmux_part.v
 	$(SIGNOFF) run signoff/tmux_part_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO)/signoff/tmux_part
-eco-top-signoff: $(ECO_TOP)/final.gds $(ECO_TOP)/final.def $(ECO_PART_VIEWS) $(ECO)/design_eco.json
+eco-top-signoff: $(ECO_TOP)/final.gds $(TOP)/final.def $(ECO_PART_VIEWS) $(ECO)/design_eco.json
 	$(SIGNOFF) run signoff/tmux_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO)/signoff/tmux_top
-	cmp $(ECO_TOP)/final.def $(TOP)/final.def && echo "eco top: DEF unchanged from the base (placement, pins, pin order, outline, base layers)"
 eco-signoff: eco-part-signoff eco-top-signoff
 
 # The own checks of the base, run again on the ECO revision: the changed partition's clock tree, SLVT share and

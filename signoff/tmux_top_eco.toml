@@ -4,13 +4,12 @@ patience = 3
 
 [files]
 synth = "build/tmux_top/synth/tmux_top.v"
-def = "build/eco/tmux_top/final.def"
+def = "build/tmux_top/final.def"
 gds = "build/eco/tmux_top/final.gds"
 
-# The top is frozen in the ECO revision. Only the partition inside it changes, by metal. The command judges
-# the top's ports, netlist, clock tree and logic against the base's routed netlist. Its layout kinds need a start
-# that differs from the final layout, and the top's DEF is the base's unchanged, so make eco-top-signoff compares
-# the two DEFs byte for byte for placement, pins, pin order, outline and base layers.
+# The top is frozen in the ECO revision. Only the partition inside it changes, by metal. The revision's top is the
+# base's DEF by construction, with its GDS streamed from that DEF and the changed partition, so it has no layout
+# check of its own. The command judges its ports, netlist, clock tree and logic against the base's routed netlist.
 [frozen]
 start = "build/tmux_top/final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
@@ -52,11 +51,12 @@ scheme = "qualified"
 from = ["u_apb.request_write_q", "u_apb.request_address_q", "u_apb.request_wdata_q", "u_regbus.response_error", "u_regbus.response_rdata"]
 reason = "request and response fields, taken only once the synchronized toggle has changed"
 
+# The APB reset's fall is sampled directly by the slave and timed as an APB input, so it is no crossing.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "apb_rst_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each into a two-flop synchronizer of its own domain"
+reason = "asynchronous core reset, into a two-flop synchronizer of the core domain"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
