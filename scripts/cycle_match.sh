@@ -36,17 +36,51 @@ verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }
 
 # RUNS
+# A run matches when it has no mismatch, or when every mismatch lies in a window of edges that
+# tests/cycle_match/differences lists for it and every listed window holds at least one.
+differences=${CYCLE_MATCH_DIFFERENCES:-tests/cycle_match/differences}
 status=0
 : > "$work/summary.txt"
 for run in "${runs[@]}"; do
+  name=${run#+test=}
   # shellcheck disable=SC2086
   # The bench's own verdict is not judged here, only the comparison.
-  "$work/obj/pair_bench" $run +period_ns=0.7794 > "$work/run.log" 2>&1 || true
+  "$work/obj/pair_bench" $run +period_ns=0.7794 +verilator+error+limit+1000000 > "$work/run.log" 2>&1 || true
   line=$(grep -h "CYCLE MATCH" "$work/run.log" | tail -1 || true)
-  if [ -z "$line" ] || ! grep -q "misses 0$" <<< "$line"; then
+  if [ -z "$line" ]; then
     status=1
     first=$(grep -h -m1 "CYCLE MISMATCH" "$work/run.log" | sed 's/.*CYCLE MISMATCH/first mismatch at/' || true)
-    line="${line:-CYCLE MATCH no summary (run stopped) ${first}}"
+    line="CYCLE MATCH no summary (run stopped) ${first}"
+  elif ! grep -q "misses 0$" <<< "$line"; then
+    grep -o "CYCLE MISMATCH [a-z]* edge [0-9]*" "$work/run.log" | awk '{print $3, $5}' > "$work/misses.$name.txt"
+    grep -v "^#" "$differences" > "$work/differences.txt" || true
+    verdict=$(awk -v run="$name" '
+      FILENAME == ARGV[1] {
+        if ($1 == run) { windows++; clock[windows] = $2; first[windows] = $3; last[windows] = $4 }
+        next
+      }
+      {
+        listed = 0
+        for (w = 1; w <= windows; w++) {
+          if ($1 == clock[w] && $2 >= first[w] && $2 <= last[w]) { listed = 1; seen[w]++ }
+        }
+        if (!listed) { outside++; if (outside == 1) where = $1 " edge " $2 }
+      }
+      END {
+        empty = 0
+        for (w = 1; w <= windows; w++) if (!seen[w]) empty++
+        if (outside || empty || !windows)
+          printf "FAIL %d outside the listed differences (first at %s), %d listed windows without a mismatch", outside, where, empty
+        else
+          printf "all in the %d listed windows", windows
+      }' "$work/differences.txt" "$work/misses.$name.txt")
+    line="$line, $verdict"
+    if [[ $verdict == FAIL* ]]; then
+      status=1
+    fi
+  elif grep -q "^$name " "$differences"; then
+    status=1
+    line="$line, FAIL the differences listed for this run did not occur"
   fi
   echo "$run: $line" | tee -a "$work/summary.txt"
 done
