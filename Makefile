@@ -26,6 +26,7 @@ help:
 	@echo "make scan-check   every scan chain of both levels traced and shifted in the final netlists"
 	@echo "make xcheck       the top RTL in four states: no output unknown once the resets have acted"
 	@echo "make xcheck-netlist  the same on the final netlists of both levels"
+	@echo "make apb-reset-check  the APB slave and its reset around APB resets of the minimum length"
 	@echo "make drc-draws    further draws of the sign-off DRC windows on both base levels, then drc-coverage"
 
 # FUNCTION
@@ -38,7 +39,7 @@ ci-early: flow
 	$(SIGNOFF) run signoff/tmux_part.toml -j $(SIGNOFF_CORES) --early $(PART)/place.def --out $(CI_OUT)/early-part
 	$(SIGNOFF) run signoff/tmux_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/place.def --out $(CI_OUT)/early-top
 
-ci: ci-function ci-early ci-floorplan ci-part ci-top scan-check
+ci: ci-function apb-reset-check ci-early ci-floorplan ci-part ci-top scan-check
 
 cycle-match:
 	scripts/cycle_match.sh
@@ -67,7 +68,7 @@ top-slvt: $(TOP)/final.def
 signoff:
 	status=0; \
 	for target in part-signoff top-signoff top-flat top-checks top-slvt part-equiv top-equiv scan-check xcheck \
-	    xcheck-netlist part-cap-slack cycle-match eco-part eco-gds eco-cells eco-equiv eco-timing eco-bench \
+	    xcheck-netlist apb-reset-check part-cap-slack cycle-match eco-part eco-gds eco-cells eco-equiv eco-timing eco-bench \
 	    eco-part-signoff eco-top-signoff eco-checks; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory $$target || { status=1; echo "== $$target FAILED"; }; \

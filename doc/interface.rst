@@ -448,21 +448,27 @@ edge that samples ``apb_rst_n`` high, counting the first such edge as the
 first. This takes a round trip through the core domain, so it comes later
 when ``core_clk`` runs slower than its functional period.
 
-An access whose setup phase is sampled at the first low edge or later starts
-in the reset. It waits, is sent to the core when the slave leaves reset, and
-ends with its own answer. The bound of 16 wait states does not apply to it.
+An access is in progress at the reset when the slave sent it to the core
+before the first low edge and it had not ended there. The core carries it
+out at most once. If the master drops it, it is abandoned (a write may or may
+not have taken effect). If the master holds it until ``apb_pready``, a write
+is not sent again and ends with ``pslverr`` 1 at the ninth edge that samples
+``apb_rst_n`` high. A held read is sent again after the reset and ends with
+its own answer.
 
-An access is in progress at the reset when its setup phase was sampled
-before the first low edge and it had not ended there. It has been sent to the
-core, which carries it out at most once. If the master drops it, it is
-abandoned (a write may or may not have taken effect). If the master holds
-it until ``apb_pready``, a write is not sent again and ends with ``pslverr``
-1 at the ninth edge that samples ``apb_rst_n`` high. A held read is sent
-again when the slave leaves reset and ends with its own answer.
+Any other access that the slave has not ended starts in the reset: its setup
+phase is sampled at the first low edge or later, or before it while the
+slave was not yet sending (still in an earlier reset, or waiting for an
+answer owed). It waits, is sent to the core once after the reset, and ends
+with its own answer. The bound of 16 wait states does not apply to it. A
+master that drops it before the slave leaves reset abandons it unsent.
 
 The slave sends no request while the answer to an earlier one is still owed,
-so no access ends with the answer to another. The core keeps running, and no
-request, completion or clear is ever made up by either reset.
+so no access ends with the answer to another. With ``core_clk`` at its
+functional period the answer to a request sent before an APB reset arrives
+within the minimum reset, so the first accesses after it keep the bound of 16
+wait states. The core keeps running, and no request, completion or clear is
+ever made up by either reset.
 
 Both together behave as the two alone.
 

@@ -81,3 +81,24 @@ xcheck-run:
 	status=$$?; \
 	grep -E "^(out_|apb_|core|[0-9]+ beats|no whole|XCHECK)|unknown bits|never ended|gave 0x" $(XCHECK_OUT)/xcheck.log; \
 	test $$status -eq 0 && grep -qx "XCHECK PASS" $(XCHECK_OUT)/xcheck.log
+
+# APB RESET ALONE
+# The APB slave and its reset logic against a core-side responder, with APB resets of the minimum length
+# placed around reads and writes. apb-reset-run takes any RTL folder, for the fault test.
+APB_RESET_DIR ?= build/apb_reset
+APB_RESET_OUT ?= $(APB_RESET_DIR)/rtl
+APB_RESET_RTL ?= rtl
+APB_RESET_SOURCES = tests/apb_reset_tb.sv $(foreach name,tmux_sync tmux_test_gate tmux_reset tmux_apb,$(APB_RESET_RTL)/$(name).sv)
+
+.PHONY: apb-reset-check apb-reset-run
+
+apb-reset-check:
+	@$(MAKE) --no-print-directory apb-reset-run APB_RESET_OUT=$(APB_RESET_DIR)/rtl
+	tests/apb_reset_fault.sh $(APB_RESET_DIR)/fault
+
+apb-reset-run:
+	@mkdir -p $(APB_RESET_OUT)
+	@$(call simulate,apb_reset_tb,$(APB_RESET_SOURCES)) > $(APB_RESET_OUT)/apb_reset.log 2>&1; \
+	status=$$?; \
+	grep -E "FAILED|^[0-9]+ accesses|^APB RESET" $(APB_RESET_OUT)/apb_reset.log; \
+	test $$status -eq 0 && grep -q "^APB RESET PASS" $(APB_RESET_OUT)/apb_reset.log
