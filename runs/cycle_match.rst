@@ -143,3 +143,58 @@ follows, so no output differs.
     +test=regs: CYCLE MATCH core edges 33038 apb edges 2577 misses 0
     reference eda8899c5a29995d1a7740cabf713f79402263e1, current ad3d195
     CYCLE MATCH PASS
+
+Run after the APB reset repair
+------------------------------
+
+The APB slave now takes ``apb_rst_n`` at the port from its first low edge
+(``ae8fc46``, apb_reset.rst). The reference has the old slave, so the two
+differ wherever the reference's late reset shows at a port. The script now
+takes windows of edges from ``tests/cycle_match/differences``: a run passes
+when every mismatch lies in one of its windows and every window holds at
+least one mismatch. The run at commit ``e8e5cce``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock
+     - Edges
+     - Mismatches
+     - What differs
+   * - apbreset
+     - ``apb_clk``
+     - 1,182 to 1,378
+     - 6
+     - held accesses into an APB reset, which the reference ends with
+       ``pready`` at the third or fourth low edge
+   * - apbreset
+     - ``apb_clk``
+     - 1,909 to 1,996
+     - 4
+     - accesses set up after the fall, which the reference ends at the
+       fourth edge with the abandoned ``STATUS`` read's answer
+   * - apbreset
+     - ``core_clk``
+     - 26,685 to 26,702
+     - 18
+     - the header beats of the slice packet that the reference's second
+       ``RELOCK`` loses
+   * - resets
+     - ``apb_clk``
+     - 340
+     - 1
+     - an abandoned read's answer, which the reference drives on ``pready``
+       at the third low edge
+
+::
+
+    +test=apbreset: CYCLE MATCH core edges 28942 apb edges 2257 misses 28, all in the 3 listed windows
+    +test=resets: CYCLE MATCH core edges 6839 apb edges 533 misses 1, all in the 1 listed windows
+    +test=regs: CYCLE MATCH core edges 33038 apb edges 2577 misses 0
+
+The nine other runs matched with no mismatch. The first window of
+``apbreset`` and the window of ``resets`` lie in parts of the bench that
+existed before, where the old slave's ``pready`` during the reset met a
+master that had dropped or was still holding the access. The locked bench
+accepted it then, and the interface now forbids it.

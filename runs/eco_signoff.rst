@@ -160,3 +160,14 @@ truncation counter bit of ``dut.u_part5`` is caught. In the clean run
 signoff-clean-1 (clean_signoff.rst) both ECO configurations give SIGNOFF
 PASS, the top with 29 checks passed, ``frozen`` among them, and mutants at
 28/30 and 18/20.
+
+The ECO top's layout compare dropped
+------------------------------------
+
+The byte-for-byte compare could never fail: the ECO top's ``final.def`` was
+made by copying the base top's. From commit ``72abfbc`` there is no copy and
+no compare. The ECO top is the base top's DEF by construction, its GDS is
+streamed from that DEF with the changed partition, and its configuration
+reads the base's DEF. It has no layout check of its own. The command's
+``frozen`` check still judges its ports, netlist, clock tree and logic
+against the base's routed netlist.
