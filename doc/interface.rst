@@ -443,18 +443,22 @@ came is never carried out after it.
 APB reset alone. Edges here are rising edges of ``apb_clk``. From the
 first edge that samples ``apb_rst_n`` low, the slave sends no request to the
 core and ends no access. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``
-are 0 from the fall of ``apb_rst_n`` on. The slave leaves reset at the eighth
-edge that samples ``apb_rst_n`` high, counting the first such edge as the
-first. This takes a round trip through the core domain, so it comes later
-when ``core_clk`` runs slower than its functional period.
+are 0 from the fall of ``apb_rst_n`` on. The slave leaves reset once the core
+has answered every request that it took before the reset, and at the
+earliest at the eighth edge that samples ``apb_rst_n`` high, counting the
+first such edge as the first. With ``core_clk`` at its functional period the
+answers come within the minimum reset, so it leaves at the eighth edge, or at
+the ninth when the rise does not meet the input timing of the other APB
+signals. With a slower ``core_clk`` it leaves later.
 
-An access is in progress at the reset when the slave sent it to the core
-before the first low edge and it had not ended there. The core carries it
-out at most once. If the master drops it, it is abandoned (a write may or may
-not have taken effect). If the master holds it until ``apb_pready``, a write
-is not sent again and ends with ``pslverr`` 1 at the ninth edge that samples
-``apb_rst_n`` high. A held read is sent again after the reset and ends with
-its own answer.
+An access is in progress at the reset when, before the first low edge, the
+slave had sent it to the core, or had ended it with ``pslverr`` because the
+core was in reset, and the master had not yet seen it end. A write in
+progress is carried out at most once. If the master drops an access in
+progress, it is abandoned (a write may or may not have taken effect). If the
+master holds it until ``apb_pready``, a write is not sent again and ends with
+``pslverr`` 1 at the edge after the slave leaves reset. A held read is sent
+again after the reset and ends with its own answer.
 
 Any other access that the slave has not ended starts in the reset: its setup
 phase is sampled at the first low edge or later, or before it while the
@@ -464,10 +468,9 @@ with its own answer. The bound of 16 wait states does not apply to it. A
 master that drops it before the slave leaves reset abandons it unsent.
 
 The slave sends no request while the answer to an earlier one is still owed,
-so no access ends with the answer to another. With ``core_clk`` at its
-functional period the answer to a request sent before an APB reset arrives
-within the minimum reset, so the first accesses after it keep the bound of 16
-wait states. The core keeps running, and no request, completion or clear is
+so no access ends with the answer to another. The accesses that start after
+the slave leaves reset keep the bound of 16 wait states at the functional
+``core_clk``. The core keeps running, and no request, completion or clear is
 ever made up by either reset.
 
 Both together behave as the two alone.

@@ -624,18 +624,25 @@ running and carries on with its traffic.
 
 Two registers of the slave are kept through its reset.
 
-- A held write flag. At the first low edge it is set if an access was sent
-  and had not ended, the master holds it (``psel`` and ``penable``) and it
-  is a write. It clears at any edge that does not see that access held.
+- A held write flag. At the first low edge it is set if the slave had sent
+  an access, or had ended it with ``pslverr`` on a core reset, the master
+  still holds it (``psel`` and ``penable``) and it is a write. It clears at any edge that does not see that access held.
   When the slave leaves reset, a held write ends with ``pslverr`` and is not
   sent again. A held read has no effect in the core, so it is sent again
   and ends with its own answer.
-- An answer-owed flag, set when a request is sent and cleared by its answer
-  or by a core reset, which answers nothing more. No request is sent while
-  it is set, so the answer to a request sent before an APB reset can never
-  end the next access. With ``core_clk`` at its functional period that
-  answer arrives within the minimum reset, so the flag does not delay the
-  first access after it.
+- An answer-owed flag, set when a request is sent and cleared by its answer,
+  by a core reset, which answers nothing more, or by the core's echo of an
+  APB reset. No request is sent while it is set, so the answer to a request
+  sent before an APB reset can never end the next access.
+
+The core echoes the APB reset flag only once the register bus holds no
+request that it took and has not answered, from a register of its own after
+the synchronizer. Every answer's toggle therefore reaches the APB side no
+later than the echo, and the echo clears the answer-owed flag whatever state
+the slave powered up in. A request that the core refused because it already
+saw the APB flag is never answered, and the echo does not wait for it. With
+``core_clk`` at its functional period the register bus answers within 6
+cycles, inside the minimum reset, so the echo does not delay the release.
 
 Toggle handshake with reset echo
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -23,13 +23,16 @@ module tmux_apb (
   output logic [31:0] request_wdata,
   input  logic        response,         // one cycle, fields below held until the next
   input  logic [31:0] response_rdata,
-  input  logic        response_error
+  input  logic        response_error,
+  input  logic        core_busy         // register bus has a request not yet answered
 );
 
   // Each side tells the other that it is in reset through a synchronized
   // flag, and clears its own toggle only after the other side has echoed the
   // flag back. The receiver ignores the toggle while it sees the flag, so a
   // reset of either side alone never looks like a request or a response.
+  // The core echoes the APB flag only once every request it took has been
+  // answered, so that the APB side has seen every answer when the echo comes.
   localparam logic [1:0] LINK_RUN   = 2'b00;
   localparam logic [1:0] LINK_LEAVE = 2'b01;
   localparam logic [1:0] LINK_SEND  = 2'b10;
@@ -142,13 +145,14 @@ module tmux_apb (
     end
   end
 
-  // An APB reset does not clear this, so the answer to an access sent before
-  // the reset can never be taken as the answer to the next one. A core reset
-  // answers nothing more, so it clears it.
+  // An APB reset clears this only at the core's echo, which follows the last
+  // answer, so the answer to an access sent before the reset can never be
+  // taken as the answer to the next one. A core reset answers nothing more,
+  // so it clears it.
   always_ff @(posedge apb_clk) begin
     if (launch) begin
       answer_owed_q <= 1'b1;
-    end else if (core_reset_seen || response_edge) begin
+    end else if (core_reset_seen || response_edge || apb_clear) begin
       answer_owed_q <= 1'b0;
     end
   end
@@ -177,11 +181,12 @@ module tmux_apb (
 
   // INTO THE APB DOMAIN
   logic [1:0] core_link_q;
-  logic       apb_reset_seen;  // core view of the APB reset flag
+  logic       apb_reset_seen;   // core view of the APB reset flag
+  logic       apb_reset_echo_q; // that view, once every request taken is answered
 
   tmux_sync #(.WIDTH(3)) u_apb_in (
     .clk      (apb_clk),
-    .async_in ({core_link_q[1], apb_reset_seen, response_toggle_core}),
+    .async_in ({core_link_q[1], apb_reset_echo_q, response_toggle_core}),
     .sync_out ({core_reset_seen, apb_echo, response_toggle})
   );
 
@@ -215,6 +220,12 @@ module tmux_apb (
   end
 
   assign core_clear = (core_reset_any || core_link_q == LINK_SEND) && core_echo;
+
+  // The answer's toggle changes at the edge that takes the response, one edge
+  // ahead of this register.
+  always_ff @(posedge core_clk) begin
+    apb_reset_echo_q <= apb_reset_seen && !request && !core_busy;
+  end
 
   // CORE REQUEST
   logic request_toggle_seen_q;

@@ -9,6 +9,7 @@ module tmux_regbus (
   output logic        response,
   output logic [31:0] response_rdata,
   output logic        response_error,
+  output logic        busy,         // a request taken and not yet answered
   input  logic        tl_locked,
   input  logic [7:0]  slice,
   input  logic        marker_error,
@@ -171,6 +172,8 @@ module tmux_regbus (
       response <= immediate || read_stage_q[2];
     end
   end
+
+  assign busy = decoded_q || read_stage_q != 3'd0 || response;
 
   // Held through a core reset, because the APB side may still be taking
   // the last response when the reset arrives.

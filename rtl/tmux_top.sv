@@ -151,6 +151,7 @@ module tmux_top (
   logic        response_error;
   logic [5:0]  reg_valid;
   logic        reg_write;
+  logic        regbus_busy;
   logic [5:0]  reg_addr;
   logic [15:0] reg_wdata;
   logic [95:0] reg_rdata;
@@ -176,7 +177,8 @@ module tmux_top (
     .request_wdata    (request_wdata),
     .response         (response),
     .response_rdata   (response_rdata),
-    .response_error   (response_error)
+    .response_error   (response_error),
+    .core_busy        (regbus_busy)
   );
 
   tmux_regbus u_regbus (
@@ -189,6 +191,7 @@ module tmux_top (
     .response        (response),
     .response_rdata  (response_rdata),
     .response_error  (response_error),
+    .busy            (regbus_busy),
     .tl_locked       (tl_locked[0]),
     .slice           (tl_slice[0]),
     .marker_error    (marker_error),

@@ -38,12 +38,13 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[16]", "apb_p
 reason = "the interface ignores address bits 1 and 0, every register takes at most 16 bits of a write, and the slave starts an access on psel in the setup phase, so the enable that follows by the protocol decides nothing"
 
 # CLOCK CROSSINGS
-# The APB and core sides hand over on toggles and reset flags through two-flop synchronizers, and each side
-# echoes the other's reset flag from its synchronizer. Request and response fields are held from before their
+# The APB and core sides hand over on toggles and reset flags through two-flop synchronizers. The APB side echoes
+# the core's reset flag from its synchronizer, and the core echoes the APB flag from a register once its last
+# request is answered. Request and response fields are held from before their
 # toggle changes until the handshake ends.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_toggle_q", "u_apb.response_toggle_core", "u_apb.apb_link_q", "u_apb.core_link_q", "u_apb.u_apb_in.stage_second", "u_apb.u_core_in.stage_second"]
+from = ["u_apb.request_toggle_q", "u_apb.response_toggle_core", "u_apb.apb_link_q", "u_apb.core_link_q", "u_apb.u_apb_in.stage_second", "u_apb.apb_reset_echo_q"]
 reason = "handshake toggles and reset flags, and the echoes of the reset flags"
 
 [[crossing]]

@@ -44,6 +44,7 @@ module apb_reset_tb;
   logic        response       = 1'b0;
   logic [31:0] response_rdata = '0;
   logic        response_error = 1'b0;
+  logic        core_busy      = 1'b0;   // a request taken and not yet answered, as the register bus gives it
 
   tmux_reset u_reset (
     .core_clk         (core_clk),
@@ -80,7 +81,8 @@ module apb_reset_tb;
     .request_wdata    (request_wdata),
     .response         (response),
     .response_rdata   (response_rdata),
-    .response_error   (response_error)
+    .response_error   (response_error),
+    .core_busy        (core_busy)
   );
 
   // CLOCKS
@@ -136,7 +138,10 @@ module apb_reset_tb;
 
     core_edge++;
     if (column_rst[0] !== 1'b0) begin
-      response <= 1'b0;
+      response  <= 1'b0;
+      core_busy <= 1'b0;
+      pending.delete();
+      due_edge.delete();
     end else begin
       if (request === 1'b1) begin
         if ($isunknown({request_write, request_address}) || (request_write && $isunknown(request_wdata))) begin
@@ -170,6 +175,9 @@ module apb_reset_tb;
         response       <= 1'b1;
         response_rdata <= answer_data(serial);
         response_error <= 1'b0;
+        core_busy      <= 1'b1;
+      end else begin
+        core_busy <= pending.size() != 0;
       end
     end
   end
@@ -619,15 +627,25 @@ module apb_reset_tb;
         if (sent_after != 0) begin
           faults = add_fault(faults, "held write sent again");
         end
-        if (!entry.ended || entry.error !== 1'b1 || entry.end_edge != release_edge + 1 || entry.rdata !== '0) begin
-          faults = add_fault(faults, $sformatf("held write did not end at high edge %0d with pslverr 1 and prdata 0",
-                                               RELEASE_EDGE + 1));
+        // With a slow core the slave leaves reset only after the core has answered, so
+        // the write must end after that answer rather than at a fixed edge.
+        if (!entry.ended || entry.error !== 1'b1 || entry.rdata !== '0) begin
+          faults = add_fault(faults, "held write did not end with pslverr 1 and prdata 0");
+        end else if (main_latency < RISE_LATENCY && entry.end_edge != release_edge + 1) begin
+          faults = add_fault(faults, $sformatf("held write did not end at high edge %0d", RELEASE_EDGE + 1));
+        end else if (main_latency >= RISE_LATENCY && first_sent(entry.address, case_start) >= 0
+                     && entry.end_time <= requests[first_sent(entry.address, case_start)].answered) begin
+          faults = add_fault(faults, "held write ended before the core answered it");
         end
       end else begin
         outcome = {outcome, $sformatf(" and %s after%s, ended at %s", times(sent_inside + sent_after), arrival,
                                       edge_name(entry.end_edge))};
         if (sent_after != 1) begin
           faults = add_fault(faults, "held read not sent again exactly once");
+        end else if (main_latency >= RISE_LATENCY) begin
+          if (requests[resent].arrival <= requests[first_sent(entry.address, case_start)].answered) begin
+            faults = add_fault(faults, "held read sent again before the core answered it");
+          end
         end else if (!owed && requests[resent].arrival > ninth_time) begin
           faults = add_fault(faults, "held read not sent again when the slave left reset");
         end
@@ -802,6 +820,28 @@ module apb_reset_tb;
         run_case(write, 0, hold, SHORT_LATENCY, LEAD_AGAIN);
       end
     end
+
+    // Answer-owed flag set with nothing owed, as a random power-up state can leave it
+    // An APB reset alone must clear it, or no access after it is ever sent.
+    violations_before = violations;
+    @(negedge apb_clk);
+    u_apb.answer_owed_q = 1'b1;
+    reset_pulse(apb_edge + 2);
+    wait (!apb_in_reset);
+    @(negedge apb_clk);
+    read_access  = new_access(1'b0);
+    write_access = new_access(1'b1);
+    access(read_access, apb_edge + 1, -1);
+    access(write_access, apb_edge + 1, -1);
+    drain();
+    faults = "";
+    for (int index = read_access; index <= write_access; index++) begin
+      faults = add_fault(faults, accesses[index].ended ? "" : "access never ended");
+      faults = add_fault(faults, answer_fault(index));
+      faults = add_fault(faults, wait_fault(index));
+    end
+    report("answer owed with nothing sent, APB reset alone", $sformatf("read ended after %0d wait states",
+           accesses[read_access].end_edge - accesses[read_access].setup_edge - 1), faults, violations_before);
 
     // SUMMARY
     $display("%0d accesses, %0d requests at the core, %0d violations", accesses.size(), requests.size(), violations);
