@@ -12,8 +12,12 @@ and the overrun cut. A1 to A5 come from the review of release 1.2's area
 recovery, which recomputed the outline against the die and cell-area
 limits, the 2:1 rule, the channels and the pin counts, and worked the
 restitch through scan shift and function at SS and FF, gated and ungated
-leaves, the top's two clocks and the ECO's frozen chains. Every fix is in
-the specification. Testbench runs are named by their test (``+test=NAME``).
+leaves, the top's two clocks and the ECO's frozen chains. B1 is the fault
+that the bench's new ``apbreset`` parts found in the APB slave, and B2 to B7
+come from the review of its repair, which worked APB and core resets alone,
+together and back to back through every phase of an access and of the reset
+handshake, a random power-up state, a slow ``core_clk`` and the masked
+outputs. Every fix is in the specification. Testbench runs are named by their test (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +178,38 @@ the specification. Testbench runs are named by their test (``+test=NAME``).
      - Minor
      - Figures corrected in the plan. The measured figures replace them in the specification and the area record.
      - runs/area_recovery.rst
+   * - B1
+     - The slave saw ``apb_rst_n`` only from the fourth low edge, through the synchronizer. An access set up at the second low edge was sent and ended with the abandoned access's answer (``ID`` read 0x201), and a ``RELOCK`` held through the reset was sent twice, so two slices lost their packets.
+     - Serious
+     - The port level holds the slave and masks its outputs from the first low edge. A held write sent before the reset ends with ``pslverr`` and is not sent again, a held read is sent again, and no request is sent while an answer is owed.
+     - ``apbreset``, ``make apb-reset-check``
+   * - B2
+     - An answer-owed flag left set with nothing owed, as a random power-up leaves it, was cleared only by an answer or a core reset, so after an APB reset alone no access was ever sent again.
+     - Serious
+     - The core echoes the APB reset only once the register bus has answered every request it took, and the echo clears the flag.
+     - ``make apb-reset-check`` (the case with the flag set and nothing owed hangs without the fix)
+   * - B3
+     - An asynchronous fall of ``apb_rst_n`` inside the registers' setup window can send a held write while the slave state misses it, so the write is sent again after the reset.
+     - Medium
+     - None in the RTL. The fall must meet the input timing of the other APB signals, as the interface and the integration notes state, and the constraints time it as an APB input. The plan had both resets asynchronous. Only the rise may now come at any time.
+     - sign-off ``slack`` and ``crossings`` on the top (``apb_rst_n`` timed against ``apb_clk``)
+   * - B4
+     - The outputs are no longer cycle-identical to the first synthesized RTL: 28 mismatches in ``apbreset`` and 1 in ``resets``.
+     - Medium
+     - None. The reference has the fault of B1, which lets a port take and end transfers while the logic behind it is in reset. The differences are listed by window, and every other edge of every run still matches.
+     - ``make cycle-match`` (fails on a mismatch outside a listed window, or a window without one)
+   * - B5
+     - A write that the slave had ended with ``pslverr`` on a core reset, unseen by the master because an APB reset fell, ends with ``pslverr`` after the reset without being sent, which the interface did not describe.
+     - Minor
+     - The interface counts such an access as in progress at the reset.
+     - not covered by a committed test (worked by reasoning and one scratch simulation)
+   * - B6
+     - With ``core_clk`` at 45 ns, a held read whose request the core refused on seeing the APB flag left the answer owed and never ended.
+     - Minor
+     - Fixed by B2: the refused request is never answered, so the echo does not wait for it and clears the flag.
+     - not covered by a committed test (nine phases of a 45 ns ``core_clk`` in a scratch simulation, all ending)
+   * - B7
+     - The interface claimed that an access in progress is carried out at most once (a held read is carried out twice) and gave exact release edges that an asynchronous rise or a slow core moves.
+     - Minor
+     - The interface says a write in progress is carried out at most once, and gives the release as the eighth high edge at the functional ``core_clk``, the ninth for an asynchronous rise, later with a slow core.
+     - ``make apb-reset-check`` (release edges at the functional ``core_clk``)
