@@ -54,7 +54,17 @@ Commit ``ae8fc46``:
   sign-off command's crossing check on the working build's top passed with
   the note that an input timed against a clock is taken as synchronous.
 
-After the fix every bench run passes, ``apbreset`` among them:
+A review of the repair then found that an answer-owed flag left set with
+nothing owed, as a random power-up state leaves it, was cleared only by an
+answer or a core reset, so after an APB reset alone the slave sent nothing
+more. With a 45 ns ``core_clk`` the same hang followed a request that the
+core refused because it already saw the APB reset. Commit ``e591530`` makes
+the core echo the APB reset flag from a register of its own, only once the
+register bus holds no request that it took and has not answered, and the
+echo clears the flag. The other findings of that review are rows B3 to B7 of
+the design review.
+
+After both fixes every bench run passes, ``apbreset`` among them:
 
 ::
 
@@ -64,29 +74,36 @@ After the fix every bench run passes, ``apbreset`` among them:
 Own check
 ---------
 
-``make apb-reset-check`` (commit ``37e1e3e``) runs the slave and its reset
-against a core-side responder in 77 cases: minimum-length APB resets placed
-from five edges before to two edges after an access's setup, reads and
-writes, held and dropped, with answers that arrive within the reset, after
-its rise and after the slave leaves reset. It passes on the repaired RTL, and
-a copy in which the slave ignores the port level fails 28 of the cases:
+``make apb-reset-check`` runs the slave and its reset against a core-side
+responder in 78 cases: minimum-length APB resets placed from five edges
+before to two edges after an access's setup, reads and writes, held and
+dropped, with answers that arrive within the reset, after its rise and after
+the slave leaves reset, and an APB reset alone with the answer-owed flag set
+and nothing owed. It passes on the repaired RTL (``e591530``), and a copy in
+which the slave ignores the port level fails 28 of the cases:
 
 ::
 
-    234 accesses, 241 requests at the core, 0 violations
-    APB RESET PASS: 77 cases
+    236 accesses, 243 requests at the core, 0 violations
+    APB RESET PASS: 78 cases
     1748.30 ns: pready 1, pslverr 0, prdata 0x0000e039 between the fall of apb_rst_n and the release
     3790.81 ns: request for 0x080 reached the core while the slave was in reset
-    APB RESET FAIL: 28 of 77 cases
+    APB RESET FAIL: 28 of 78 cases
+
+Without the echo's clear of the answer-owed flag (the RTL of ``37e1e3e``)
+the last case fails: ``access never ended``.
 
 Five further trial faults, made in a scratch copy and not kept, each failed
 it as well: release one edge late, release one edge early, the APB reset
 clearing the answer-owed flag, no held-write capture, and no answer-owed
 gate on sending.
 
-Not tested: an access set up in the reset that the master drops before the
-slave leaves reset, and the release with ``core_clk`` slower than its
-functional period.
+Not tested by a committed test: an access set up in the reset that the
+master drops before the slave leaves reset, a ``core_clk`` slower than its
+functional period (nine phases of a 45 ns clock ended every held read in a
+scratch simulation of the review, not kept), a write ended with ``pslverr``
+on a core reset and hidden by an APB reset (B5), and an asynchronous fall
+inside the setup window, which the interface excludes (B3).
 
 Cycle match
 -----------

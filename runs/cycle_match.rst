@@ -152,7 +152,8 @@ The APB slave now takes ``apb_rst_n`` at the port from its first low edge
 differ wherever the reference's late reset shows at a port. The script now
 takes windows of edges from ``tests/cycle_match/differences``: a run passes
 when every mismatch lies in one of its windows and every window holds at
-least one mismatch. The run at commit ``e8e5cce``:
+least one mismatch. The run at commit ``e591530``, which also holds the core's answered echo of
+the APB reset:
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +190,20 @@ least one mismatch. The run at commit ``e8e5cce``:
 
 ::
 
+    +test=lockreset: CYCLE MATCH core edges 25023 apb edges 1951 misses 0
     +test=apbreset: CYCLE MATCH core edges 28942 apb edges 2257 misses 28, all in the 3 listed windows
     +test=resets: CYCLE MATCH core edges 6839 apb edges 533 misses 1, all in the 1 listed windows
     +test=regs: CYCLE MATCH core edges 33038 apb edges 2577 misses 0
+    +test=counters: CYCLE MATCH core edges 42440 apb edges 3310 misses 0
+    CYCLE MATCH PASS
 
-The nine other runs matched with no mismatch. The first window of
+The nine other runs matched with no mismatch. With the window of ``resets``
+left out of the list, that run failed::
+
+    +test=resets: CYCLE MATCH core edges 6839 apb edges 533 misses 1, FAIL 1 outside the listed differences (first at apb edge 340), 0 listed windows without a mismatch
+    CYCLE MATCH FAIL
+
+The first window of
 ``apbreset`` and the window of ``resets`` lie in parts of the bench that
 existed before, where the old slave's ``pready`` during the reset met a
 master that had dropped or was still holding the access. The locked bench
