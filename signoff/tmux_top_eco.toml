@@ -34,8 +34,8 @@ lib = { slow = "build/eco/tmux_part/views/tmux_part_SS.lib", typical = "build/ec
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "the interface ignores address bits 1 and 0, every register takes at most 16 bits of a write, and the slave starts an access on psel in the setup phase, so the enable that follows by the protocol decides nothing"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the interface ignores address bits 1 and 0, and every register takes at most 16 bits of a write"
 
 # CLOCK CROSSINGS
 # The APB and core sides hand over on toggles and reset flags through two-flop synchronizers. The APB side echoes
