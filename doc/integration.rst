@@ -141,12 +141,12 @@ These means are 21, 16 and 13 ps earlier than in release 1.0 (476, 380 and
 330 ps). They moved when the partitions' trees were built through the SRAM
 clock gates and the top was laid out again on the new partition views.
 
-Release 1.2 moves these means later. The sign-off of its top in run
-signoff-clean-9 (commit c0b2981) gives 483 ps at SS, 384 ps at TT and
-333 ps at FF, 28, 20 and 16 ps later than release 1.1. The partitions'
-trees end about 20 ps later in the narrower outline, and the top pads its
-own registers to match them. The release's final figures come with its
-completed clean run.
+The narrower outline of the area recovery and the top laid out again for
+the APB reset repair move these means later. The sign-off of the top in run
+signoff-clean-10 gives 487.5 ps at SS, 388.4 ps at TT and 336.8 ps at FF,
+32, 24 and 20 ps later than release 1.1. The partitions' trees end about
+20 ps later in the narrower outline, and the top pads its own registers to
+match them.
 
 The deserializers' and the receivers' clocks must follow these figures at
 each corner. A deserializer's clock may be at most 20 ps late and 10 ps early

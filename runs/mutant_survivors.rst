@@ -33,6 +33,23 @@ the top's seed 0 there, with the same counts and survivors. The partition's muta
      - 28/30, 15/20
      - 29/30, 16/20
 
+APB reset repair
+----------------
+
+In signoff-clean-10 the partition caught 29/30 and 16/20 with the survivors
+of release 1.1, and the top 26/30 and 18/20. The top's survivors are #6
+(the handshake's leave state), #18 (an SRAM write enable stuck at 1) and #20
+(the request toggle's second stage inverted), each with its reason below,
+and a new one, #19: the test-mode gate of the APB reset stuck at 1, so that
+the synchronized APB reset never acts. The port level still holds the slave
+from the first low edge, but the slave then leaves reset as soon as
+``apb_rst_n`` rises, without the handshake with the core. The locked bench bounds wait
+states only from above and does not see the earlier release. The interface
+now gives the release edge, and ``make apb-reset-check`` fails on a copy of
+the RTL with this fault (78 of 78 cases) and on one with #6 (38 of 78,
+release one edge early). The sign-off command draws its mutants against the
+locked bench alone, so both still count as survivors.
+
 Release 1.1
 -----------
 
