@@ -1,6 +1,97 @@
 Clean sign-off of both revisions
 ================================
 
+APB reset repair
+----------------
+
+signoff-clean-10 is one ``make signoff`` from a fresh clone of commit
+``137aed4`` inside the project's working folder, with ``build/`` empty,
+eight layout threads and eight sign-off cores held to eight cores, and
+``SIGNOFF_RECORD=--record``. It started at 20:05 UTC. An earlier start at
+``37e1e3e`` (19:29 UTC) was stopped in the partition's sign-off, when a
+review of the repair found the answer-owed hang of design review row B2,
+which ``e591530`` mends.
+
+::
+
+    SIGNOFF PASS tmux_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL tmux_top (not signed off): 28 passed; failed: structure; not applicable: frozen, antenna, rebuilt, faults, record
+            fail listed: 1 [[allow]] names that match no finding: unread_input apb_penable
+
+The slave now reads ``apb_penable`` to tell a held write, so the entry that
+allowed it as an unread input matched nothing. Commit ``309a09a`` takes it
+off the list in both top configurations and changes nothing else. The clone
+was brought to that commit while its run went on (the pulled commits touch
+the two configurations and run records only), and ``tmux_top`` was signed
+off again on the same layouts, with its own ``--out`` and ``--record``, on
+seven further cores beside the run's own checks:
+
+::
+
+    SIGNOFF PASS tmux_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run's ``runs/signoff.csv`` took the partition's figures from its own
+sign-off and the top's from this second run (both with ``--record``). The
+ECO revision's sign-off had not finished at the stop. At 00:20 UTC
+``tmux_part_eco`` had passed 24 checks with none failing (``frozen`` among
+them), and its ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and
+``goals`` were still running. ``tmux_top_eco`` and the ECO's own checks
+(``make eco-checks``) were still to come, so the ECO rows of
+``runs/signoff.csv`` are still release 1.1's. The stop ends the run.
+
+Figures
+~~~~~~~
+
+The partition's layout and every sign-off figure of it equal
+signoff-clean-9's: the partition RTL and flow did not change. The top is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tmux_part
+     - tmux_top
+   * - setup at SS
+     - +33.9 ps
+     - +88.1 ps
+   * - hold at FF
+     - +6.0 ps
+     - +3.3 ps
+   * - placed instances
+     - 55,941
+     - 16,660
+   * - cell area
+     - 9,114.1 um\ :sup:`2`
+     - 1,830.1 um\ :sup:`2`
+   * - wire length
+     - 508,205 um
+     - 247,305 um
+   * - power on the workload
+     - 60.9 mW
+     - 373.1 mW
+   * - IR drop
+     - 0.62%
+     - 0.85%
+   * - mutants (all, control)
+     - 29/30, 16/20
+     - 26/30, 18/20
+
+The top's worst hold at FF (+3.3 ps, +10.3 ps in signoff-clean-9) is the
+scan input of chain 29 into its first flop, now the APB reset
+synchronizer's first stage, in ``func``. Flat timing of both levels gave
+setup +38.5 ps at SS and hold +3.3 ps at FF in both modes, die insertion
+528.4 ps at SS and 370.9 ps at FF, and die skew 42.8 and 41.3 ps.
+
+The own checks of the base passed: the partition's clock tree (insertion
+245.1 ps, skew 38.8 ps at SS), SLVT share (9.4% and 4.6%), utilization,
+flat timing, equivalence of both levels, scan shift through all 30 chains,
+the four-state check on RTL and netlists, the APB reset check (78 cases),
+the cap reserve (205.1 ps) and the cycle match with its listed windows. The
+ECO build gave 0 cells added or moved and 48 rewired, equivalence to the
+patched RTL, setup +29.4 ps at SS and hold +5.6 ps at FF in the flow's
+check, and 107.4 ps of the reserve left after the cap. Every planted-fault
+test failed as it must.
+
 Release 1.2
 -----------
 

@@ -12,35 +12,43 @@ bank, which awaits the track-finder firmware group's approval.
 
 ![Routed top level](doc/figures/tmux_top_route.png)
 
-_Routed top level of release 1.2: six partitions, the clock trunk and the
-top's control logic in the centre channel, the packer and output registers in
-the east strip (drawn by `make top-route-picture` from the working build at
-commit c0b2981, whose DEF is byte-identical to that of run signoff-clean-9)._
+_Routed top level: six partitions, the clock trunk and the top's control
+logic in the centre channel, the packer and output registers in the east
+strip (drawn by `make top-route-picture` from the working build at commit
+e591530, whose DEF is byte-identical to that of run signoff-clean-10)._
 
 ## Status
 
-Release 1.2 gives back the area that release 1.1 spent on hold buffers and
-redraws the outline at the specification's 63% utilization
-(runs/area_recovery.rst). The scan chains are stitched again after the
-clock tree, leaf by leaf, the hold margins follow the measured gap between
-the router's estimate and extraction, and the link and lane port buffers
-are delay cells. A partition falls from 62,840 to 55,941 placed instances,
-from 9,516 to 9,114 um2 of cells and from 29,183 to 28,496 um2 of die, and
-the block's die from 213,325 to 208,276 um2. The RTL does not change.
+Since release 1.1 the APB slave has been repaired. It is held from the
+first `apb_clk` edge that samples `apb_rst_n` low, a write that the master
+holds through an APB reset is not carried out twice, and no access ends with
+another's answer (runs/apb_reset.rst, design review B1 to B7). The top was
+laid out again for it. The interface now states the APB reset in `apb_clk`
+edges, and the fall of `apb_rst_n` must meet the input timing of the other
+APB signals.
 
-Release 1.2 is not signed off yet. Its clean run, signoff-clean-9 from a
-fresh clone of commit c0b2981, gave **SIGNOFF PASS** at `tmux_part` (28
-passed) and `tmux_top` (29 passed) with every locked goal met, and the own
-checks of the base that followed passed (flat timing, scan shift through
-all 30 chains, four-state check, equivalence, cap reserve). The ECO
-revision built on that base passed its own equivalence, cell count and
-timing checks, and its partition's sign-off was still running, every check
-so far passing, when the session had to end (runs/clean_signoff.rst). The run before it, signoff-clean-8 (a48a233),
-passed `tmux_part` and failed `tmux_top` on one port buffer whose name kept
-its bus brackets, which c0b2981 mends. A whole clean run with all four
-configurations, the release bars, the DRC draws on the new layouts and the
-hand-off of the clean run's layouts are still to run, so the figures below
-are release 1.1's except where a row names release 1.2.
+The design at commit 309a09a is signed off at both levels of the base
+revision. One `make signoff` from a fresh clone of commit 137aed4 (signoff-clean-10)
+gave **SIGNOFF PASS** at `tmux_part` (28 passed), and at
+`tmux_top` every check passed but `structure`, which failed on an entry of
+the unread-input list that the repaired slave no longer needs. With that
+entry taken off (309a09a, the configurations alone), `tmux_top` gave
+**SIGNOFF PASS** (29 passed) on the same layouts. Every own check of the
+base passed in that run (runs/clean_signoff.rst). The ECO revision was built
+on the new base and passed its own equivalence, cell count (0 added or
+moved, 48 rewired) and timing checks. Its sign-off had not finished at the
+stop: `tmux_part_eco` had passed 24 checks with none failing, and
+`tmux_top_eco` had not started, so the ECO revision is not signed off on the
+new base. The release bars, DRC draws beyond the sign-off's own and the
+hand-off have not been run on these layouts, so there is no release after
+1.1 yet.
+
+Release 1.2's area recovery (runs/area_recovery.rst) is part of this
+design. It gives back the area that release 1.1 spent on hold buffers and
+redraws the outline at the specification's 63% utilization: a partition
+falls from 62,840 to 55,941 placed instances, from 9,516 to 9,114 um2 of
+cells and from 29,183 to 28,496 um2 of die, and the block's die from
+213,325 to 208,276 um2.
 
 Release 1.1 is commit f3d8fa5. It gates each SRAM's clock on its own
 accesses, which takes a partition from 97.1 to 61.1 mW and the block from
@@ -56,15 +64,15 @@ Release 1.0 is commit 02c1983 (run signoff-clean-2), with the SRAM clocks
 ungated. It is rebuilt by checking out that commit and running `make
 signoff`.
 
-The ECO revision's top signs off with its `frozen` check judging the top's
-ports, netlist, clock tree and logic against the base's routed netlist, and
-`make eco-top-signoff` comparing the top's DEF with the base's byte for byte
-for the layout. Mutant survivors have a test or a written reason
+The ECO revision's top is the base top's DEF by construction, with its GDS
+streamed from that DEF and the changed partition, so it has no layout check
+of its own. Its `frozen` check judges the top's ports, netlist, clock tree
+and logic against the base's routed netlist. Mutant survivors have a test or a written reason
 (runs/mutant_survivors.rst).
 
-`signoff/pending` is empty: the working build meets every locked goal,
-the new cell area and die goals included. What stays open for release 1.2
-is its clean run, its release bars, its DRC draws and its hand-off.
+`signoff/pending` is empty: both base levels meet every locked goal. What
+stays open is the ECO revision's sign-off on the new base, then the release
+bars, the DRC draws and the hand-off of these layouts.
 
 Weaknesses that the checks pass over:
 
@@ -72,13 +80,22 @@ Weaknesses that the checks pass over:
   hand. A small change to the netlist ahead of hold repair moved the cell
   area by 30 to 70 um2 in the trials of runs/area_recovery.rst, so a later
   change can cross the limit.
-- Hold at FF is +6.0 ps in the partition and +5.1 ps in flat timing of
-  both levels, against +8.0 and +8.9 ps in release 1.1.
+- Hold at FF is +6.0 ps in the partition, and +3.3 ps at the top and in
+  flat timing of both levels (scan input of chain 29 into the APB reset
+  synchronizer), against +8.0, +11.7 and +8.9 ps in release 1.1.
+- The fall of `apb_rst_n` must meet the APB input timing. An asynchronous
+  fall inside the registers' setup window can send a held write twice
+  (design review B3). Cases B5 and B6 of the design review were worked in
+  scratch simulations only, and a master that drops an access set up in an
+  APB reset before the slave leaves it is not tested.
+- The outputs differ from the first synthesized RTL in four windows of the
+  `apbreset` and `resets` runs, where that RTL has the APB reset fault
+  (tests/cycle_match/differences, runs/cycle_match.rst).
 - The bench checks the order of stubs within each link, but not the round
   robin among a quad's links within one crossing, which the interface sets.
 - In release 1.1's DRC draws 48 of the top's 610 own windows (3.8% of its
   own area, mostly along the east edge) were checked by no draw. Release
-  1.2's layouts have no draws beyond the sign-off's own yet.
+  1.2's and the current layouts have no draws beyond the sign-off's own.
 - The overrun cut and the `LOST` counters cannot be reached at `FIFO_DEPTH`
   8. The drop counters' saturation needs about 66,000 cycles of drops on one
   link, more than the bench's time budget holds, so `OVERFLOW` above about 80
@@ -88,10 +105,14 @@ Weaknesses that the checks pass over:
   those of release 1.1's seed-0 draws but one, change nothing that the
   interface makes observable at the ports: redundant clears of the walker,
   reset values that a clear or a load overwrites before any read, logic that only the
-  overrun cut reads, the first of two synchronizer stages as seen through
-  its own compare, and the APB reset handshake's leave state, which shortens
-  the first access after an APB reset within the interface's bound. Each has
-  its cycle-level argument in runs/mutant_survivors.rst.
+  overrun cut reads, and the first of two synchronizer stages as seen
+  through its own compare. Each has its cycle-level argument in
+  runs/mutant_survivors.rst.
+- Two of the top's survivors in signoff-clean-10, the APB reset handshake's
+  leave state (#6) and the APB reset's test gate stuck at 1 (#19), release
+  the slave before the edge that the interface now gives. `make
+  apb-reset-check` fails on both, but the sign-off command runs its mutants
+  against the locked bench alone, so they stay survivors.
 - An SRAM write enable stuck at 1 (the top's mutant #18 in release 1.1)
   overwrites only entries already read. An RTL assertion catches it, but the
   sign-off command simulates mutants without assertions and the bench is
@@ -104,36 +125,37 @@ Weaknesses that the checks pass over:
 
 ## Targets and results
 
-Figures from the sign-off command's runs in signoff-clean-6 (commit f3d8fa5,
-release 1.1), and from the project's own checks in the same run where the
-command does not measure the target. The whole-block rows come from flat
-timing of both routed levels. Rows that give release 1.2 take both levels
-from the base sign-off runs of signoff-clean-9 (commit c0b2981,
-runs/area_recovery.rst).
-Release 1.0's figures are those of signoff-clean-2 (runs/clean_signoff.rst).
+Base figures come from the sign-off command's runs of signoff-clean-10
+(`tmux_part` from commit 137aed4, `tmux_top` from the run on the same
+layouts at 309a09a), and from the project's own checks in signoff-clean-10
+where the command does not measure the target. The whole-block rows come
+from flat timing of both routed levels. The ECO revision's figures come from
+the project's own checks of that run. Its sign-off runs did not finish, so rows that need them are left empty. Release 1.1's figures
+are those of signoff-clean-6 and release 1.0's those of signoff-clean-2
+(runs/clean_signoff.rst).
 
 | Target | Limit | Base | ECO revision | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +42.5 ps, top +92.6 ps, flat +32.7 ps | partition +42.5 ps, top +92.6 ps, flat +32.8 ps | sign-off `slack`; `make top-flat`, `make eco-checks` |
-| Hold at SS and FF | 0 ps | partition +8.0 ps, top +11.7 ps, flat +8.9 ps (all FF) | partition +8.0 ps, top +11.7 ps, flat +9.0 ps (all FF) | sign-off `slack`; flat timing |
+| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +33.9 ps, top +88.1 ps, flat +38.5 ps | partition +29.4 ps (flow's check) | sign-off `slack`; `make top-flat`, `make eco-timing` |
+| Hold at SS and FF | 0 ps | partition +6.0 ps, top +3.3 ps, flat +3.3 ps (all FF) | partition +5.6 ps at FF (flow's check) | sign-off `slack`; flat timing |
 | Modes | `func`, `shift` | both timed at SS, TT and FF | same | sign-off `corners`, `slack` |
 | APB clock | 100 MHz, asynchronous | 10 ns, crossings bounded | same | sign-off `crossings`, `constrained` |
 | Uncertainty, derates | 20/300 ps setup, 10 ps hold, 5% OCV | as limited | same | sign-off `sdc` |
-| Link input, output, APB delays | 340 ps, 310 ps, 4 ns | as limited, from the mean clock arrival at the port registers (455 ps at SS, 364 at TT, 317 at FF) | same | sign-off `sdc`, `clocks` |
-| Clock insertion | at most 646 ps | 509 ps at SS, 356 ps at FF | same | flat timing |
-| Clock skew | 60 ps in a partition, 120 ps overall | 24.4 / 35.1 ps at SS, 17.2 / 37.8 ps at FF | same | `scripts/check_clock_tree.tcl`; flat timing |
-| SLVT share | at most 28% | release 1.1: partition 7.8%, top 4.3%; release 1.2: 9.4% and 5.7% | same | `scripts/check_slvt_share.tcl` |
-| Partition utilization | 63% | release 1.1: 62.6%; release 1.2: 62.7% | same | sign-off `placement`; `scripts/check_utilization.tcl` |
-| Outline (goal) | 28,500 um2 partition, 209,500 um2 top (29,200 and 213,400 for release 1.1) | release 1.1: 194.4 x 150.12 um (29,183 um2) and 653.184 x 326.592 um (213,325 um2); release 1.2: 192.24 x 148.23 um (28,496 um2) and 645.408 x 322.704 um (208,276 um2) | same | sign-off `goals` |
-| Partition cell area (goal) | 9,200 um2 | release 1.1: 9,516 um2; release 1.2: 9,114 um2 | same | sign-off `goals` |
+| Link input, output, APB delays | 340 ps, 310 ps, 4 ns | as limited, from the mean clock arrival at the port registers (487.5 ps at SS, 388.4 at TT, 336.8 at FF); the fall of `apb_rst_n` is an APB input | same | sign-off `sdc`, `clocks` |
+| Clock insertion | at most 646 ps | 528.4 ps at SS, 370.9 ps at FF | same tree | flat timing |
+| Clock skew | 60 ps in a partition, 120 ps overall | 38.8 / 42.8 ps at SS, 28.3 / 41.3 ps at FF | same tree | `scripts/check_clock_tree.tcl`; flat timing |
+| SLVT share | at most 28% | partition 9.4%, top 4.6% (release 1.1: 7.8% and 4.3%) | | `scripts/check_slvt_share.tcl` |
+| Partition utilization | 63% | 62.7% (release 1.1: 62.6%) | | sign-off `placement`; `scripts/check_utilization.tcl` |
+| Outline (goal) | 28,500 um2 partition, 209,500 um2 top | 192.24 x 148.23 um (28,496 um2) and 645.408 x 322.704 um (208,276 um2); release 1.1: 29,183 and 213,325 um2 | same | sign-off `goals` |
+| Partition cell area (goal) | 9,200 um2 | 9,114 um2 (release 1.1: 9,516 um2) | | sign-off `goals` |
 | Channels | at most 12 um | 11.664 and 11.88 um | same | `scripts/check_floorplan.tcl` |
 | Layers | M1 to M6 partition, M1 to M7 top | as limited | same | sign-off `routing` |
-| Static IR drop | 3% (1.5% a level), 3.5 mW a SRAM | partition 0.52%, top 0.68% | partition 0.52%, top 0.68% | sign-off `ir` |
-| Power on the workload (goal) | 80 mW a partition, 490 mW the block | 61.1 mW and 373.7 mW (release 1.0: 97.1 and 589.8 mW) | 61.1 mW and 373.7 mW (release 1.0: 97.1 and 589.8 mW) | sign-off `power`, `goals` |
+| Static IR drop | 3% (1.5% a level), 3.5 mW a SRAM | partition 0.62%, top 0.85% | | sign-off `ir` |
+| Power on the workload (goal) | 80 mW a partition, 490 mW the block | 60.9 mW and 373.1 mW (release 1.1: 61.1 and 373.7 mW; release 1.0: 97.1 and 589.8 mW) | | sign-off `power`, `goals` |
 | Drain of a slice | at most 576 cycles | 564 (workload), 525 to 576 over all runs | same | bench `FIGURE drain_cycles` |
-| Size | about 52,000 a partition, 30,000 top | release 1.1: 62,840 a partition placed (48,421 synthesized), 15,879 top; release 1.2: 55,941 a partition, 16,760 top | same cells | sign-off `size`, `placement` |
-| Crossing-cap reserve | at least 150 ps | 197.2 ps | 124.8 ps left after the cap | `scripts/check_cap_slack.tcl` |
-| ECO | at most 300 cells a partition | | 0 added or moved, 48 rewired, equivalent | `scripts/check_eco_cells.tcl`; sign-off `frozen`, `equiv` |
+| Size | about 52,000 a partition, 30,000 top | 55,941 a partition placed (48,421 synthesized), 16,660 top (release 1.1: 62,840 and 15,879) | same cells | sign-off `size`, `placement` |
+| Crossing-cap reserve | at least 150 ps | 205.1 ps | 107.4 ps left after the cap | `scripts/check_cap_slack.tcl` |
+| ECO | at most 300 cells a partition | | 0 added or moved, 48 rewired, equivalent | `scripts/check_eco_cells.tcl`; equivalence |
 
 `FIFO_DEPTH` is 8. Trial synthesis at depth 8 gave 49,915 cells, 4% under
 the estimate of 52,000 a partition. Depths 9 and 10 come nearer in count,
