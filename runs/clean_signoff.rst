@@ -30,14 +30,18 @@ seven further cores beside the run's own checks:
 
     SIGNOFF PASS tmux_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run's ``runs/signoff.csv`` took the partition's figures from its own
-sign-off and the top's from this second run (both with ``--record``). The
-ECO revision's sign-off had not finished at the stop. At 00:20 UTC
-``tmux_part_eco`` had passed 24 checks with none failing (``frozen`` among
-them), and its ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and
-``goals`` were still running. ``tmux_top_eco`` and the ECO's own checks
-(``make eco-checks``) were still to come, so the ECO rows of
-``runs/signoff.csv`` are still release 1.1's. The stop ends the run.
+The ECO revision's partition then signed off on the new base (setup
++33.1 ps at SS, hold +6.0 ps at FF, ``frozen`` passing):
+
+::
+
+    SIGNOFF PASS tmux_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``tmux_top_eco`` started at 00:47 UTC and had not finished at the stop, and
+the ECO's own checks (``make eco-checks``) were still to come. The stop ends
+the run. ``runs/signoff.csv`` takes the partition's and the ECO partition's
+figures from the run and the top's from its second run (all with
+``--record``). Its ECO top rows are still release 1.1's.
 
 Figures
 ~~~~~~~

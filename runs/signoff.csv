@@ -13,18 +13,18 @@ tmux_part,synth_cells,48421
 tmux_part,timed_endpoints,63748
 tmux_part,wire_length_um,508205
 tmux_part_eco,bench_drain_cycles,564
-tmux_part_eco,cell_area_um2,9515.87
-tmux_part_eco,core_area_um2,28812.4
-tmux_part_eco,die_area_um2,29183.3
+tmux_part_eco,cell_area_um2,9114.06
+tmux_part_eco,core_area_um2,28129.2
+tmux_part_eco,die_area_um2,28495.7
 tmux_part_eco,excepted_endpoints,0
 tmux_part_eco,exceptions,2
-tmux_part_eco,hold_slack_ns,0.008023
+tmux_part_eco,hold_slack_ns,0.006011
 tmux_part_eco,period_ns,0.7794
-tmux_part_eco,power_mw,61.0858
-tmux_part_eco,setup_slack_ns,0.042536
+tmux_part_eco,power_mw,60.9328
+tmux_part_eco,setup_slack_ns,0.033126
 tmux_part_eco,synth_cells,48259
 tmux_part_eco,timed_endpoints,63748
-tmux_part_eco,wire_length_um,501733
+tmux_part_eco,wire_length_um,508979
 tmux_top,bench_drain_cycles,564
 tmux_top,cell_area_um2,1830.08
 tmux_top,core_area_um2,207197

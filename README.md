@@ -36,10 +36,9 @@ entry taken off (309a09a, the configurations alone), `tmux_top` gave
 **SIGNOFF PASS** (29 passed) on the same layouts. Every own check of the
 base passed in that run (runs/clean_signoff.rst). The ECO revision was built
 on the new base and passed its own equivalence, cell count (0 added or
-moved, 48 rewired) and timing checks. Its sign-off had not finished at the
-stop: `tmux_part_eco` had passed 24 checks with none failing, and
-`tmux_top_eco` had not started, so the ECO revision is not signed off on the
-new base. The release bars, DRC draws beyond the sign-off's own and the
+moved, 48 rewired) and timing checks, and `tmux_part_eco` gave **SIGNOFF
+PASS** (29 passed). `tmux_top_eco` was still running at the stop, so the
+ECO revision is not signed off on the new base. The release bars, DRC draws beyond the sign-off's own and the
 hand-off have not been run on these layouts, so there is no release after
 1.1 yet.
 
@@ -71,8 +70,8 @@ and logic against the base's routed netlist. Mutant survivors have a test or a w
 (runs/mutant_survivors.rst).
 
 `signoff/pending` is empty: both base levels meet every locked goal. What
-stays open is the ECO revision's sign-off on the new base, then the release
-bars, the DRC draws and the hand-off of these layouts.
+stays open is the ECO top's sign-off on the new base, then the release bars,
+the DRC draws and the hand-off of these layouts.
 
 Weaknesses that the checks pass over:
 
@@ -130,14 +129,14 @@ Base figures come from the sign-off command's runs of signoff-clean-10
 layouts at 309a09a), and from the project's own checks in signoff-clean-10
 where the command does not measure the target. The whole-block rows come
 from flat timing of both routed levels. The ECO revision's figures come from
-the project's own checks of that run. Its sign-off runs did not finish, so rows that need them are left empty. Release 1.1's figures
+the project's own checks of that run and from the sign-off of `tmux_part_eco`. The ECO top's sign-off did not finish, so rows that need it are left empty. Release 1.1's figures
 are those of signoff-clean-6 and release 1.0's those of signoff-clean-2
 (runs/clean_signoff.rst).
 
 | Target | Limit | Base | ECO revision | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +33.9 ps, top +88.1 ps, flat +38.5 ps | partition +29.4 ps (flow's check) | sign-off `slack`; `make top-flat`, `make eco-timing` |
-| Hold at SS and FF | 0 ps | partition +6.0 ps, top +3.3 ps, flat +3.3 ps (all FF) | partition +5.6 ps at FF (flow's check) | sign-off `slack`; flat timing |
+| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +33.9 ps, top +88.1 ps, flat +38.5 ps | partition +33.1 ps | sign-off `slack`; `make top-flat`, `make eco-timing` |
+| Hold at SS and FF | 0 ps | partition +6.0 ps, top +3.3 ps, flat +3.3 ps (all FF) | partition +6.0 ps at FF | sign-off `slack`; flat timing |
 | Modes | `func`, `shift` | both timed at SS, TT and FF | same | sign-off `corners`, `slack` |
 | APB clock | 100 MHz, asynchronous | 10 ns, crossings bounded | same | sign-off `crossings`, `constrained` |
 | Uncertainty, derates | 20/300 ps setup, 10 ps hold, 5% OCV | as limited | same | sign-off `sdc` |
