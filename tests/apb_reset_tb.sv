@@ -88,10 +88,25 @@ module apb_reset_tb;
   // CLOCKS
   // Core rising edges fall on odd multiples of 100 fs and APB edges on even ones, so no core edge
   // shares a time step with an APB edge and the checks by time are exact.
+  // A slow core clock can be moved by an extra delay, which shifts every later edge.
+  realtime core_half  = CORE_PERIOD / 2;
+  realtime core_extra = 0.0;
+  realtime core_rise  = 0.0;
+
   initial begin
+    realtime delay;
+
     #0.2;
     core_clk = 1'b0;
-    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+    forever begin
+      delay      = core_half + core_extra;
+      core_extra = 0.0;
+      #(delay);
+      core_clk = ~core_clk;
+      if (core_clk) begin
+        core_rise = $realtime;
+      end
+    end
   end
 
   initial begin
@@ -147,7 +162,8 @@ module apb_reset_tb;
         if ($isunknown({request_write, request_address}) || (request_write && $isunknown(request_wdata))) begin
           violation("request with unknown fields");
         end
-        if (request_window) begin
+        // A slow core can take a request sent before the fall after it, so then only sending is checked.
+        if (request_window && core_half == CORE_PERIOD / 2) begin
           violation($sformatf("request for 0x%03h reached the core while the slave was in reset",
                               {request_address, 2'b00}));
         end
@@ -209,6 +225,8 @@ module apb_reset_tb;
   int      release_edge   = -1;
   bit      quiet          = 1'b0;   // from the fall of apb_rst_n to the release edge
   bit      apb_checked    = 1'b0;
+  bit      end_masked     = 1'b0;   // at the first low edge the slave had set pready and pslverr
+  bit      owed_at_fall   = 1'b0;   // at the first low edge an answer was owed
 
   initial edge_time.push_back(0.0);
 
@@ -223,6 +241,8 @@ module apb_reset_tb;
     if (apb_rst_n === 1'b0) begin
       if (!low_sampled) begin
         first_low_edge = apb_edge;
+        end_masked     = u_apb.pready_q === 1'b1 && u_apb.pslverr_q === 1'b1;
+        owed_at_fall   = u_apb.answer_owed_q === 1'b1;
       end
       low_sampled    = 1'b1;
       apb_in_reset   = 1'b1;
@@ -257,6 +277,11 @@ module apb_reset_tb;
       release_edge   = apb_edge;
       request_window = 1'b0;
       quiet          = 1'b0;
+    end
+
+    // Requests sent
+    if (u_apb.launch === 1'b1 && apb_in_reset) begin
+      violation($sformatf("request for 0x%03h sent at %s", apb_paddr, edge_name(apb_edge)));
     end
 
     // Access phases
@@ -340,8 +365,11 @@ module apb_reset_tb;
     apb_pwdata  = 'x;
   endtask
 
-  task automatic reset_pulse(int first_low);
+  int low_cycles = APB_RESET_CYCLES;   // length of the last reset
+
+  task automatic reset_pulse(int first_low, int cycles = APB_RESET_CYCLES);
     wait_before(first_low);
+    low_cycles = cycles;
     apb_rst_n = 1'b0;
     quiet     = 1'b1;
     #0.01;
@@ -349,7 +377,7 @@ module apb_reset_tb;
       violation("pready, pslverr or prdata not 0 at the fall of apb_rst_n");
     end
 
-    wait_before(first_low + APB_RESET_CYCLES);
+    wait_before(first_low + cycles);
     apb_rst_n = 1'b1;
   endtask
 
@@ -436,10 +464,10 @@ module apb_reset_tb;
     if (edge_number < first_low_edge) begin
       return $sformatf("%0d before low edge 1", first_low_edge - edge_number);
     end
-    if (edge_number < first_low_edge + APB_RESET_CYCLES) begin
+    if (edge_number < first_low_edge + low_cycles) begin
       return $sformatf("low edge %0d", edge_number - first_low_edge + 1);
     end
-    return $sformatf("high edge %0d", edge_number - first_low_edge - APB_RESET_CYCLES + 1);
+    return $sformatf("high edge %0d", edge_number - first_low_edge - low_cycles + 1);
   endfunction
 
   function automatic int edge_before(realtime moment);
@@ -495,13 +523,39 @@ module apb_reset_tb;
     return count == 0 ? "0 times" : count == 1 ? "once" : count == 2 ? "twice" : $sformatf("%0d times", count);
   endfunction
 
+  // Read and write after both resets, each sent once and ended with its own answer
+  function automatic string follow_faults(int follow [2], bit timed);
+    access_t entry;
+    string   faults = "";
+
+    foreach (follow[index]) begin
+      entry = accesses[follow[index]];
+      if (count_sent(entry.address, entry.setup_time - 1.0, $realtime + 1.0) != 1) begin
+        faults = add_fault(faults, $sformatf("%s at %s sent %s", entry.write ? "write" : "read",
+                                             edge_name(entry.setup_edge),
+                                             times(count_sent(entry.address, entry.setup_time - 1.0,
+                                                              $realtime + 1.0))));
+      end
+      if (answer_fault(follow[index]) != "") begin
+        faults = add_fault(faults, $sformatf("%s at %s %s", entry.write ? "write" : "read",
+                                             edge_name(entry.setup_edge), answer_fault(follow[index])));
+      end
+      if (timed) begin
+        faults = add_fault(faults, wait_fault(follow[index]));
+      end
+    end
+    return faults == "" ? "" : faults.substr(2, faults.len() - 1);
+  endfunction
+
   // Offset counts from the first low edge. LEAD_OWED starts the access behind an answer that an earlier
   // reset left owed, and LEAD_AGAIN in an earlier reset that has not ended, both 2 edges before the fall.
   localparam int LEAD_NONE  = 0;
   localparam int LEAD_OWED  = 1;
   localparam int LEAD_AGAIN = 2;
 
-  task automatic run_case(bit write, int offset, bit hold, int main_latency, int lead = LEAD_NONE);
+  // A dropped access has psel low from the edge drop_offset after the first low edge.
+  task automatic run_case(bit write, int offset, bit hold, int main_latency, int lead = LEAD_NONE,
+                          int drop_offset = 0);
     int      violations_before;
     realtime case_start;
     int      earlier_low;
@@ -558,7 +612,7 @@ module apb_reset_tb;
           access(earlier, earlier_low - 1, earlier_low);
         end
         latency = main_latency;
-        access(main, main_setup, hold ? -1 : first_low);
+        access(main, main_setup, hold ? -1 : first_low + drop_offset);
       end
     join
 
@@ -589,7 +643,8 @@ module apb_reset_tb;
     arrival     = resent < 0 ? "" : $sformatf(", at the core after %s",
                                              edge_name(edge_before(requests[resent].arrival)));
     name        = $sformatf("%s, setup at %s, %s, latency %0d%s", write ? "write" : "read",
-                            edge_name(entry.setup_edge), hold ? "held" : "dropped", main_latency,
+                            edge_name(entry.setup_edge),
+                            hold ? "held" : $sformatf("dropped at %s", edge_name(first_low + drop_offset)), main_latency,
                             lead == LEAD_OWED ? ", behind an owed answer" :
                             lead == LEAD_AGAIN ? ", in an earlier reset" : "");
 
@@ -682,19 +737,7 @@ module apb_reset_tb;
     end
 
     // Accesses after the reset
-    foreach (follow[index]) begin
-      entry = accesses[follow[index]];
-      if (count_sent(entry.address, case_start, $realtime + 1.0) != 1) begin
-        faults = add_fault(faults, $sformatf("%s at %s sent %s", entry.write ? "write" : "read",
-                                             edge_name(entry.setup_edge),
-                                             times(count_sent(entry.address, case_start, $realtime + 1.0))));
-      end
-      if (answer_fault(follow[index]) != "") begin
-        faults = add_fault(faults, $sformatf("%s at %s %s", entry.write ? "write" : "read",
-                                             edge_name(entry.setup_edge), answer_fault(follow[index])));
-      end
-      faults = add_fault(faults, wait_fault(follow[index]));
-    end
+    faults = add_fault(faults, follow_faults(follow, 1'b1));
     entry   = accesses[follow[0]];
     outcome = {outcome, $sformatf("; next read at %s, %s%s", edge_name(entry.setup_edge),
                                   entry.ended ? $sformatf("%0d wait states", entry.end_edge - entry.setup_edge - 1)
@@ -721,6 +764,162 @@ module apb_reset_tb;
     end
 
     report(name, outcome, faults, violations_before);
+  endtask
+
+  // Core reset under a held access, with apb_rst_n falling fall_offset edges after core_rst_n. The
+  // answer comes late, so the slave ends the access with pslverr once it sees the core reset, and at
+  // some offset the fall of apb_rst_n masks that end and the master keeps holding the access.
+  localparam int CORE_RESET_APB_CYCLES = 14;   // 128 core cycles and more than 8 apb_clk cycles
+
+  int masked_writes = 0;
+
+  task automatic run_core_case(bit write, int fall_offset);
+    int      violations_before;
+    realtime case_start;
+    int      setup;
+    int      core_fall;
+    int      first_low;
+    int      main;
+    int      follow [2];
+    access_t entry;
+    bit      masked;
+    int      sent;
+    int      sent_after;
+    string   name;
+    string   outcome;
+    string   faults;
+
+    violations_before = violations;
+    case_start        = $realtime;
+    @(negedge apb_clk);
+    setup     = apb_edge + 2;
+    core_fall = setup + 2;
+    first_low = core_fall + fall_offset;
+    main      = new_access(write);
+
+    fork
+      begin
+        wait_before(core_fall);
+        core_rst_n = 1'b0;
+        wait_before(core_fall + CORE_RESET_APB_CYCLES);
+        core_rst_n = 1'b1;
+      end
+      reset_pulse(first_low);
+      begin
+        latency = LATE_LATENCY;
+        access(main, setup, -1);
+      end
+    join
+    masked = end_masked;
+
+    // Both resets over and the core reset no longer seen on the APB side
+    wait (column_rst[0] === 1'b0 && !apb_in_reset);
+    repeat (8) @(negedge apb_clk);
+    latency   = SHORT_LATENCY;
+    follow[0] = new_access(1'b0);
+    follow[1] = new_access(1'b1);
+    access(follow[0], apb_edge + 1, -1);
+    access(follow[1], apb_edge + 1, -1);
+    drain();
+
+    entry      = accesses[main];
+    sent       = count_sent(entry.address, case_start, $realtime + 1.0);
+    sent_after = count_sent(entry.address, edge_time[release_edge], $realtime + 1.0);
+    name       = $sformatf("%s held through a core reset, apb_rst_n falling %0d edges after core_rst_n",
+                           write ? "write" : "read", fall_offset);
+    outcome    = $sformatf("ended at %s with pslverr %b, sent %s%s", edge_name(entry.end_edge), entry.error,
+                           times(sent), masked ? ", its pslverr masked at the fall" : "");
+    faults     = "";
+    if (!entry.ended) begin
+      faults = add_fault(faults, "never ended");
+    end else if (write) begin
+      if (sent > 1) begin
+        faults = add_fault(faults, $sformatf("write reached the core %s", times(sent)));
+      end
+      if (entry.error !== 1'b1 || entry.rdata !== '0) begin
+        faults = add_fault(faults, "write did not end with pslverr 1 and prdata 0");
+      end
+      if (masked) begin
+        masked_writes++;
+        if (entry.end_edge != release_edge + 1) begin
+          faults = add_fault(faults, $sformatf("masked write did not end at high edge %0d", RELEASE_EDGE + 1));
+        end
+      end
+    end else begin
+      if (sent_after > 1) begin
+        faults = add_fault(faults, $sformatf("read sent %s after the reset", times(sent_after)));
+      end
+      if (entry.error === 1'b0) begin
+        faults = add_fault(faults, answer_fault(main));
+      end
+    end
+    faults = add_fault(faults, follow_faults(follow, 1'b1));
+    report(name, outcome, faults, violations_before);
+  endtask
+
+  // A held read set up at the edge before the fall, with core_clk slowed to 45 ns and its first rising
+  // edge after the setup edge 5 ns x phase later. At some phases the core sees the APB reset flag with
+  // the request toggle and refuses the request, so no answer to it ever comes. The reset lasts its
+  // minimum of 16 core cycles.
+  localparam realtime SLOW_HALF         = 22.4999;   // odd in 100 fs steps, so rising edges stay on odd steps
+  localparam int      SLOW_RESET_CYCLES = 72;
+
+  int refusals = 0;
+
+  function automatic longint steps(realtime moment);
+    return longint'(moment * 10000.0);
+  endfunction
+
+  task automatic run_slow_case(int phase);
+    int      violations_before;
+    realtime case_start;
+    int      setup;
+    int      main;
+    int      follow [2];
+    access_t entry;
+    longint  period;
+    longint  shift;
+    bit      refused;
+    string   outcome;
+    string   faults;
+
+    violations_before = violations;
+    case_start        = $realtime;
+    @(negedge apb_clk);
+    setup = apb_edge + 30;
+
+    // Move every later core edge by one shift, applied at the toggle after the pending one
+    period     = steps(2.0 * core_half);
+    shift      = (steps(edge_time[apb_edge] + APB_PERIOD * (setup - apb_edge) + 5.0 * phase) + 1
+                  - steps(core_rise)) % period;
+    core_extra = (shift < 0 ? shift + period : shift) / 10000.0;
+    main       = new_access(1'b0);
+
+    fork
+      reset_pulse(setup + 1, SLOW_RESET_CYCLES);
+      begin
+        latency = SHORT_LATENCY;
+        access(main, setup, -1);
+      end
+    join
+
+    follow[0] = new_access(1'b0);
+    follow[1] = new_access(1'b1);
+    access(follow[0], apb_edge + 1, -1);
+    access(follow[1], apb_edge + 1, -1);
+    drain();
+
+    entry   = accesses[main];
+    refused = owed_at_fall && count_sent(entry.address, case_start, edge_time[release_edge]) == 0;
+    outcome = $sformatf("%s, ended at %s", refused ? "refused by the core" : "taken by the core",
+                        edge_name(entry.end_edge));
+    faults  = "";
+    if (refused) begin
+      refusals++;
+    end
+    faults = add_fault(faults, answer_fault(main));
+    faults = add_fault(faults, follow_faults(follow, 1'b0));
+    report($sformatf("held read at core_clk 45 ns, phase %0d ns", 5 * phase), outcome, faults, violations_before);
   endtask
 
   // WATCHDOG
@@ -813,6 +1012,16 @@ module apb_reset_tb;
       end
     end
 
+    // Access that starts in the reset and is dropped before the slave leaves it
+    for (int write = 0; write < 2; write++) begin
+      run_case(write, 0, 1'b0, SHORT_LATENCY, LEAD_NONE, 2);
+      run_case(write, 1, 1'b0, SHORT_LATENCY, LEAD_NONE, 3);
+      run_case(write, 6, 1'b0, SHORT_LATENCY, LEAD_NONE, 9);
+      run_case(write, 0, 1'b0, SHORT_LATENCY, LEAD_NONE, RELEASE_OFFSET);
+      run_case(write, 12, 1'b0, SHORT_LATENCY, LEAD_NONE, RELEASE_OFFSET);
+      run_case(write, 14, 1'b0, SHORT_LATENCY, LEAD_NONE, RELEASE_OFFSET);
+    end
+
     // Access waiting when the reset comes
     for (int write = 0; write < 2; write++) begin
       for (int hold = 1; hold >= 0; hold--) begin
@@ -820,6 +1029,28 @@ module apb_reset_tb;
         run_case(write, 0, hold, SHORT_LATENCY, LEAD_AGAIN);
       end
     end
+
+    // Core reset under a held access, APB reset falling around the slave's pslverr
+    violations_before = violations;
+    for (int write = 0; write < 2; write++) begin
+      for (int fall_offset = 0; fall_offset <= 8; fall_offset++) begin
+        run_core_case(write, fall_offset);
+      end
+    end
+    report("core reset's pslverr masked by the fall of apb_rst_n", $sformatf("%0d held writes", masked_writes),
+           masked_writes == 0 ? "no offset masked the end of a held write" : "", violations_before);
+
+    // Slow core_clk, request crossing with the APB reset flag
+    violations_before = violations;
+    core_half         = SLOW_HALF;
+    repeat (2) @(posedge core_clk);
+    for (int phase = 0; phase < 9; phase++) begin
+      run_slow_case(phase);
+    end
+    core_half = CORE_PERIOD / 2;
+    repeat (4) @(posedge core_clk);
+    report("request refused by a slow core at the fall of apb_rst_n", $sformatf("%0d of 9 phases", refusals),
+           refusals == 0 ? "no phase had the core refuse the request" : "", violations_before);
 
     // Answer-owed flag set with nothing owed, as a random power-up state can leave it
     // An APB reset alone must clear it, or no access after it is ever sent.
@@ -840,8 +1071,10 @@ module apb_reset_tb;
       faults = add_fault(faults, answer_fault(index));
       faults = add_fault(faults, wait_fault(index));
     end
-    report("answer owed with nothing sent, APB reset alone", $sformatf("read ended after %0d wait states",
-           accesses[read_access].end_edge - accesses[read_access].setup_edge - 1), faults, violations_before);
+    report("answer owed with nothing sent, APB reset alone",
+           accesses[read_access].ended ? $sformatf("read ended after %0d wait states",
+                                                   accesses[read_access].end_edge - accesses[read_access].setup_edge - 1)
+                                       : "read not ended", faults, violations_before);
 
     // SUMMARY
     $display("%0d accesses, %0d requests at the core, %0d violations", accesses.size(), requests.size(), violations);
