@@ -202,12 +202,12 @@ outputs. Every fix is in the specification. Testbench runs are named by their te
      - A write that the slave had ended with ``pslverr`` on a core reset, unseen by the master because an APB reset fell, ends with ``pslverr`` after the reset without being sent, which the interface did not describe.
      - Minor
      - The interface counts such an access as in progress at the reset.
-     - not covered by a committed test (worked by reasoning and one scratch simulation)
+     - ``make apb-reset-check`` (a held write with ``apb_rst_n`` falling 3 edges after ``core_rst_n``)
    * - B6
      - With ``core_clk`` at 45 ns, a held read whose request the core refused on seeing the APB flag left the answer owed and never ended.
      - Minor
      - Fixed by B2: the refused request is never answered, so the echo does not wait for it and clears the flag.
-     - not covered by a committed test (nine phases of a 45 ns ``core_clk`` in a scratch simulation, all ending)
+     - ``make apb-reset-check`` (nine phases of a 45 ns ``core_clk``, refused at the 40 ns phase)
    * - B7
      - The interface claimed that an access in progress is carried out at most once (a held read is carried out twice) and gave exact release edges that an asynchronous rise or a slow core moves.
      - Minor

@@ -75,35 +75,58 @@ Own check
 ---------
 
 ``make apb-reset-check`` runs the slave and its reset against a core-side
-responder in 78 cases: minimum-length APB resets placed from five edges
-before to two edges after an access's setup, reads and writes, held and
-dropped, with answers that arrive within the reset, after its rise and after
-the slave leaves reset, and an APB reset alone with the answer-owed flag set
-and nothing owed. It passes on the repaired RTL (``e591530``), and a copy in
-which the slave ignores the port level fails 28 of the cases:
+responder in 119 cases:
+
+- minimum-length APB resets placed from five edges before to two edges after
+  an access's setup, reads and writes, held and dropped, with answers that
+  arrive within the reset, after its rise and after the slave leaves reset;
+- accesses set up between the first low edge and the release and dropped
+  there, which must never reach the core;
+- a write or read held through a minimum core reset while ``apb_rst_n``
+  falls 0 to 8 edges after ``core_rst_n``. At 3 edges the slave's
+  ``pslverr`` for the core reset is masked by the fall (B5), and the write
+  must still end with ``pslverr`` after the reset, sent once;
+- nine phases of a 45 ns ``core_clk`` with an APB reset of its minimum of 16
+  core cycles. At the 40 ns phase the core sees the APB flag together with
+  the request and refuses it (B6), and the held read must still end with its
+  own answer;
+- an APB reset alone with the answer-owed flag set and nothing owed (B2).
+
+Besides each case's outcome, every request that the slave sends between the
+first low edge and the release is a violation. The check passes on the
+repaired RTL, and three planted faults in tests/cases each fail it:
 
 ::
 
-    236 accesses, 243 requests at the core, 0 violations
-    APB RESET PASS: 78 cases
-    1748.30 ns: pready 1, pslverr 0, prdata 0x0000e039 between the fall of apb_rst_n and the release
-    3790.81 ns: request for 0x080 reached the core while the slave was in reset
-    APB RESET FAIL: 28 of 78 cases
+    353 accesses, 359 requests at the core, 0 violations
+    APB RESET PASS: 119 cases
+    3788.30 ns: request for 0x080 sent at low edge 1
+    APB RESET FAIL: 43 of 119 cases
+    APB reset check caught a slave that ignores the port level
+    case 117 held read at core_clk 45 ns, phase 40 ns: refused by the core, ended at no edge, FAILED; never ended; ...
+    APB RESET FAIL: 3 of 119 cases
+    APB reset check caught a slave that keeps an owed answer through an APB reset
+    case 102 write held through a core reset, apb_rst_n falling 3 edges after core_rst_n: ended at high edge 31 with pslverr 0, sent twice, its pslverr masked at the fall, FAILED; write reached the core twice; ...
+    APB RESET FAIL: 2 of 119 cases
+    APB reset check caught a slave that forgets a write that it had ended at a core reset
 
-Without the echo's clear of the answer-owed flag (the RTL of ``37e1e3e``)
-the last case fails: ``access never ended``.
+Five further trial faults, made in a scratch copy of the 78-case version and
+not kept, each failed it as well: release one edge late, release one edge
+early, the APB reset clearing the answer-owed flag, no held-write capture,
+and no answer-owed gate on sending.
 
-Five further trial faults, made in a scratch copy and not kept, each failed
-it as well: release one edge late, release one edge early, the APB reset
-clearing the answer-owed flag, no held-write capture, and no answer-owed
-gate on sending.
+With the 45 ns ``core_clk``, a first version of the slow cases held
+``apb_rst_n`` low for 8 ``apb_clk`` cycles, under two core cycles and below
+the interface's minimum of 16. The core's echo then came after the slave's
+reset had ended, the slave cleared its request toggle two edges before
+dropping its flag, and the core, sampling both in one cycle, took a request
+that nobody had sent. At the minimum length the echo came within the reset
+in all nine phases, and no request was made up. Shorter resets are outside the interface and
+not tested.
 
-Not tested by a committed test: an access set up in the reset that the
-master drops before the slave leaves reset, a ``core_clk`` slower than its
-functional period (nine phases of a 45 ns clock ended every held read in a
-scratch simulation of the review, not kept), a write ended with ``pslverr``
-on a core reset and hidden by an APB reset (B5), and an asynchronous fall
-inside the setup window, which the interface excludes (B3).
+Not tested: an asynchronous fall inside the setup window, which the
+interface excludes (B3), and a ``core_clk`` slower than its functional
+period at other periods than 45 ns.
 
 Cycle match
 -----------

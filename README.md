@@ -84,9 +84,10 @@ Weaknesses that the checks pass over:
   synchronizer), against +8.0, +11.7 and +8.9 ps in release 1.1.
 - The fall of `apb_rst_n` must meet the APB input timing. An asynchronous
   fall inside the registers' setup window can send a held write twice
-  (design review B3). Cases B5 and B6 of the design review were worked in
-  scratch simulations only, and a master that drops an access set up in an
-  APB reset before the slave leaves it is not tested.
+  (design review B3). An APB reset shorter than its minimum of 16
+  `core_clk` cycles made up a request with `core_clk` at 45 ns, since
+  the slave then clears its request toggle after the reset and the core can
+  see that with the fall of the APB flag (runs/apb_reset.rst).
 - The outputs differ from the first synthesized RTL in four windows of the
   `apbreset` and `resets` runs, where that RTL has the APB reset fault
   (tests/cycle_match/differences, runs/cycle_match.rst).
