@@ -37,11 +37,37 @@ The ECO revision's partition then signed off on the new base (setup
 
     SIGNOFF PASS tmux_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-``tmux_top_eco`` started at 00:47 UTC and had not finished at the stop, and
-the ECO's own checks (``make eco-checks``) were still to come. The stop ends
-the run. ``runs/signoff.csv`` takes the partition's and the ECO partition's
-figures from the run and the top's from its second run (all with
-``--record``). Its ECO top rows are still release 1.1's.
+``tmux_top_eco`` started at 00:47 UTC and was stopped before it finished,
+so the run's layouts were kept and the ECO top was signed off in a run of
+its own. The clone was brought to commit ``4a75b81`` (records only since
+``309a09a``), ``make eco-top-signoff SIGNOFF_RECORD=--record`` found every
+stage of both revisions up to date and ran the sign-off command alone, on
+eight cores, from 01:24 to 02:42 UTC, with DRC its longest check (78
+minutes):
+
+::
+
+    SIGNOFF PASS tmux_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``make eco-checks`` followed and passed: the changed partition's clock tree
+(insertion 245.1 ps and skew 38.8 ps at SS), SLVT share (9.4%, and 4.6% at
+the top) and utilization (62.7%), flat timing of both levels with the
+changed partition (setup +38.5 ps at SS, hold +3.0 ps at FF, in both
+modes), scan shift through all 30 chains and the four-state check on the
+revision's netlists.
+
+``make handoff`` ran beside it on four other cores, from 01:31 to 01:51 UTC, and
+wrote 28 files for the base and 27 for the ECO revision. Its boundary checks
+passed at SS, TT and FF for both revisions (largest difference between a
+top view and flat timing 0.9 ps), and each resolved SDC read alone timed
+every register with no unconstrained endpoint.
+
+Every configuration thus has SIGNOFF PASS on these layouts, but from three
+runs rather than one: ``tmux_top`` passed only after a configuration-only
+commit, and ``tmux_top_eco`` in a separate run on the stopped run's build.
+``runs/signoff.csv`` takes the partition's and the ECO partition's figures
+from the run, the top's from its second run and the ECO top's from its own
+run (all with ``--record``).
 
 Figures
 ~~~~~~~
@@ -85,6 +111,10 @@ scan input of chain 29 into its first flop, now the APB reset
 synchronizer's first stage, in ``func``. Flat timing of both levels gave
 setup +38.5 ps at SS and hold +3.3 ps at FF in both modes, die insertion
 528.4 ps at SS and 370.9 ps at FF, and die skew 42.8 and 41.3 ps.
+
+The ECO top's sign-off gave the same top figures: setup +88.1 ps at SS,
+hold +3.3 ps at FF, 373.1 mW, IR drop 0.85%, mutants 26/30 and 18/20, and
+no DRC violation.
 
 The own checks of the base passed: the partition's clock tree (insertion
 245.1 ps, skew 38.8 ps at SS), SLVT share (9.4% and 4.6%), utilization,

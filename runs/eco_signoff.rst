@@ -171,3 +171,12 @@ streamed from that DEF with the changed partition, and its configuration
 reads the base's DEF. It has no layout check of its own. The command's
 ``frozen`` check still judges its ports, netlist, clock tree and logic
 against the base's routed netlist.
+
+On the repaired APB slave's layouts (signoff-clean-10 and the ECO top's own
+run after it, clean_signoff.rst) the ECO top signed off in this form, with
+``frozen`` passing its four kinds against the new base's routed netlist:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 106 s
+    SIGNOFF PASS tmux_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record

@@ -105,3 +105,4 @@ signoff-clean-10,tmux_part,sign-off PASS,33.9,0,6.0,,0,28496,clean_signoff.rst
 signoff-clean-10,tmux_top,sign-off FAIL (structure),88.1,0,3.3,,0,208276,clean_signoff.rst
 signoff-clean-10 top rerun,tmux_top,sign-off PASS,88.1,0,3.3,,0,208276,clean_signoff.rst
 signoff-clean-10,tmux_part_eco,sign-off PASS,33.1,0,6.0,,0,28496,clean_signoff.rst
+signoff-clean-10 ECO top,tmux_top_eco,sign-off PASS,88.1,0,3.3,,0,208276,clean_signoff.rst

@@ -41,17 +41,17 @@ tmux_top,synth_cells,5772
 tmux_top,timed_endpoints,24069
 tmux_top,wire_length_um,247305
 tmux_top_eco,bench_drain_cycles,564
-tmux_top_eco,cell_area_um2,1786.95
-tmux_top_eco,core_area_um2,212162
-tmux_top_eco,die_area_um2,213325
-tmux_top_eco,excepted_endpoints,458
-tmux_top_eco,exceptions,16
-tmux_top_eco,hold_slack_ns,0.011746
+tmux_top_eco,cell_area_um2,1830.08
+tmux_top_eco,core_area_um2,207197
+tmux_top_eco,die_area_um2,208276
+tmux_top_eco,excepted_endpoints,450
+tmux_top_eco,exceptions,14
+tmux_top_eco,hold_slack_ns,0.003289
 tmux_top_eco,max_delays_ns,10.7794
 tmux_top_eco,multicycles,23
 tmux_top_eco,period_ns,0.7794
-tmux_top_eco,power_mw,373.729
-tmux_top_eco,setup_slack_ns,0.092634
-tmux_top_eco,synth_cells,5701
-tmux_top_eco,timed_endpoints,24058
-tmux_top_eco,wire_length_um,244048
+tmux_top_eco,power_mw,373.082
+tmux_top_eco,setup_slack_ns,0.088133
+tmux_top_eco,synth_cells,5772
+tmux_top_eco,timed_endpoints,24069
+tmux_top_eco,wire_length_um,247305

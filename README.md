@@ -27,20 +27,22 @@ laid out again for it. The interface now states the APB reset in `apb_clk`
 edges, and the fall of `apb_rst_n` must meet the input timing of the other
 APB signals.
 
-The design at commit 309a09a is signed off at both levels of the base
-revision. One `make signoff` from a fresh clone of commit 137aed4 (signoff-clean-10)
-gave **SIGNOFF PASS** at `tmux_part` (28 passed), and at
-`tmux_top` every check passed but `structure`, which failed on an entry of
-the unread-input list that the repaired slave no longer needs. With that
-entry taken off (309a09a, the configurations alone), `tmux_top` gave
-**SIGNOFF PASS** (29 passed) on the same layouts. Every own check of the
-base passed in that run (runs/clean_signoff.rst). The ECO revision was built
-on the new base and passed its own equivalence, cell count (0 added or
-moved, 48 rewired) and timing checks, and `tmux_part_eco` gave **SIGNOFF
-PASS** (29 passed). `tmux_top_eco` was still running at the stop, so the
-ECO revision is not signed off on the new base. The release bars, DRC draws beyond the sign-off's own and the
-hand-off have not been run on these layouts, so there is no release after
-1.1 yet.
+Both revisions of the repaired design give **SIGNOFF PASS** at both
+levels on one set of layouts, though from three sign-off runs rather than
+one `make signoff`. One `make signoff` from a fresh clone of commit 137aed4
+(signoff-clean-10) gave **SIGNOFF PASS** at `tmux_part` (28 passed) and
+`tmux_part_eco` (29 passed). At `tmux_top` every check passed but
+`structure`, which failed on an entry of the unread-input list that the
+repaired slave no longer needs. With that entry taken off (309a09a, the
+configurations alone), `tmux_top` gave **SIGNOFF PASS** (29 passed) on the
+same layouts. That run was stopped during `tmux_top_eco`, which then gave
+**SIGNOFF PASS** (30 passed) in a run of its own on the same build at
+commit 4a75b81. Every own check of both revisions passed, the ECO among
+them with 0 cells added or moved and 48 rewired, and `make handoff` wrote
+both revisions' views with its boundary and SDC checks passing
+(runs/clean_signoff.rst). The release bars and DRC draws beyond the
+sign-off's own have not been run on these layouts, so there is no release
+after 1.1 yet.
 
 Release 1.2's area recovery (runs/area_recovery.rst) is part of this
 design. It gives back the area that release 1.1 spent on hold buffers and
@@ -69,9 +71,9 @@ of its own. Its `frozen` check judges the top's ports, netlist, clock tree
 and logic against the base's routed netlist. Mutant survivors have a test or a written reason
 (runs/mutant_survivors.rst).
 
-`signoff/pending` is empty: both base levels meet every locked goal. What
-stays open is the ECO top's sign-off on the new base, then the release bars,
-the DRC draws and the hand-off of these layouts.
+`signoff/pending` is empty: every level meets every locked goal. What stays
+open is one whole `make signoff` that passes without a commit between its
+runs, then the release bars and the DRC draws of these layouts.
 
 Weaknesses that the checks pass over:
 
@@ -130,28 +132,29 @@ Base figures come from the sign-off command's runs of signoff-clean-10
 layouts at 309a09a), and from the project's own checks in signoff-clean-10
 where the command does not measure the target. The whole-block rows come
 from flat timing of both routed levels. The ECO revision's figures come from
-the project's own checks of that run and from the sign-off of `tmux_part_eco`. The ECO top's sign-off did not finish, so rows that need it are left empty. Release 1.1's figures
+the sign-off of `tmux_part_eco` in signoff-clean-10, that of `tmux_top_eco`
+on the same build at 4a75b81, and `make eco-checks` after it. Release 1.1's figures
 are those of signoff-clean-6 and release 1.0's those of signoff-clean-2
 (runs/clean_signoff.rst).
 
 | Target | Limit | Base | ECO revision | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +33.9 ps, top +88.1 ps, flat +38.5 ps | partition +33.1 ps | sign-off `slack`; `make top-flat`, `make eco-timing` |
-| Hold at SS and FF | 0 ps | partition +6.0 ps, top +3.3 ps, flat +3.3 ps (all FF) | partition +6.0 ps at FF | sign-off `slack`; flat timing |
+| Core clock, setup at SS 0.63 V 100 C | 779.4 ps | partition +33.9 ps, top +88.1 ps, flat +38.5 ps | partition +33.1 ps, top +88.1 ps, flat +38.5 ps | sign-off `slack`; `make top-flat`, `make eco-checks` |
+| Hold at SS and FF | 0 ps | partition +6.0 ps, top +3.3 ps, flat +3.3 ps (all FF) | partition +6.0 ps, top +3.3 ps, flat +3.0 ps (all FF) | sign-off `slack`; flat timing |
 | Modes | `func`, `shift` | both timed at SS, TT and FF | same | sign-off `corners`, `slack` |
 | APB clock | 100 MHz, asynchronous | 10 ns, crossings bounded | same | sign-off `crossings`, `constrained` |
 | Uncertainty, derates | 20/300 ps setup, 10 ps hold, 5% OCV | as limited | same | sign-off `sdc` |
 | Link input, output, APB delays | 340 ps, 310 ps, 4 ns | as limited, from the mean clock arrival at the port registers (487.5 ps at SS, 388.4 at TT, 336.8 at FF); the fall of `apb_rst_n` is an APB input | same | sign-off `sdc`, `clocks` |
 | Clock insertion | at most 646 ps | 528.4 ps at SS, 370.9 ps at FF | same tree | flat timing |
 | Clock skew | 60 ps in a partition, 120 ps overall | 38.8 / 42.8 ps at SS, 28.3 / 41.3 ps at FF | same tree | `scripts/check_clock_tree.tcl`; flat timing |
-| SLVT share | at most 28% | partition 9.4%, top 4.6% (release 1.1: 7.8% and 4.3%) | | `scripts/check_slvt_share.tcl` |
-| Partition utilization | 63% | 62.7% (release 1.1: 62.6%) | | sign-off `placement`; `scripts/check_utilization.tcl` |
+| SLVT share | at most 28% | partition 9.4%, top 4.6% (release 1.1: 7.8% and 4.3%) | 9.4%, 4.6% | `scripts/check_slvt_share.tcl` |
+| Partition utilization | 63% | 62.7% (release 1.1: 62.6%) | 62.7% | sign-off `placement`; `scripts/check_utilization.tcl` |
 | Outline (goal) | 28,500 um2 partition, 209,500 um2 top | 192.24 x 148.23 um (28,496 um2) and 645.408 x 322.704 um (208,276 um2); release 1.1: 29,183 and 213,325 um2 | same | sign-off `goals` |
-| Partition cell area (goal) | 9,200 um2 | 9,114 um2 (release 1.1: 9,516 um2) | | sign-off `goals` |
+| Partition cell area (goal) | 9,200 um2 | 9,114 um2 (release 1.1: 9,516 um2) | 9,114 um2 | sign-off `goals` |
 | Channels | at most 12 um | 11.664 and 11.88 um | same | `scripts/check_floorplan.tcl` |
 | Layers | M1 to M6 partition, M1 to M7 top | as limited | same | sign-off `routing` |
-| Static IR drop | 3% (1.5% a level), 3.5 mW a SRAM | partition 0.62%, top 0.85% | | sign-off `ir` |
-| Power on the workload (goal) | 80 mW a partition, 490 mW the block | 60.9 mW and 373.1 mW (release 1.1: 61.1 and 373.7 mW; release 1.0: 97.1 and 589.8 mW) | | sign-off `power`, `goals` |
+| Static IR drop | 3% (1.5% a level), 3.5 mW a SRAM | partition 0.62%, top 0.85% | partition 0.62%, top 0.85% | sign-off `ir` |
+| Power on the workload (goal) | 80 mW a partition, 490 mW the block | 60.9 mW and 373.1 mW (release 1.1: 61.1 and 373.7 mW; release 1.0: 97.1 and 589.8 mW) | 60.9 mW and 373.1 mW | sign-off `power`, `goals` |
 | Drain of a slice | at most 576 cycles | 564 (workload), 525 to 576 over all runs | same | bench `FIGURE drain_cycles` |
 | Size | about 52,000 a partition, 30,000 top | 55,941 a partition placed (48,421 synthesized), 16,660 top (release 1.1: 62,840 and 15,879) | same cells | sign-off `size`, `placement` |
 | Crossing-cap reserve | at least 150 ps | 205.1 ps | 107.4 ps left after the cap | `scripts/check_cap_slack.tcl` |
