@@ -226,6 +226,12 @@ write that was in progress and that the master holds ends with ``pslverr``
 after the reset and is not sent again, so software should read it back. A
 held read is sent again and returns its own answer.
 
+The outputs are forced to 0 by gates after their registers, so
+``apb_rst_n`` has a combinational path to ``apb_pready``, ``apb_pslverr``
+and ``apb_prdata``. It is timed with the APB input and output delays of
+4 ns each, and on the current layouts it has 1.36 ns of slack at SS in
+``func`` (``apb_prdata[11]``, 4.45 ns from the clock edge to the port).
+
 Scan
 ----
 
@@ -390,8 +396,8 @@ derate, so the figures are the block's own:
 A setup figure is negative because the clock reaches the link registers about
 450 ps after the pin, later than the data. The check fails when any port
 differs by more than 5 ps, half the hold uncertainty. Worst ports of the base
-on the release 1.1 layouts (``make handoff`` on signoff-clean-6), view
-against flat (ps):
+on the current layouts (``make handoff`` on signoff-clean-10), view against
+flat (ps):
 
 .. list-table::
    :header-rows: 1
@@ -403,28 +409,28 @@ against flat (ps):
      - Clock to output, earliest
      - Largest difference at any port
    * - SS
-     - -166.36 / -166.19
-     - 314.33 / 314.11
-     - 735.68 / 734.83
-     - 580.60 / 581.32
-     - 0.85 (``out_data[1020]``)
+     - -191.32 / -191.34
+     - 353.13 / 352.93
+     - 789.09 / 788.26
+     - 610.84 / 611.55
+     - 0.90 (``out_data[957]``)
    * - TT
-     - -179.40 / -179.28
-     - 270.77 / 270.62
-     - 548.91 / 548.33
-     - 445.08 / 445.26
-     - 0.63 (``out_data[1018]``)
+     - -196.05 / -196.17
+     - 295.63 / 295.49
+     - 582.30 / 581.71
+     - 466.64 / 466.81
+     - 0.63 (``out_data[1009]``)
    * - FF
-     - -185.16 / -185.07
-     - 255.29 / 255.19
-     - 448.06 / 447.59
-     - 371.55 / 371.81
-     - 0.50 (``out_data[1]``)
+     - -197.78 / -197.91
+     - 272.14 / 272.06
+     - 470.69 / 470.22
+     - 387.98 / 388.23
+     - 0.51 (``out_data[10]``)
 
 The ECO revision gives the same figures within 0.01 ps and largest
 differences within 0.01 ps, because the change lies inside the allocation loop and touches
 no port path. A view whose ``out_data[5]`` arc is scaled by 2% fails the check
-(14.0 ps at SS), and ``make boundary-fault`` shows it.
+(14.3 ps at SS), and ``make boundary-fault`` shows it.
 
 Constraints
 ~~~~~~~~~~~
@@ -465,9 +471,9 @@ from a Liberty without the condition on its falling arc.
 session with its level's netlist, parasitics and the kit's libraries as
 shipped. A file fails on any message while it is read, a port without a
 delay, a register without a clock, or any unconstrained endpoint, so every
-register must be timed. Results on the release 1.1 layouts (``make
-handoff`` on run signoff-clean-6), where the partition's 12 SRAMs and the
-top's six partition views count as registers:
+register must be timed. Results on the current layouts (``make handoff`` on
+run signoff-clean-10), where the partition's 12 SRAMs and the top's six
+partition views count as registers:
 
 .. list-table::
    :header-rows: 1
@@ -480,27 +486,27 @@ top's six partition views count as registers:
    * - ``tmux_part.func.sdc``
      - 15,066
      - 0
-     - 166.1
-     - 9.0
+     - 159.5
+     - 5.6
    * - ``tmux_part.shift.sdc``
      - 15,066
      - 0
-     - 5678.8
-     - 9.0
+     - 5669.8
+     - 5.6
    * - ``tmux_top.func.sdc``
-     - 2,431
+     - 2,434
      - 0
-     - 262.0
-     - 12.8
+     - 255.2
+     - 6.2
    * - ``tmux_top.shift.sdc``
-     - 2,431
+     - 2,434
      - 0
-     - 5402.2
-     - 12.8
+     - 1539.8
+     - 6.2
 
 The ECO revision's files give the same figures within 0.1 ps. With
-``scan_en`` held at the port, the partition's ``shift`` file left 13,247
-registers untimed on these layouts (12,368 on release 1.0's). Two
+``scan_en`` held at the port, the partition's ``shift`` file leaves 13,450
+registers untimed on these layouts. Two
 planted faults must fail the read-back (``make sdc-readback-fault``): a copy
 of the top's ``func`` file with one link input's delays removed and a
 constraint on a missing port, and the partition's ``shift`` file with
