@@ -230,7 +230,8 @@ The outputs are forced to 0 by gates after their registers, so
 ``apb_rst_n`` has a combinational path to ``apb_pready``, ``apb_pslverr``
 and ``apb_prdata``. It is timed with the APB input and output delays of
 4 ns each, and on the current layouts it has 1.36 ns of slack at SS in
-``func`` (``apb_prdata[11]``, 4.45 ns from the clock edge to the port).
+``func``, where the worst output (``apb_prdata[11]``) takes 342 ps through
+the block.
 
 Scan
 ----
