@@ -75,7 +75,7 @@ Own check
 ---------
 
 ``make apb-reset-check`` runs the slave and its reset against a core-side
-responder in 119 cases:
+responder in 528 cases:
 
 - minimum-length APB resets placed from five edges before to two edges after
   an access's setup, reads and writes, held and dropped, with answers that
@@ -87,33 +87,78 @@ responder in 119 cases:
   ``pslverr`` for the core reset is masked by the fall (B5), and the write
   must still end with ``pslverr`` after the reset, sent once;
 - nine phases of a 45 ns ``core_clk`` with an APB reset of its minimum of 16
-  core cycles. At the 40 ns phase the core sees the APB flag together with
-  the request and refuses it (B6), and the held read must still end with its
-  own answer;
-- an APB reset alone with the answer-owed flag set and nothing owed (B2).
+  core cycles, with answers after 6 and after 250 core cycles. At the 40 ns
+  phase the core sees the APB flag together with the request and refuses it
+  (B6). At the others it takes the request just before the flag, and with
+  the late answer the slave stays in reset until that answer has come. The
+  held read must end with its own answer in every case;
+- an APB reset alone with the answer-owed flag set and nothing owed (B2);
+- 400 random cases from a fixed seed: kind, setup edge (six edges before
+  the fall to the release), hold or drop within the reset, answer latency (2
+  to 250 core cycles), reset length (8 to 12 cycles), and a minimum core
+  reset at a random edge in a quarter of them. Each must keep the
+  interface's rules: a held access ends, an access that ends without
+  ``pslverr`` ends with its own answer, ``pslverr`` comes only from a core
+  reset or a held write sent before the reset, a write reaches the core at
+  most once, and an access started and dropped in the reset never does.
 
 Besides each case's outcome, every request that the slave sends between the
-first low edge and the release is a violation. The check passes on the
-repaired RTL, and three planted faults in tests/cases each fail it:
+first low edge and the release is a violation. A scratch run of the same
+random cases with 5,000 draws also passed. The check passes on the repaired
+RTL, and three planted faults in tests/cases each fail it:
 
 ::
 
-    353 accesses, 359 requests at the core, 0 violations
-    APB RESET PASS: 119 cases
+    1580 accesses, 1518 requests at the core, 0 violations
+    APB RESET PASS: 528 cases
     3788.30 ns: request for 0x080 sent at low edge 1
-    APB RESET FAIL: 43 of 119 cases
+    APB RESET FAIL: 131 of 528 cases
     APB reset check caught a slave that ignores the port level
-    case 117 held read at core_clk 45 ns, phase 40 ns: refused by the core, ended at no edge, FAILED; never ended; ...
-    APB RESET FAIL: 3 of 119 cases
+    case 117 held read at core_clk 45 ns, phase 40 ns, latency 6: refused by the core, ended at no edge, FAILED; never ended; ...
+    APB RESET FAIL: 15 of 528 cases
     APB reset check caught a slave that keeps an owed answer through an APB reset
     case 102 write held through a core reset, apb_rst_n falling 3 edges after core_rst_n: ended at high edge 31 with pslverr 0, sent twice, its pslverr masked at the fall, FAILED; write reached the core twice; ...
-    APB RESET FAIL: 2 of 119 cases
+    APB RESET FAIL: 6 of 528 cases
     APB reset check caught a slave that forgets a write that it had ended at a core reset
 
-Five further trial faults, made in a scratch copy of the 78-case version and
-not kept, each failed it as well: release one edge late, release one edge
-early, the APB reset clearing the answer-owed flag, no held-write capture,
-and no answer-owed gate on sending.
+The random cases alone catch each of the three (88, 3 and 4 of them fail).
+
+Further trial faults were made in a scratch copy of the current RTL and not
+kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - release one edge late (one more register after the synchronizer)
+     - 40 of 528 cases fail
+   * - release one edge early (no register after the synchronizer)
+     - 334 fail
+   * - no held-write capture
+     - 38 fail
+   * - the echo sent without waiting for the core's answers
+     - 22 fail
+   * - no answer-owed gate on sending
+     - passes
+   * - the APB reset clearing the answer-owed flag
+     - passes
+   * - the echo without its request term (waiting only for the register bus)
+     - passes
+
+The last three survive because none of them can act within the interface.
+Since ``e591530`` the slave leaves an APB reset only after the core's echo,
+and the core echoes only once every request that it took has been answered,
+so no answer is owed when the slave can send again, and a core reset ends
+every answer. The answer-owed flag therefore never holds a request back. The
+echo's request term covers the one cycle between a request and the register
+bus's busy flag. An echo in that cycle is a single-cycle pulse that arrives
+while the APB side is still in reset, because the reset lasts at least 16
+core cycles, and the link state returns to waiting for the echo when the
+pulse ends. The flag and the term stay in the RTL as it is laid out and
+signed off, and cost one flop and a few gates. An earlier version of this
+record gave both answer-owed faults as failing the 78-case check. At the
+current RTL they pass it, for the reason above.
 
 With the 45 ns ``core_clk``, a first version of the slow cases held
 ``apb_rst_n`` low for 8 ``apb_clk`` cycles, under two core cycles and below

@@ -29,6 +29,6 @@ fault() {
 fault apb_reset_late "ignores the port level" \
   "between the fall of apb_rst_n" "reached the core while the slave was in reset" "sent at low edge"
 fault apb_owed_kept "keeps an owed answer through an APB reset" \
-  "phase 40 ns: refused by the core.*never ended" "answer owed with nothing sent.*FAILED"
+  "phase 40 ns, latency 6: refused by the core.*never ended" "answer owed with nothing sent.*FAILED"
 fault apb_held_write_done "forgets a write that it had ended at a core reset" \
   "write held through a core reset.*masked at the fall.*reached the core twice"

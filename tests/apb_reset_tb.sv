@@ -10,11 +10,12 @@ module apb_reset_tb;
   localparam int  RELEASE_EDGE      = 8;     // high edge at which the slave leaves reset
   localparam int  RELEASE_OFFSET    = APB_RESET_CYCLES + RELEASE_EDGE - 1;   // from the first low edge
   localparam int  WAIT_LIMIT        = 16;
-  localparam int  ACCESS_LIMIT      = 200;   // edges before an access counts as hung
+  localparam int  ACCESS_LIMIT      = 200;   // edges before an access counts as hung, at the functional core_clk
   localparam int  SHORT_LATENCY     = 6;     // core cycles from request to response
   localparam int  LONG_LATENCY      = 60;
   localparam int  RISE_LATENCY      = 140;   // answer after apb_rst_n rises
   localparam int  LATE_LATENCY      = 250;   // answer after the slave leaves reset
+  localparam int  RANDOM_CASES      = 400;
 
   // PORTS
   logic        core_clk;
@@ -308,6 +309,8 @@ module apb_reset_tb;
   end
 
   // APB MASTER
+  int access_limit = ACCESS_LIMIT;
+
   // Inputs change at falling edges of apb_clk, apb_rst_n included.
   function automatic int new_access(bit write);
     access_t entry;
@@ -349,7 +352,7 @@ module apb_reset_tb;
         accesses[index].dropped = 1'b1;
         break;
       end
-      if (apb_edge - setup_edge > ACCESS_LIMIT) begin
+      if (apb_edge - setup_edge > access_limit) begin
         violation($sformatf("access to 0x%03h never ended", accesses[index].address));
         break;
       end
@@ -859,10 +862,12 @@ module apb_reset_tb;
 
   // A held read set up at the edge before the fall, with core_clk slowed to 45 ns and its first rising
   // edge after the setup edge 5 ns x phase later. At some phases the core sees the APB reset flag with
-  // the request toggle and refuses the request, so no answer to it ever comes. The reset lasts its
-  // minimum of 16 core cycles.
+  // the request toggle and refuses the request, so no answer to it ever comes. At the others it takes the
+  // request just before it sees the flag, and with a late answer the slave must stay in reset until that
+  // answer has come. The reset lasts its minimum of 16 core cycles.
   localparam realtime SLOW_HALF         = 22.4999;   // odd in 100 fs steps, so rising edges stay on odd steps
   localparam int      SLOW_RESET_CYCLES = 72;
+  localparam int      SLOW_ACCESS_LIMIT = 5000;      // two late answers at 45 ns take about 2,250 edges
 
   int refusals = 0;
 
@@ -870,7 +875,7 @@ module apb_reset_tb;
     return longint'(moment * 10000.0);
   endfunction
 
-  task automatic run_slow_case(int phase);
+  task automatic run_slow_case(int phase, int main_latency);
     int      violations_before;
     realtime case_start;
     int      setup;
@@ -898,10 +903,11 @@ module apb_reset_tb;
     fork
       reset_pulse(setup + 1, SLOW_RESET_CYCLES);
       begin
-        latency = SHORT_LATENCY;
+        latency = main_latency;
         access(main, setup, -1);
       end
     join
+    latency = SHORT_LATENCY;
 
     follow[0] = new_access(1'b0);
     follow[1] = new_access(1'b1);
@@ -919,12 +925,136 @@ module apb_reset_tb;
     end
     faults = add_fault(faults, answer_fault(main));
     faults = add_fault(faults, follow_faults(follow, 1'b0));
-    report($sformatf("held read at core_clk 45 ns, phase %0d ns", 5 * phase), outcome, faults, violations_before);
+    report($sformatf("held read at core_clk 45 ns, phase %0d ns, latency %0d", 5 * phase, main_latency), outcome, faults,
+           violations_before);
+  endtask
+
+  // Random cases: an access of random kind, setup edge, hold or drop and answer latency around an APB
+  // reset of random length, with a minimum core reset at a random edge in a quarter of them. Each case
+  // must keep the interface's rules, whatever its outcome.
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int draw(int low, int high);
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return low + int'((random_state >> 8) % (high - low + 1));
+  endfunction
+
+  task automatic run_random_case();
+    int      violations_before;
+    realtime case_start;
+    bit      write;
+    bit      hold;
+    int      main_latency;
+    int      cycles;
+    int      first_low;
+    int      setup;
+    int      last_drop;
+    int      drop_edge;
+    bit      core_reset;
+    int      core_fall;
+    int      core_rise;
+    int      main;
+    int      follow [2];
+    access_t entry;
+    int      sent_before;
+    int      sent;
+    int      choices [6] = '{2, SHORT_LATENCY, 20, LONG_LATENCY, RISE_LATENCY, LATE_LATENCY};
+    string   name;
+    string   outcome;
+    string   faults;
+
+    violations_before = violations;
+    case_start        = $realtime;
+    @(negedge apb_clk);
+    write        = draw(0, 1);
+    main_latency = choices[draw(0, 5)];
+    cycles       = draw(APB_RESET_CYCLES, APB_RESET_CYCLES + 4);
+    first_low    = apb_edge + 10;
+    setup        = first_low + draw(-6, cycles + RELEASE_EDGE);
+    last_drop    = first_low + cycles + RELEASE_EDGE - 1;
+
+    // A master may drop an access only while the reset holds the slave
+    hold      = setup >= last_drop || draw(0, 3) != 0;
+    drop_edge = hold ? -1 : draw(setup + 1 > first_low ? setup + 1 : first_low, last_drop);
+
+    core_reset = draw(0, 3) == 0;
+    core_fall  = first_low + draw(-8, 12);
+    core_rise  = core_fall + CORE_RESET_APB_CYCLES + draw(0, 4);
+    main       = new_access(write);
+
+    fork
+      reset_pulse(first_low, cycles);
+      begin
+        if (core_reset) begin
+          wait_before(core_fall);
+          core_rst_n = 1'b0;
+          wait_before(core_rise);
+          core_rst_n = 1'b1;
+        end
+      end
+      begin
+        latency = main_latency;
+        access(main, setup, drop_edge);
+      end
+    join
+
+    wait (column_rst[0] === 1'b0 && !apb_in_reset);
+    repeat (8) @(negedge apb_clk);
+    latency   = SHORT_LATENCY;
+    follow[0] = new_access(1'b0);
+    follow[1] = new_access(1'b1);
+    access(follow[0], apb_edge + 1, -1);
+    access(follow[1], apb_edge + 1, -1);
+    drain();
+
+    entry       = accesses[main];
+    sent_before = count_sent(entry.address, case_start, edge_time[first_low_edge]);
+    sent        = count_sent(entry.address, case_start, $realtime + 1.0);
+    name        = $sformatf("random %s, setup at %s, %s, latency %0d, reset of %0d cycles%s", write ? "write" : "read",
+                            edge_name(entry.setup_edge),
+                            hold ? "held" : $sformatf("dropped at %s", edge_name(drop_edge)), main_latency, cycles,
+                            core_reset ? $sformatf(", core reset from %s", edge_name(core_fall)) : "");
+    outcome     = entry.ended ? $sformatf("ended at %s with pslverr %b, sent %s", edge_name(entry.end_edge),
+                                          entry.error, times(sent))
+                              : $sformatf("not ended, sent %s", times(sent));
+    faults      = "";
+    if (hold && !entry.ended) begin
+      faults = add_fault(faults, "held access never ended");
+    end
+    if (entry.ended && entry.error === 1'b0) begin
+      faults = add_fault(faults, answer_fault(main));
+    end
+    if (entry.ended && entry.error === 1'b1 && !core_reset && !(write && sent_before != 0)) begin
+      faults = add_fault(faults, "pslverr without a core reset or a held write sent before the reset");
+    end
+    if (entry.ended && entry.error === 1'b1 && entry.rdata !== '0) begin
+      faults = add_fault(faults, "pslverr with prdata not 0");
+    end
+    if (write && sent > 1) begin
+      faults = add_fault(faults, $sformatf("write reached the core %s", times(sent)));
+    end
+    if (!hold && entry.setup_edge >= first_low_edge && sent != 0) begin
+      faults = add_fault(faults, "access started in the reset and dropped there reached the core");
+    end
+    faults = add_fault(faults, follow_faults(follow, 1'b1));
+    foreach (requests[serial]) begin
+      if (requests[serial].arrival > case_start
+          && requests[serial].address != entry.address[11:2]
+          && requests[serial].address != accesses[follow[0]].address[11:2]
+          && requests[serial].address != accesses[follow[1]].address[11:2]) begin
+        faults = add_fault(faults, $sformatf("request %0d for no access of the case", serial));
+      end
+      if (requests[serial].arrival > case_start && requests[serial].address == entry.address[11:2]
+          && (requests[serial].write != write || (write && requests[serial].wdata !== entry.wdata))) begin
+        faults = add_fault(faults, $sformatf("request %0d with the wrong direction or data", serial));
+      end
+    end
+    report(name, outcome, faults, violations_before);
   endtask
 
   // WATCHDOG
   initial begin
-    #2ms;
+    #10ms;
     $display("APB RESET FAIL: the run hung after %0d cases", cases);
     $fatal(1, "the run hung");
   end
@@ -1043,13 +1173,17 @@ module apb_reset_tb;
     // Slow core_clk, request crossing with the APB reset flag
     violations_before = violations;
     core_half         = SLOW_HALF;
+    access_limit      = SLOW_ACCESS_LIMIT;
     repeat (2) @(posedge core_clk);
-    for (int phase = 0; phase < 9; phase++) begin
-      run_slow_case(phase);
+    for (int late = 0; late < 2; late++) begin
+      for (int phase = 0; phase < 9; phase++) begin
+        run_slow_case(phase, late ? LATE_LATENCY : SHORT_LATENCY);
+      end
     end
-    core_half = CORE_PERIOD / 2;
+    core_half    = CORE_PERIOD / 2;
+    access_limit = ACCESS_LIMIT;
     repeat (4) @(posedge core_clk);
-    report("request refused by a slow core at the fall of apb_rst_n", $sformatf("%0d of 9 phases", refusals),
+    report("request refused by a slow core at the fall of apb_rst_n", $sformatf("%0d of 18 cases", refusals),
            refusals == 0 ? "no phase had the core refuse the request" : "", violations_before);
 
     // Answer-owed flag set with nothing owed, as a random power-up state can leave it
@@ -1075,6 +1209,11 @@ module apb_reset_tb;
            accesses[read_access].ended ? $sformatf("read ended after %0d wait states",
                                                    accesses[read_access].end_edge - accesses[read_access].setup_edge - 1)
                                        : "read not ended", faults, violations_before);
+
+    // Random cases
+    for (int serial = 0; serial < RANDOM_CASES; serial++) begin
+      run_random_case();
+    end
 
     // SUMMARY
     $display("%0d accesses, %0d requests at the core, %0d violations", accesses.size(), requests.size(), violations);

@@ -90,6 +90,11 @@ Weaknesses that the checks pass over:
   `core_clk` cycles made up a request with `core_clk` at 45 ns, since
   the slave then clears its request toggle after the reset and the core can
   see that with the fall of the APB flag (runs/apb_reset.rst).
+- The APB slave's answer-owed flag and the request term of the core's echo
+  of the APB reset cannot act within the interface, since the echo follows
+  the core's last answer, so faults that remove either pass every test. They
+  stay in the laid-out RTL (one flop and a few gates) until the top is laid
+  out again (runs/apb_reset.rst).
 - The outputs differ from the first synthesized RTL in four windows of the
   `apbreset` and `resets` runs, where that RTL has the APB reset fault
   (tests/cycle_match/differences, runs/cycle_match.rst).
